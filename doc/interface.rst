@@ -1,0 +1,344 @@
+.. ==================================================================
+.. interface.rst   Kalonji-OCC ports, packets, registers, ordering
+.. ==================================================================
+
+=================================
+Kalonji-OCC interface
+=================================
+
+Kalonji-OCC labels each 8x8 block on a motion boundary of a 3840x2160
+frame as normal, covered or uncovered. It takes a foreground and a
+background vector for the block, gathers an 11x11 luma patch along each
+vector from the windows of frames n-1, n, n+1 and n+2, interpolates a
+6x6 match area at half-sample precision, forms three sums of absolute
+differences for each vector and compares them with programmable
+thresholds. This document gives everything that is seen at the ports,
+fully enough to verify the block from.
+
+1 Clock and reset
+=================
+
+The block has one clock, ``clk``, at 1.06 GHz (943 ps). Every port is
+sampled or driven on its rising edge.
+
+``rst_n`` is active low and asynchronous at the port. It is synchronized
+inside by two flip-flops, so its effect is counted from R, the first
+rising edge at which ``rst_n`` is sampled low, and from F, the first
+rising edge at which it is sampled high again. The minimum reset length
+is three cycles: ``rst_n`` must be low at three consecutive rising
+edges. The table below gives the edges at which the reset acts.
+
+=====================  ===========================================================
+Edge                   Effect
+=====================  ===========================================================
+R + 2                  Last edge at which a transfer can complete on any port.
+                       ``fill_ready`` and ``vec_ready`` are low after it, and so is
+                       ``res_valid``.
+R + 3                  Every control register takes its reset value. Packets,
+                       fill beats and results held inside are discarded.
+F + 2                  ``fill_ready`` and ``vec_ready`` rise after this edge.
+F + 3                  First edge at which a transfer can complete again.
+=====================  ===========================================================
+
+Between R + 2 and F + 3 no port completes a transfer. The SRAM contents
+are kept through reset. A fill beat that was accepted before R + 3 and
+not yet written may be written or dropped, and the order is free. A
+result taken at R + 2 or earlier counts as delivered. The configuration
+registers return to their reset values. The barrier counts return to zero
+on both sides, so the frame cache must restart its barrier numbering.
+
+2 Ports
+=======
+
+All ports are listed below. Widths are fixed. Bus bits are ordered LSB
+first from west to east on the south edge.
+
+==============  =====  =====  ==================================================
+Port            Dir    Width  Description
+==============  =====  =====  ==================================================
+clk             in     1      Core clock
+rst_n           in     1      Reset, active low, asynchronous
+fill_valid      in     1      Fill beat valid
+fill_ready      out    1      Fill beat accepted when both are high
+fill_frame      in     2      Window: 0 = n-1, 1 = n, 2 = n+1, 3 = n+2
+fill_addr       in     8      Word-pair address {y[5:0], x[6:5]}
+fill_last       in     1      Barrier mark (section 6)
+fill_data       in     256    32 pixels of one row, pixel i at bits 8i+7:8i
+vec_valid       in     1      Vector packet valid
+vec_ready       out    1      Vector packet accepted when both are high
+vec_data        in     64     Block, configuration or barrier packet
+res_valid       out    1      Result valid
+res_ready       in     1      Result taken when both are high
+res_data        out    104    Result (section 5)
+scan_en         in     1      Scan shift enable, held low in functional mode
+scan_in         in     16     Scan chain inputs
+scan_out        out    16     Scan chain outputs
+==============  =====  =====  ==================================================
+
+The three streams use the usual valid/ready handshake. A transfer
+completes at a rising edge where valid and ready are both high. Once
+valid is high it stays high, with its data unchanged, until the transfer
+completes. ``fill_ready`` and ``vec_ready`` come from registers.
+``res_valid`` and ``res_data`` come from registers, and ``res_data`` holds
+while ``res_valid`` is high and ``res_ready`` low.
+
+3 Windows and fill
+==================
+
+Each frame has a window of 128x64 pixels. Pixel (x, y) of the frame is
+held at window position (x mod 128, y mod 64). A fill beat writes 32
+pixels of one window row: the pixels at window columns 32a to 32a+31 of
+row y, where ``fill_addr`` = {y[5:0], a[1:0]}. Pixel i of the beat is
+column 32a + i.
+
+The frame cache keeps the window region that a block needs resident and
+pads the frame edges itself. A later beat to the same word replaces the
+earlier one. Beats to one window are written in the order in which they
+are accepted.
+
+The port accepts one beat per cycle. Each window writes its beats in
+cycles in which it is not read, so the sustained rate depends on the
+beat order. The beats should rotate over the windows (n-1, n, n+1, n+2,
+n-1, ...). In that order every window gets one beat in four cycles and
+the port takes a beat in every cycle, also while blocks are read. A row
+sweep that moves the windows 8 columns a block needs 64 beats a block
+(4 frames x 8 columns x 64 rows / 32 pixels), which is 100% of the port
+at one block every 64 cycles and 94% at 15.552 M blocks/s.
+
+When every beat goes to one window, that window can take one beat only
+in cycles in which it is not read. During the 44 cycles of a block's
+reads it is read in every other cycle, so the port then takes about one
+beat every two cycles.
+
+4 Vector stream
+===============
+
+Every 64-bit packet on ``vec_data`` carries its type in bits 63:62. The
+types are listed below.
+
+======  ==========  =============================================================
+Type    Packet      Fields
+======  ==========  =============================================================
+00      block       bx[61:53], by[52:44], fg_x[43:33], fg_y[32:22],
+                    bg_x[21:11], bg_y[10:0]
+01      config      register index [61:56], value [15:0]
+10      barrier     none
+11      reserved    none, the packet is accepted and discarded
+======  ==========  =============================================================
+
+bx and by are the block's column and row in 8-pixel units (unsigned).
+The vector components are signed two's complement quarter samples of
+motion from frame n to frame n+1. Unused bits are ignored.
+
+Packets are handled in stream order. The FIFO behind the port holds at
+least 256 packets. ``vec_ready`` falls when it is full, for example when
+``res_ready`` stays low.
+
+4.1 Configuration registers
+---------------------------
+
+A config packet writes the register that its index names, with the low
+bits of its value. Writes to other indexes are ignored. A config packet
+takes effect for every block behind it in the stream and for no block
+ahead of it. The packet waits until every block ahead has delivered its
+result into the output buffer, so that each block sees one set of
+registers. The registers are listed below.
+
+=====  ==========  =====  =======  ================================================
+Index  Register    Bits   Reset    Description
+=====  ==========  =====  =======  ================================================
+0      PHASE       4      8        Interpolation phase in sixteenths of a frame
+1      CENTER_MAX  14     360      Centre match error that makes a block normal
+2      MATCH_MAX   14     720      Largest past or future error of a match
+3      MARGIN      14     360      Smallest error difference for a label
+=====  ==========  =====  =======  ================================================
+
+5 Function
+==========
+
+5.1 Vector placement
+--------------------
+
+Frame n+k, k in {-1, 0, 1, 2}, is window k+1. In that frame a vector
+component v gives the scale s = 16k - PHASE sixteenths and the product
+p = v * s. The displacement in half samples is
+
+    d = sign(p) * ((|p| + 16) >> 5)
+
+which is p / 32 rounded to the nearest integer with ties away from zero.
+The integer displacement is i = d >> 1 (arithmetic shift) and the half
+flag is h = d & 1. For v = -2 and s = 8, p = -16 and d = -1, so i = -1
+and h = 1 (-0.5 pixel).
+
+The patch origin in frame n+k is
+
+    X = 8 bx - 1 + i_x,     Y = 8 by - 1 + i_y
+
+as signed integers of at least 13 bits, and the window position of the
+origin is (X mod 128, Y mod 64). The patch covers window columns X to
+X + 10 and rows Y to Y + 10, taken modulo the window size.
+
+5.2 Window range check
+----------------------
+
+The fg and bg patches of a frame must be resident in the window at the
+same time. A window holds 64 consecutive rows and 128 columns made of
+four aligned 32-pixel groups. For each frame, let Xa and Ya be the
+smaller of the two origins' X and Y, and Xb and Yb the larger. The block
+is out of range when, in any frame,
+
+    (Xb - Xa) + (Xa mod 32) > 117     or     Yb - Ya > 53
+
+with the differences taken on the full displacements (i_x and i_y of the
+two vectors), never on window positions. An out-of-range block is
+labelled 11. Its SADs are computed from the window as it is read, and
+its timing is the same as for any other block. The frame cache must keep
+both patches of every block resident under the same rule.
+
+5.3 Window read
+---------------
+
+A patch row at window column x0 (0 to 127) and row y reads bank 1 (odd
+words, window columns with x[4] = 1) at address {y, x0[6:5]} and bank 0
+at address {y, (x0[6:5] + x0[4]) mod 4}. When x0[4] is 0 the 32 bytes
+are {bank 1, bank 0} (bank 0 in the low half), and when x0[4] is 1 they
+are {bank 0, bank 1}. The row's 11 pixels are bytes x0[3:0] to
+x0[3:0] + 10 of that 32-byte value. The effect is that pixel j of the row
+is window column (x0 + j) mod 128 for j = 0 to 10.
+
+5.4 Interpolation
+-----------------
+
+Let p[r][c], r and c from 0 to 10, be the patch of one vector in one
+frame. The horizontal stage gives, for r from 0 to 10 and c from 0 to 5,
+
+    H[r][c] = p[r][c] - 5p[r][c+1] + 20p[r][c+2] + 20p[r][c+3]
+              - 5p[r][c+4] + p[r][c+5]        when h_x = 1
+    H[r][c] = 32 p[r][c+2]                    when h_x = 0
+
+The vertical stage gives the sample S[r][c], r and c from 0 to 5,
+
+    t = H[r][c] - 5H[r+1][c] + 20H[r+2][c] + 20H[r+3][c]
+        - 5H[r+4][c] + H[r+5][c]
+    S[r][c] = clip((t + 512) >> 10)           when h_y = 1
+    S[r][c] = clip((H[r+2][c] + 16) >> 5)     when h_y = 0
+
+where clip limits to 0..255 and >> is an arithmetic shift. These are the
+H.264 luma values b, h, j and the integer sample G exactly, as defined
+by the half-sample interpolation of ITU-T H.264, section 8.4.2.2.1.
+
+5.5 Match errors and label
+--------------------------
+
+For each vector, with S_k the 6x6 samples of frame n+k,
+
+    P = sum |S_-1 - S_0|,   C = sum |S_0 - S_1|,   F = sum |S_1 - S_2|
+
+over the 36 samples, each at most 9180 and 14 bits wide. The label is
+decided in the order below, with the differences taken as signed values
+of 15 bits so that no sum wraps.
+
+======  ===========  ============================================================
+Label   Name         Condition
+======  ===========  ============================================================
+11      out of range The block is out of range (section 5.2)
+00      normal       C_fg <= CENTER_MAX or C_bg <= CENTER_MAX
+01      covered      P_bg <= MATCH_MAX and F_bg - P_bg >= MARGIN
+10      uncovered    F_bg <= MATCH_MAX and P_bg - F_bg >= MARGIN
+00      normal       otherwise
+======  ===========  ============================================================
+
+5.6 Result
+----------
+
+Each block packet gives one result, in stream order. Its fields are
+listed below.
+
+==========  =========  ===================================================
+Bits        Field      Description
+==========  =========  ===================================================
+1:0         label      Section 5.5
+10:2        bx         From the block packet
+19:11       by         From the block packet
+33:20       P_fg       Past error of the fg vector
+47:34       C_fg       Centre error of the fg vector
+61:48       F_fg       Future error of the fg vector
+75:62       P_bg       Past error of the bg vector
+89:76       C_bg       Centre error of the bg vector
+103:90      F_bg       Future error of the bg vector
+==========  =========  ===================================================
+
+6 Timing of blocks
+==================
+
+With FILTER_COLS at 3 or 4, a block reads one patch row every two
+cycles in every window at once: the 11 fg rows, then the 11 bg rows. It
+takes 44 cycles, and a new block can start every T = 64 cycles. With
+FILTER_COLS at 2 a row takes three cycles and T = 128. Blocks start at
+most once every T cycles. The next block starts as soon as T has passed,
+its packet is at the head of the FIFO, and the output buffer has room
+for its result and every result still in flight. The sustained rate is
+one block every 64 cycles, 16.56 M blocks/s at 943 ps.
+
+The latency L is counted from the rising edge at which the SRAMs sample
+a block's final window read (its last bg row) to the rising edge after
+which ``res_valid`` is high with that block's result. It is one fixed
+count whenever ``res_ready`` is high and the output buffer is empty:
+
+===========  ========  =====
+FILTER_COLS  T         L
+===========  ========  =====
+2            128       15
+3, 4         64        13
+===========  ========  =====
+
+When ``res_ready`` is held low, the output buffer holds two results.
+Blocks then stop starting, and packets wait in the FIFO. No result is
+lost or repeated.
+
+7 Ordering
+==========
+
+The table below gives the outcome wherever two requests can meet on one
+address or resource.
+
+===================================  ===========================================
+Requests                             Outcome
+===================================  ===========================================
+Fill write and window read, one      The read goes first. The beat waits in the
+window, one cycle                    window's write buffer for a cycle without
+                                     a read.
+Two fill beats to one word           The later accepted beat is kept.
+Fill beat to a word that a block     The order is free: the block sees the old
+between two barriers reads           or the new word.
+FIFO write and FIFO read on the      The read goes first. Packet order is kept.
+vector SRAM
+Config packet and blocks in flight   The config waits until every block ahead
+                                     has its result in the output buffer.
+Barrier packet and fill mark         Barrier k pairs the k-th barrier packet
+                                     with the k-th beat that has
+                                     ``fill_last`` high, in either order.
+``res_ready`` low                    Results stay in the output buffer, blocks
+                                     stop starting, nothing is lost.
+Reserved packet (type 11)            Accepted and discarded.
+Out-of-range block                   Label 11, same timing as other blocks.
+Reset in mid-transfer                Section 1.
+===================================  ===========================================
+
+7.1 Barriers
+------------
+
+Barrier k is formed by the k-th barrier packet on the vector stream and
+the k-th fill beat that has ``fill_last`` high. It guarantees two things.
+
+* Every fill beat up to and including the k-th marked beat is written
+  before any window read of a block behind the k-th barrier packet.
+* Every window read of the blocks ahead of the k-th barrier packet is
+  done before any fill beat behind the k-th marked beat is written.
+
+The packet and the marked beat can arrive in either order, with blocks
+or no blocks between barriers, and with barriers back to back. Blocks
+behind the packet wait for the mark, and beats behind the mark wait for
+the packet and the reads ahead of it, so ``fill_ready`` can fall after
+a marked beat. The frame cache uses this to fill the next region while
+the present one is read.

@@ -1,0 +1,187 @@
+.. ==================================================================
+.. plan.rst   Kalonji-OCC specification and implementation plan
+.. ==================================================================
+
+==============================
+Kalonji-OCC specification
+==============================
+
+Kalonji-OCC is the occlusion classifier of a 4K frame-rate converter,
+built as one ASAP7 hard macro with one clock, ``clk``, at 1.06 GHz
+(943 ps at SS, 0.63 V, 100 C). Its ports and function are given in the
+interface document (Kalonji-OCC interface), which is the reference for
+verification. This document gives the units, the cycle schedule, the
+clocking, reset and test, and the physical plan.
+
+1 Throughput
+============
+
+A 3840x2160 frame holds 129,600 blocks of 8x8 pixels, so 120 frames a
+second need 15.552 M blocks/s. At 943 ps a block every 64 cycles gives
+16.56 M blocks/s, which leaves 6% of margin. A block every 68 cycles is
+the slowest rate that still meets the goal.
+
+2 Units
+=======
+
+The design is one flat level, ``kalonji_occ``. Its units are listed
+below, one module per file.
+
+===================  ================================================================
+Module               Function
+===================  ================================================================
+kalonji_occ          Top, wiring only
+occ_pkg              FILTER_COLS, schedule constants, packet and result formats
+occ_reset_sync       Two-stage reset synchronizer and distribution register
+occ_clock_gate       Integrated clock gate wrapper, test enable on scan_en
+occ_sram_256x128     Window SRAM wrapper (fakeram_256x128)
+occ_sram_256x64      Vector SRAM wrapper (fakeram_256x64)
+occ_fill_in          Fill skid buffer, barrier mark, a write buffer for each lane
+occ_vec_fifo         Vector skid buffer and 256-entry FIFO on the vector SRAM
+occ_sched            Packet decode, configuration registers, block issue, credits,
+                     barrier wait
+occ_offset           Vector scaling and rounding, patch origins, half flags,
+                     range check, for 4 frames x 2 vectors
+occ_lane (x4)        One frame: read sequence, fill and read arbitration, two
+                     SRAMs, 16-way byte shifter
+occ_hfilter (x4)     FILTER_COLS horizontal six-tap filters
+occ_vfilter (x4)     Row buffer, FILTER_COLS vertical six-tap filters, rounding
+                     and clipping
+occ_sad (x3)         FILTER_COLS absolute differences a cycle, accumulation for
+                     both vectors
+occ_classify         Comparisons and label
+occ_res_out          Result register and two-entry output buffer
+===================  ================================================================
+
+3 Schedule
+==========
+
+3.1 Block issue
+---------------
+
+The scheduler takes a block packet from the FIFO head and issues it at
+most once every T cycles (T = 64 for FILTER_COLS 3 and 4, 128 for 2).
+It issues only when the output buffer has room for the block's result
+and for every result still in flight. ``occ_offset`` takes
+OFFSET_STAGES = 4 cycles and then raises ``lane_start`` in every lane
+for one cycle, with the origins and half flags of both vectors held
+from then until the next ``lane_start``.
+
+3.2 Reads
+---------
+
+With ``lane_start`` high in the cycle after edge E, each lane samples
+patch row r at edge E + 2 + ROW_CYCLES r, r from 0 to 21 (rows 0 to 10
+of the fg patch, then rows 0 to 10 of the bg patch). ROW_CYCLES is
+ceil(6 / FILTER_COLS). Each read takes both SRAMs of the lane. In every other cycle the
+SRAMs take one fill beat from the lane's write buffer.
+
+3.3 Latency
+-----------
+
+The pipeline after the final read is fixed, so the latency L is one
+count. The stages at FILTER_COLS 4 are listed below, with edges counted
+from the final read at edge 0.
+
+=====  ===========================================================
+Edge   Stage
+=====  ===========================================================
+0      SRAMs sample the last bg row
+1      Read registers take both 128-bit words
+2      Byte shifter register holds the row's 11 pixels
+3, 4   Horizontal filter, columns 0 to 3
+4, 5   Horizontal filter, columns 4 and 5
+5..7   Vertical filter and rounding, columns 0 to 3
+6..8   Vertical filter and rounding, columns 4 and 5
+9      Absolute differences of the last columns
+10     SAD accumulators final
+11     Comparisons
+12     Label and result word
+13     ``res_valid`` high with the result
+=====  ===========================================================
+
+L is 13 at FILTER_COLS 3 and 4, and 15 at 2, where each of the two
+filters takes a third pass over the row.
+
+4 Internal interfaces
+=====================
+
+The units meet at the signals below. Every signal is driven from a
+register unless it is marked as combinational.
+
+4.1 Fill to lanes
+-----------------
+
+=================  ======  ===================================================
+Signal             Width   Description
+=================  ======  ===================================================
+wr_valid[l]        1       Lane l's write buffer holds a beat
+wr_addr[l]         8       Its word-pair address
+wr_data[l]         256     Its 32 pixels
+wr_take[l]         1       Combinational from lane l: the beat goes into the
+                           SRAM input registers at this edge
+mark_done          1       A marked beat has been dispatched and every write
+                           buffer is empty
+barrier_release    1       One-cycle pulse from the scheduler: the marked beat
+                           is paired, dispatch may go on
+=================  ======  ===================================================
+
+4.2 FIFO to scheduler
+---------------------
+
+=================  ======  ===================================================
+Signal             Width   Description
+=================  ======  ===================================================
+head_valid         1       The FIFO head holds a packet
+head_data          64      The packet
+head_pop           1       Combinational from the scheduler: take the head
+=================  ======  ===================================================
+
+4.3 Scheduler and offset to the datapath
+----------------------------------------
+
+=================  ======  ===================================================
+Signal             Width   Description
+=================  ======  ===================================================
+lane_start[l]      1       One-cycle pulse, one register for each lane
+origin[l][v]       15      origin_t of vector v (0 fg, 1 bg) in frame l:
+                           window x, window y, half x, half y
+meta_bx, meta_by   9, 9    Block position, held like the origins
+meta_range         1       The block is out of range
+center_max         14      Configuration registers, stable while a block is
+match_max          14      in flight
+margin             14
+result_valid       1       One-cycle pulse from occ_classify
+result             104     result_t
+out_count          2       Results held by occ_res_out
+=================  ======  ===================================================
+
+5 Reset
+=======
+
+``occ_reset_sync`` samples ``rst_n`` in two flip-flops. The second stage
+gives ``port_reset``, which resets the registers that drive
+``fill_ready``, ``vec_ready`` and ``res_valid``. One more register gives
+``core_reset``, which resets every other control register, so the ports
+close one cycle before the logic enters reset and open only after it
+has left (interface document, section 1). Datapath registers have no
+reset. The minimum reset length of three cycles gives two clean samples
+of the pin for every edge at which it may be caught in transition, and
+``core_reset`` is then high for at least one edge, which is all a
+synchronous reset needs.
+
+Every clock gate whose group holds a reset register has ``core_reset``
+ORed into its enable, since a synchronous reset needs a clock edge.
+
+6 Clocking and test
+===================
+
+There is one clock. The ``func`` mode runs it at 943 ps with ``scan_en``
+low, the ``shift`` mode at 10 ns with ``scan_en`` high. Clock gates
+(ICGx1_ASAP7_75t_L behind ``occ_clock_gate``) sit on every register group
+with an enable, and take ``scan_en`` as their test enable. The SRAM chip
+enables are held off while ``scan_en`` is high.
+
+Every flip-flop is a scan flip-flop (SDFH), stitched into 16 chains by
+location after global placement. The RTL declares ``scan_in`` and
+``scan_out``, with ``scan_out`` tied low until the chains are stitched.

@@ -131,8 +131,10 @@ The vector components are signed two's complement quarter samples of
 motion from frame n to frame n+1. Unused bits are ignored.
 
 Packets are handled in stream order. The FIFO behind the port holds at
-least 256 packets. ``vec_ready`` falls when it is full, for example when
-``res_ready`` stays low.
+least 256 packets. ``vec_ready`` stays low only while the FIFO is full,
+for example when ``res_ready`` stays low. It can also fall for single
+cycles during a burst of packets, because reads of the vector SRAM take
+priority over its writes.
 
 4.1 Configuration registers
 ---------------------------
@@ -174,7 +176,7 @@ The patch origin in frame n+k is
 
     X = 8 bx - 1 + i_x,     Y = 8 by - 1 + i_y
 
-as signed integers of at least 13 bits, and the window position of the
+as signed integers of at least 14 bits (8 bx reaches 4088), and the window position of the
 origin is (X mod 128, Y mod 64). The patch covers window columns X to
 X + 10 and rows Y to Y + 10, taken modulo the window size.
 

@@ -1,0 +1,76 @@
+.. ==================================================================
+.. design_review.rst   Review findings on the plan and their cover
+.. ==================================================================
+
+===============================
+Kalonji-OCC design review
+===============================
+
+The plan was reviewed against the requirements before design work, by
+working concrete cases through it. Each fault that could be shown with a
+failing case is listed below with its fix and the test or run that covers
+it. The later rows come from a second reading of the plan.
+
+1 Findings
+==========
+
+The table gives each finding, its severity, the fix taken into the
+specification and the test or run that covers it.
+
+====  ========  ==========================================  ==========================================  ===============================
+ID    Severity  Failing case                                Fix or reason for none                      Covered by
+====  ========  ==========================================  ==========================================  ===============================
+R1    high      Integer x, half y on a flat field of 100:   The vertical stage chooses its rounding     Model self-test; bench run
+                the horizontal stage passes 3200, a single  by the y flag alone: (t+512)>>10 at half    ``filter`` (four flag pairs,
+                (t+16)>>5 rounding gives 3200, clipped to   y, (H[r+2]+16)>>5 at integer y.             flat and ramp patches)
+                255 instead of 100.
+R2    high      A row sweep needs 64 beats a block, but a   A write buffer for each lane, and every     Bench runs ``workload``
+                shared write path with lockstep reads       lane writes in each cycle that it does      (64 beats a block beside the
+                writes only 42, so a block takes 86         not read. The beat order is stated.         reads) and ``one_lane``
+                cycles.
+R3    medium    Patch at x0 = 29 spans odd word 0 and even  Odd bank at {y, x0[6:5]}, even bank at      Model self-test; bench run
+                word 1. Reading both banks at one address   {y, x0[6:5] + x0[4]}, words swapped when    ``filter`` (x0 = 13, 15, 16,
+                gives pixels 45 to 47 and 16 to 23.         x0[4] is 1.                                 29, 31, 32, 125, 127, y wrap)
+R4    medium    PHASE 0, fg_y = +60, bg_y = -60: in frame   Range check on both origins of every        Bench run ``range`` at phases
+                n+2 the patches span 71 rows, rows alias    frame, label 11 outside it, schedule        0 and 15, both sides of the
+                and F is summed over wrong pixels.          unchanged.                                  span in x and y
+R5    medium    T = 256 / FILTER_COLS gives 86 cycles at    T follows from the schedule: 64 at three    Synthesis counts at 3 and 4
+                three columns although the row schedule     and four columns, 128 at two.               columns; ``workload`` run
+                is the same as at four.
+R6    low       P_bg = 100, MARGIN = 16300, F_bg = 500: a   Signed 15-bit differences F - P and P - F   Bench run ``classify``
+                14-bit P_bg + MARGIN wraps to 16 and the    are compared with MARGIN.                   (MARGIN 16383, SAD 9180)
+                block is labelled covered.
+R7    high      res_ready registered at the pin: a result   res_ready drives the output buffer's pop    Scoreboard in runs
+                still on the port at the second edge is     directly. res_valid and res_data stay       ``backpressure`` and
+                taken twice.                                registered.                                 ``random``
+R8    medium    rst_n falls with fill_valid high: the       Port registers reset from the last          Bench run ``reset`` (edges
+                ready register falls after the logic has    synchronizer stage, the logic from one      R+2 and F+3 of the interface,
+                entered reset, so a beat is lost silently.  register later. The edges are specified.    section 1)
+R9    medium    Gate-level start from a random state: a     The internal reset is ORed into the         Gate-level runs from random
+                clock-gated FIFO valid flag starts at 1     enable of every clock gate whose group      starts; four-state reset
+                and never sees the synchronous reset.       holds a reset register.                     simulation
+R10   high      A core from 54% of the synthesized area is  Channels sized from what they hold, about   Floorplan check in CI
+                206 to 209 um wide; four SRAM pairs with    14 um, so the row is about 190 um.
+                20 um channels need 213.8 um.
+R11   medium    A single run always shows a latency spread  Every run prints its minimum and maximum    Latency figures of every run
+                of 0, and a back-pressure run that prints   over blocks without contention.             with uncontended blocks
+                20 cycles fails a correct design.
+R12   high      PHASE 0, bx 4, fg (0,0), bg (174,0): the    The span rule counts the smaller origin's   Bench run ``range``; model
+                frame n+2 origins 31 and 118 differ by 87,  offset in its 32-pixel group:               self-test
+                but both patches need words with            (Xb - Xa) + (Xa mod 32) > 117 is out of
+                x[6:5] = 0, so no fill makes both           range. The frame cache keeps the same
+                resident.                                   rule.
+R13   high      PHASE 0, bx 4, fg_x = 512, bg_x = -512:     The check compares the full                 Bench run ``range``; model
+                origins held in 8 bits become equal in      displacements in at least 11 signed bits.   self-test
+                every frame, so the block is accepted       Origins are reduced modulo the window
+                although the patches lie 256 to 512         only for SRAM addresses.
+                columns apart.
+====  ========  ==========================================  ==========================================  ===============================
+
+2 Finding with no change
+========================
+
+The size ceiling of the locked limits allows 150,000 synthesized cells,
+three times the planned count. It stays as a ceiling, because synthesis
+settings alone move the count by half. The planned size is held by
+FILTER_COLS and by the cell counts per unit in the run records.

@@ -89,7 +89,8 @@ Each frame has a window of 128x64 pixels. Pixel (x, y) of the frame is
 held at window position (x mod 128, y mod 64). A fill beat writes 32
 pixels of one window row: the pixels at window columns 32a to 32a+31 of
 row y, where ``fill_addr`` = {y[5:0], a[1:0]}. Pixel i of the beat is
-column 32a + i.
+column 32a + i. Pixels 0 to 15 go to bank 0 and pixels 16 to 31 to
+bank 1, both at address ``fill_addr``.
 
 The frame cache keeps the window region that a block needs resident and
 pads the frame edges itself. A later beat to the same word replaces the
@@ -128,7 +129,8 @@ Type    Packet      Fields
 
 bx and by are the block's column and row in 8-pixel units (unsigned).
 The vector components are signed two's complement quarter samples of
-motion from frame n to frame n+1. Unused bits are ignored.
+motion from frame n to frame n+1. Bits that no field of a packet's type
+uses are ignored in every packet type.
 
 Packets are handled in stream order. The FIFO behind the port holds at
 least 256 packets. ``vec_ready`` stays low only while the FIFO is full,
@@ -140,7 +142,7 @@ priority over its writes.
 ---------------------------
 
 A config packet writes the register that its index names, with the low
-bits of its value. Writes to other indexes are ignored. A config packet
+bits of its value. Writes to indexes 4 to 63 are ignored. A config packet
 takes effect for every block behind it in the stream and for no block
 ahead of it. The packet waits until every block ahead has delivered its
 result into the output buffer, so that each block sees one set of
@@ -186,8 +188,9 @@ X + 10 and rows Y to Y + 10, taken modulo the window size.
 The fg and bg patches of a frame must be resident in the window at the
 same time. A window holds 64 consecutive rows and 128 columns made of
 four aligned 32-pixel groups. For each frame, let Xa and Ya be the
-smaller of the two origins' X and Y, and Xb and Yb the larger. The block
-is out of range when, in any frame,
+smaller of the two origins' X and Y, and Xb and Yb the larger, chosen
+for each axis on its own. Xa mod 32 is the non-negative remainder
+(Xa[4:0]). The block is out of range when, in any frame,
 
     (Xb - Xa) + (Xa mod 32) > 117     or     Yb - Ya > 53
 
@@ -237,8 +240,10 @@ For each vector, with S_k the 6x6 samples of frame n+k,
     P = sum |S_-1 - S_0|,   C = sum |S_0 - S_1|,   F = sum |S_1 - S_2|
 
 over the 36 samples, each at most 9180 and 14 bits wide. The label is
-decided in the order below, with the differences taken as signed values
-of 15 bits so that no sum wraps.
+decided by the first row of the table below whose condition holds, with
+the differences taken as signed values of 15 bits so that no sum wraps.
+With MARGIN 0 and P_bg = F_bg both middle rows hold, and the label is
+01.
 
 ======  ===========  ============================================================
 Label   Name         Condition
@@ -312,7 +317,10 @@ window, one cycle                    window's write buffer for a cycle without
                                      a read.
 Two fill beats to one word           The later accepted beat is kept.
 Fill beat to a word that a block     The order is free: the block sees the old
-between two barriers reads           or the new word.
+between two barriers reads           or the new word. A patch row reads the
+                                     words at both of its bank addresses.
+Block ahead of the first barrier     The order is free against every fill
+                                     beat, since no barrier orders them.
 FIFO write and FIFO read on the      The read goes first. Packet order is kept.
 vector SRAM
 Config packet and blocks in flight   The config waits until every block ahead

@@ -27,7 +27,20 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=backpressure +seed=1",
+      "+test=one_lane",
+      "+test=config",
+      "+test=barriers +order=packet_first",
+      "+test=barriers +order=mark_first",
+      "+test=fifo",
+      "+test=reset +seed=3",
+      "+test=filter",
+      "+test=range",
+      "+test=classify",
+      "+test=random +seed=2"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/occ_model.py",

@@ -165,7 +165,7 @@ Index  Register    Bits   Reset    Description
 
 Frame n+k, k in {-1, 0, 1, 2}, is window k+1. In that frame a vector
 component v gives the scale s = 16k - PHASE sixteenths and the product
-p = v * s. The displacement in half samples is
+p = v * s. The displacement in half samples is::
 
     d = sign(p) * ((|p| + 16) >> 5)
 
@@ -174,7 +174,7 @@ The integer displacement is i = d >> 1 (arithmetic shift) and the half
 flag is h = d & 1. For v = -2 and s = 8, p = -16 and d = -1, so i = -1
 and h = 1 (-0.5 pixel).
 
-The patch origin in frame n+k is
+The patch origin in frame n+k is::
 
     X = 8 bx - 1 + i_x,     Y = 8 by - 1 + i_y
 
@@ -190,7 +190,7 @@ same time. A window holds 64 consecutive rows and 128 columns made of
 four aligned 32-pixel groups. For each frame, let Xa and Ya be the
 smaller of the two origins' X and Y, and Xb and Yb the larger, chosen
 for each axis on its own. Xa mod 32 is the non-negative remainder
-(Xa[4:0]). The block is out of range when, in any frame,
+(Xa[4:0]). The block is out of range when, in any frame, ::
 
     (Xb - Xa) + (Xa mod 32) > 117     or     Yb - Ya > 53
 
@@ -215,13 +215,13 @@ is window column (x0 + j) mod 128 for j = 0 to 10.
 -----------------
 
 Let p[r][c], r and c from 0 to 10, be the patch of one vector in one
-frame. The horizontal stage gives, for r from 0 to 10 and c from 0 to 5,
+frame. The horizontal stage gives, for r from 0 to 10 and c from 0 to 5, ::
 
     H[r][c] = p[r][c] - 5p[r][c+1] + 20p[r][c+2] + 20p[r][c+3]
               - 5p[r][c+4] + p[r][c+5]        when h_x = 1
     H[r][c] = 32 p[r][c+2]                    when h_x = 0
 
-The vertical stage gives the sample S[r][c], r and c from 0 to 5,
+The vertical stage gives the sample S[r][c], r and c from 0 to 5, ::
 
     t = H[r][c] - 5H[r+1][c] + 20H[r+2][c] + 20H[r+3][c]
         - 5H[r+4][c] + H[r+5][c]
@@ -235,7 +235,7 @@ by the half-sample interpolation of ITU-T H.264, section 8.4.2.2.1.
 5.5 Match errors and label
 --------------------------
 
-For each vector, with S_k the 6x6 samples of frame n+k,
+For each vector, with S_k the 6x6 samples of frame n+k, ::
 
     P = sum |S_-1 - S_0|,   C = sum |S_0 - S_1|,   F = sum |S_1 - S_2|
 
@@ -248,7 +248,7 @@ With MARGIN 0 and P_bg = F_bg both middle rows hold, and the label is
 ======  ===========  ============================================================
 Label   Name         Condition
 ======  ===========  ============================================================
-11      out of range The block is out of range (section 5.2)
+11      range        The block is out of range (section 5.2)
 00      normal       C_fg <= CENTER_MAX or C_bg <= CENTER_MAX
 01      covered      P_bg <= MATCH_MAX and F_bg - P_bg >= MARGIN
 10      uncovered    F_bg <= MATCH_MAX and P_bg - F_bg >= MARGIN

@@ -1,0 +1,38 @@
+// ==================================================================
+// fakeram_256x128.sv   Window SRAM model with read record
+// ==================================================================
+
+`timescale 1ns/1ps
+
+module fakeram_256x128 (
+  rd_out,
+  addr_in,
+  we_in,
+  wd_in,
+  clk,
+  ce_in
+);
+
+  output logic [127:0] rd_out;
+  input  logic [7:0]   addr_in;
+  input  logic         we_in;
+  input  logic [127:0] wd_in;
+  input  logic         clk;
+  input  logic         ce_in;
+
+  logic [127:0] mem [0:255];
+
+  // A write replaces the word and returns the old one
+  always @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= mem[addr_in];
+      if (we_in)
+        mem[addr_in] <= wd_in;
+      else
+        occ_tb_pkg::record_read($sformatf("%m"));
+    end else begin
+      rd_out <= 'x;
+    end
+  end
+
+endmodule

@@ -22,3 +22,7 @@ bench:
 # Synthesis, layout and hand-off views
 -include tools/tools.mk
 -include flow/flow.mk
+
+# Own checks: reset state, scan shift, fanout, Vt mix
+-include scripts/checks.mk
+-include tools/checks.mk

@@ -1,0 +1,93 @@
+# ==================================================================
+# checks.mk   Fanout and Vt checks, gate-level cell models
+# ==================================================================
+
+BUILD         ?= build
+TOP           ?= kalonji_occ
+PYTHON        ?= python3
+OPENROAD      ?= openroad
+PLATFORM_DIR  ?= $(FLOW_HOME)/platforms/asap7
+CHECKS        := $(BUILD)/checks
+CHECK_TIMEOUT ?= 1200
+
+LAYOUT_DEF    := $(BUILD)/$(TOP)/final/final.def
+FANOUT_DEF    ?= $(LAYOUT_DEF)
+VT_DEF        ?= $(LAYOUT_DEF)
+
+.PHONY: check-fanout check-fanout-fault check-vt check-vt-fault
+
+# ------------------------------------------------------------------
+# Verdicts
+# ------------------------------------------------------------------
+
+# A check passes only on exit status 0 together with its PASS line. A
+# fault run passes only when the check ends on its FAIL line, so that
+# a check that could not run does not count as having caught the fault.
+check_pass = status=$$?; grep -v '^\[INFO' $(2); \
+	test $$status -ne 124 || echo "$(1): timed out after $(CHECK_TIMEOUT) s"; \
+	if test $$status -ne 0 || ! grep -q '^$(1): PASS' $(2); then \
+	  echo "$(1): not passed, exit status $$status, log in $(2)"; exit 1; \
+	fi
+
+check_caught = status=$$?; grep -v '^\[INFO' $(2); \
+	if test $$status -ne 0 && grep -q '^$(1): FAIL' $(2); then \
+	  echo "$(1)-fault: the check failed on the bad input, as it must"; \
+	else \
+	  echo "$(1)-fault: the check did not fail on the bad input"; exit 1; \
+	fi
+
+layout_tcl = PLATFORM_DIR=$(PLATFORM_DIR) timeout $(CHECK_TIMEOUT) \
+	$(OPENROAD) -no_init -no_splash -exit -threads 4
+
+# ------------------------------------------------------------------
+# Register fanout
+# ------------------------------------------------------------------
+
+check-fanout:
+	@mkdir -p $(CHECKS)/fanout
+	@CHECK_DEF=$(FANOUT_DEF) $(layout_tcl) scripts/check_fanout.tcl > $(CHECKS)/fanout/check.log 2>&1; \
+	$(call check_pass,check-fanout,$(CHECKS)/fanout/check.log)
+
+check-fanout-fault:
+	@rm -rf $(CHECKS)/fanout_fault && mkdir -p $(CHECKS)/fanout_fault
+	@CHECK_DEF=$(FANOUT_DEF) CHECK_FAULT=fanout CHECK_OUT=$(CHECKS)/fanout_fault/fault.def \
+	  $(layout_tcl) scripts/layout_fault.tcl > $(CHECKS)/fanout_fault/fault.log 2>&1 \
+	  || { cat $(CHECKS)/fanout_fault/fault.log; exit 1; }
+	@CHECK_DEF=$(CHECKS)/fanout_fault/fault.def $(layout_tcl) scripts/check_fanout.tcl \
+	  > $(CHECKS)/fanout_fault/check.log 2>&1; \
+	$(call check_caught,check-fanout,$(CHECKS)/fanout_fault/check.log)
+
+# ------------------------------------------------------------------
+# Vt mix
+# ------------------------------------------------------------------
+
+check-vt:
+	@mkdir -p $(CHECKS)/vt
+	@timeout $(CHECK_TIMEOUT) $(PYTHON) scripts/check_vt.py $(VT_DEF) > $(CHECKS)/vt/check.log 2>&1; \
+	$(call check_pass,check-vt,$(CHECKS)/vt/check.log)
+
+# Every LVT cell of a copy is renamed to its SLVT twin.
+check-vt-fault:
+	@rm -rf $(CHECKS)/vt_fault && mkdir -p $(CHECKS)/vt_fault
+	@test -f $(VT_DEF) || { echo "check-vt-fault: no layout at $(VT_DEF)"; exit 1; }
+	@sed -E '/^COMPONENTS/,/^END COMPONENTS/ s/^( *- [^ ]+ [^ ]+)_ASAP7_75t_L /\1_ASAP7_75t_SL /' \
+	  $(VT_DEF) > $(CHECKS)/vt_fault/fault.def
+	@timeout $(CHECK_TIMEOUT) $(PYTHON) scripts/check_vt.py $(CHECKS)/vt_fault/fault.def \
+	  > $(CHECKS)/vt_fault/check.log 2>&1; \
+	$(call check_caught,check-vt,$(CHECKS)/vt_fault/check.log)
+
+# ------------------------------------------------------------------
+# Cell models for gate-level simulation
+# ------------------------------------------------------------------
+
+# The kit ships RVT models only. LVT and SLVT copies are made by name,
+# which is enough for zero-delay simulation because the logic of the
+# three flavours is the same. The UDPs inside are guarded by defines,
+# so both copies can be read in one run.
+KIT_MODELS  := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
+CELL_MODELS := $(CHECKS)/cells/asap7_L.v $(CHECKS)/cells/asap7_SL.v
+
+$(CHECKS)/cells/asap7_%.v: $(KIT_MODELS)
+	@test -n "$(KIT_MODELS)" || { echo "no cell models under $(PLATFORM_DIR)/verilog/stdcell"; exit 1; }
+	@mkdir -p $(@D)
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' $(KIT_MODELS) > $@

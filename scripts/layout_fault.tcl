@@ -1,0 +1,68 @@
+# ==================================================================
+# layout_fault.tcl   Deliberate fault in a copy of a layout
+# ==================================================================
+
+set platform_dir $::env(PLATFORM_DIR)
+set def_file     $::env(CHECK_DEF)
+set fault        $::env(CHECK_FAULT)
+set out_file     $::env(CHECK_OUT)
+
+if {![file isfile $def_file]} {
+    error "fault: no layout at $def_file"
+}
+
+foreach lef {
+    asap7_tech_1x_201209.lef
+    asap7sc7p5t_28_R_1x_220121a.lef
+    asap7sc7p5t_28_L_1x_220121a.lef
+    asap7sc7p5t_28_SL_1x_220121a.lef
+    fakeram_256x128.lef
+    fakeram_256x64.lef
+} {
+    read_lef $platform_dir/lef/$lef
+}
+read_def $def_file
+set block [ord::get_db_block]
+
+switch $fault {
+    scan_swap {
+        # scan_in[3] and scan_in[4] trade nets
+        set first  [$block findBTerm "scan_in\[3\]"]
+        set second [$block findBTerm "scan_in\[4\]"]
+        set first_net  [$first getNet]
+        set second_net [$second getNet]
+        $first disconnect
+        $second disconnect
+        $first connect $second_net
+        $second connect $first_net
+
+        # Nets follow their new ports by name, or the written netlist
+        # would join them again.
+        $first_net rename fault_swap
+        $second_net rename "scan_in\[3\]"
+        $first_net rename "scan_in\[4\]"
+        puts "fault: scan_in\[3\] and scan_in\[4\] swapped"
+    }
+    fanout {
+        # 40 extra gate loads on the first pipeline register by name
+        set registers {}
+        foreach inst [$block getInsts] {
+            if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]] && ![string match *reset* [$inst getName]]} {
+                lappend registers [$inst getName]
+            }
+        }
+        set register [$block findInst [lindex [lsort $registers] 0]]
+        set net [[$register findITerm QN] getNet]
+        set master [[ord::get_db] findMaster NAND2xp5_ASAP7_75t_L]
+        for {set load 0} {$load < 40} {incr load} {
+            set gate [odb::dbInst_create $block $master fault_load_$load]
+            [$gate findITerm A] connect $net
+        }
+        puts "fault: 40 loads added to [$register getName]"
+    }
+    default {
+        error "fault: unknown fault $fault"
+    }
+}
+
+write_def $out_file

@@ -295,7 +295,7 @@ count whenever ``res_ready`` is high and the output buffer is empty:
 ===========  ========  =====
 FILTER_COLS  T         L
 ===========  ========  =====
-2            128       15
+2            128       14
 3, 4         64        13
 ===========  ========  =====
 

@@ -100,8 +100,10 @@ Edge   Stage
 13     ``res_valid`` high with the result
 =====  ===========================================================
 
-L is 13 at FILTER_COLS 3 and 4, and 15 at 2, where each of the two
-filters takes a third pass over the row.
+L is 13 at FILTER_COLS 3 and 4, and 14 at 2, where each filter takes a
+third pass over the row and the last pass ends one cycle later. At
+FILTER_COLS 4 the second pass uses two of the four filters, and the
+other two repeat a column that the SAD units leave out.
 
 4 Internal interfaces
 =====================

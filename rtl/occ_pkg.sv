@@ -8,7 +8,7 @@ package occ_pkg;
   parameter int FILTER_COLS = 4;
   localparam int ROW_CYCLES = (6 + FILTER_COLS - 1) / FILTER_COLS;
   localparam int BLOCK_CYCLES = (ROW_CYCLES == 2) ? 64 : 128;
-  localparam int LATENCY = 9 + 2 * ROW_CYCLES;
+  localparam int LATENCY = 11 + ROW_CYCLES;
   localparam int LANES = 4;
   localparam int PATCH_ROWS = 11;
   localparam int BLOCK_READS = 2 * PATCH_ROWS;

@@ -57,7 +57,7 @@ module kalonji_occ_tb;
   // Limits
   // ----------------------------------------------------------------
 
-  localparam int SPEC_LATENCY      = (FILTER_COLS == 2) ? 15 : 13;
+  localparam int SPEC_LATENCY      = (FILTER_COLS == 2) ? 14 : 13;
   localparam int SPEC_BLOCK_CYCLES = (FILTER_COLS == 2) ? 128 : 64;
   localparam int SPEC_ROW_CYCLES   = (FILTER_COLS == 2) ? 3 : 2;
   localparam int FIFO_DEPTH        = 256;

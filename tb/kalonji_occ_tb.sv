@@ -101,6 +101,7 @@ module kalonji_occ_tb;
   logic [103:0] results[$];
   int           block_count;
   int           barriers_ahead[$];
+  int           block_packet[$];
 
   // ----------------------------------------------------------------
   // Bench state
@@ -135,6 +136,7 @@ module kalonji_occ_tb;
   longint mark_edges[$];
   longint barrier_edges[$];
   longint block_edges[$];
+  longint packet_edges[$];
   longint appear_edges[$];
   longint take_edges[$];
   longint last_transfer_edge;
@@ -149,6 +151,15 @@ module kalonji_occ_tb;
   int     latency_min;
   int     latency_max;
   int     latency_errors;
+
+  // Start delays
+  int     starts_checked;
+  int     room_starts;
+  int     room_delay;
+  int     room_delay_block;
+  int     head_starts;
+  int     head_delay;
+  int     head_delay_block;
 
   // Random result backpressure
   int     ready_percent;
@@ -299,6 +310,7 @@ module kalonji_occ_tb;
       if (packets[i][63:62] == 2'b00) begin
         block_count++;
         barriers_ahead.push_back(barriers);
+        block_packet.push_back(i);
       end
     end
 
@@ -435,6 +447,72 @@ module kalonji_occ_tb;
     end
     take_edges.push_back(edge_number);
     results_done++;
+  endfunction
+
+  // A block starts as soon as its last start condition holds, so a block held only by room in
+  // the output buffer, or only by its packet, must start a fixed delay after that transfer.
+  function automatic void check_starts();
+    longint start;
+    longint previous;
+    longint accepted;
+    int     block;
+    int     index;
+    int     barrier;
+    int     delay;
+    bit     head_waits;
+
+    while (starts_checked < block_count && starts_checked < block_edges.size()) begin
+      block = starts_checked;
+      start = read_edge(SPEC_BLOCK_READS * block);
+      if (start < 0)
+        return;
+      starts_checked++;
+
+      // Room for block b needs result b - 2 taken
+      if (block >= 2 && (take_edges.size() < block - 1 || take_edges[block - 2] >= start)) begin
+        fail($sformatf("block %0d started at edge %0d before result %0d left the output buffer",
+                       block, start, block - 2));
+        continue;
+      end
+
+      previous = (block > 0) ? read_edge(SPEC_BLOCK_READS * (block - 1)) : 0;
+      index    = block_packet[block];
+      accepted = block_edges[block];
+      barrier  = barriers_ahead[block];
+
+      // Room in the output buffer
+      if (block >= 2 && index > 0 && packets[index - 1][63:62] == 2'b00 && accepted <= previous
+          && start > previous + SPEC_BLOCK_CYCLES) begin
+        delay = int'(start - take_edges[block - 2]);
+        room_starts++;
+        if (room_starts == 1) begin
+          room_delay       = delay;
+          room_delay_block = block;
+        end else if (delay != room_delay) begin
+          fail($sformatf("block %0d started %0d cycles after room was made for it, block %0d after %0d",
+                         block, delay, room_delay_block, room_delay));
+        end
+      end
+
+      // Packet into an empty FIFO, all else ready
+      head_waits = (block > 0 && accepted < previous + SPEC_BLOCK_CYCLES)
+                   || (index > 0 && (packets[index - 1][63:62] == 2'b10
+                                     || packet_edges[index - 1] + SPEC_BLOCK_CYCLES > accepted))
+                   || (block >= 2 && take_edges[block - 2] >= accepted)
+                   || (barrier > 0 && (mark_edges.size() < barrier
+                                       || mark_edges[barrier - 1] + SPEC_BLOCK_CYCLES > accepted));
+      if (!head_waits) begin
+        delay = int'(start - accepted);
+        head_starts++;
+        if (head_starts == 1) begin
+          head_delay       = delay;
+          head_delay_block = block;
+        end else if (delay != head_delay) begin
+          fail($sformatf("block %0d started %0d cycles after its packet reached an empty FIFO, block %0d after %0d",
+                         block, delay, head_delay_block, head_delay));
+        end
+      end
+    end
   endfunction
 
   // ----------------------------------------------------------------
@@ -594,8 +672,10 @@ module kalonji_occ_tb;
     mark_edges.delete();
     barrier_edges.delete();
     block_edges.delete();
+    packet_edges.delete();
     appear_edges.delete();
     take_edges.delete();
+    starts_checked = 0;
   endfunction
 
   // Port checks from R + 2 to F + 2, with F = R + 3
@@ -746,9 +826,10 @@ module kalonji_occ_tb;
         2'b10: barrier_edges.push_back(now + 1);
         default: ;
       endcase
+      packet_edges.push_back(now + 1);
       vec_next++;
       last_transfer_edge = now + 1;
-      if (test_name == "fifo" && fifo_phase == FIFO_TRICKLE && $urandom_range(1))
+      if (test_name == "fifo" && fifo_phase == FIFO_TRICKLE)
         vec_wait = $urandom_range(2 * SPEC_BLOCK_CYCLES + 20);
     end
 
@@ -756,6 +837,9 @@ module kalonji_occ_tb;
       take_result(now + 1);
       last_transfer_edge = now + 1;
     end
+
+    if (traffic_on)
+      check_starts();
 
     // Watchdog
     if (traffic_on && !finishing && now - last_transfer_edge > IDLE_LIMIT)
@@ -944,6 +1028,12 @@ module kalonji_occ_tb;
     latency_min      = 0;
     latency_max      = 0;
     latency_errors   = 0;
+    room_starts      = 0;
+    room_delay       = 0;
+    room_delay_block = 0;
+    head_starts      = 0;
+    head_delay       = 0;
+    head_delay_block = 0;
     ready_percent    = 100;
     ready_phase_left = 0;
     reset_pass       = 0;
@@ -1052,6 +1142,12 @@ module kalonji_occ_tb;
       report_barrier_order();
     if (test_name == "fifo" && appear_edges.size() > 1 && appear_edges[1] != take_edges[0])
       fail("the second result was not waiting in the output buffer when res_ready rose");
+    if (traffic_on)
+      check_starts();
+    $display("starts: %0d on room in the output buffer after %0d cycles, %0d on a packet after %0d cycles",
+             room_starts, room_delay, head_starts, head_delay);
+    if (test_name == "fifo" && head_starts < 4)
+      fail($sformatf("only %0d blocks had their packet arrive at an empty FIFO, 4 are needed", head_starts));
     print_latency();
     if (quiet_blocks > 0 && (latency_min != SPEC_LATENCY || latency_max != SPEC_LATENCY))
       fail($sformatf("latency %0d to %0d cycles, the timing table gives %0d", latency_min, latency_max, SPEC_LATENCY));

@@ -22,6 +22,7 @@ bench:
 # Synthesis, layout and hand-off views
 -include tools/tools.mk
 -include flow/flow.mk
+-include flow/back.mk
 
 # Own checks: reset state, scan shift, fanout, Vt mix
 -include scripts/checks.mk

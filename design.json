@@ -46,7 +46,7 @@
   "model": "model/occ_model.py",
   "macros": ["fakeram_256x128", "fakeram_256x64"],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
+  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/func.sdc"]},
   "goal": {"figure": "blocks_per_us", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

@@ -1,0 +1,170 @@
+# ==================================================================
+# cts.tcl   Clock tree and post-tree repair at SS and FF
+# ==================================================================
+
+source flow/setup.tcl
+load_stage place
+
+# ------------------------------------------------------------------
+# Corners
+# ------------------------------------------------------------------
+
+# setup.tcl reads the slow views. The typical and fast ones join them
+# here, and each scene takes the libraries of its own corner.
+foreach corner {TT FF} {
+    foreach vt {LVT SLVT} {
+        foreach group {AO INVBUF OA SIMPLE} {
+            read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib.gz]] 0]
+        }
+        read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+    }
+    read_liberty [glob $lib_dir/asap7sc7p5t_INVBUF_RVT_${corner}_nldm_*.lib.gz]
+}
+foreach corner {SS TT FF} {
+    define_scene [string tolower $corner] -liberty [lmap lib [get_libs "*_${corner}_* fakeram*"] {get_name $lib}]
+}
+
+# The routed tree lies on M2 to M7, mostly M3, M4 and M6, and its mean
+# resistance per um is near that of M5 (about 24 against 19), well below
+# the platform's clock estimate of 51.
+set_wire_rc -clock -layer M5
+set_routing_layers -signal M2-M7 -clock M4-M7
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------
+
+# The clock slew limit of 60 ps, which sign-off applies at the typical
+# corner, is set for every corner so that the slow one meets it too.
+set_max_transition -clock_path 60 [get_clocks clk]
+
+# The tree builder drives each SRAM clock pin from the logic band, 85 um
+# below the pin at the top of the lane channel (160 ps of slew), and
+# clocks a driver placed there 45 ps ahead of the registers. The pins
+# are taken off the clock net here and hung on the tree afterwards.
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+set srams {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        [$inst findITerm clk] disconnect
+        lappend srams $inst
+    }
+}
+
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
+                   BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx24_ASAP7_75t_L
+
+file mkdir $build_dir/cts
+report_cts -out_file $build_dir/cts/tree.txt
+
+# ------------------------------------------------------------------
+# SRAM clock pins
+# ------------------------------------------------------------------
+
+# Each SRAM gets a driver beside its clock pin, fed from the net that
+# feeds the nearest register leaf buffer, so that the driver stands in
+# for one more leaf of the register tree.
+proc centre {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+set leaves {}
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+            lappend leaves [list $inst {*}[centre $inst]]
+            break
+        }
+    }
+}
+
+set driver_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set drivers {}
+foreach sram $srams {
+    set clock_pin [$sram findITerm clk]
+    set pin  [$clock_pin getBBox]
+    set box  [$sram getBBox]
+    set east [expr {[$pin xMin] > ([$box xMin] + [$box xMax]) / 2}]
+    set x [expr {$east ? [$pin xMax] + $dbu : [$pin xMin] - 2 * $dbu}]
+    set y [expr {[$pin yMin] - $dbu}]
+
+    set nearest ""
+    set best 0
+    foreach entry $leaves {
+        lassign $entry leaf leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$nearest eq "" || $distance < $best} {
+            set nearest $leaf
+            set best $distance
+        }
+    }
+
+    set name "[string map {. _} [$sram getName]]_clock"
+    set driver [odb::dbInst_create $block $driver_master $name]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$driver findITerm A] connect [[$nearest findITerm A] getNet]
+    [$driver findITerm Y] connect $net
+    $clock_pin connect $net
+    $driver setLocation $x $y
+    $driver setPlacementStatus PLACED
+    lappend drivers [list $driver $x $y]
+    puts [format "%-32s fed beside %s, %.1f um away" [$sram getName] [$nearest getName] [expr {$best / double($dbu)}]]
+}
+global_connect
+detailed_placement
+
+# A driver that legalization moves away from its pin finds no rows in
+# the lane channel, and the SRAM would be clocked late with a slow edge.
+foreach entry $drivers {
+    lassign $entry driver x y
+    lassign [$driver getLocation] placed_x placed_y
+    set moved [expr {(abs($placed_x - $x) + abs($placed_y - $y)) / double($dbu)}]
+    if {$moved > 5.0} {
+        error "cts: [$driver getName] stands $moved um from its SRAM clock pin; the channel beside the pin has no rows"
+    }
+}
+
+# ------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------
+
+# Port budgets follow the built tree from here on.
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+estimate_parasitics -placement
+
+# Hold is repaired 10 ps past the limit, since sign-off's extraction
+# read about 9 ps less hold slack than the placement estimate. The SRAM
+# inputs (50 ps of hold) and the port inputs take most of the buffers,
+# some 8,400 at 28,000 synthesized cells, hence the raised cap.
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin 10 -max_buffer_percent 40
+detailed_placement
+check_placement
+
+# ------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_clock_latency -scenes ss > $build_dir/cts/latency_ss.txt
+report_clock_latency -scenes tt > $build_dir/cts/latency_tt.txt
+report_clock_latency -scenes ff > $build_dir/cts/latency_ff.txt
+report_clock_skew -scenes ss > $build_dir/cts/skew_ss.txt
+report_clock_skew -hold -scenes ff > $build_dir/cts/skew_ff.txt
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+report_design_area
+report_checks -path_delay max -scenes ss -group_path_count 10 -endpoint_path_count 1 -format end > $build_dir/cts/setup_ss.txt
+report_checks -path_delay min -scenes ff -group_path_count 10 -endpoint_path_count 1 -format end > $build_dir/cts/hold_ff.txt
+
+save_stage cts

@@ -1,0 +1,80 @@
+# ==================================================================
+# views.tcl   Hand-off views of one corner
+# ==================================================================
+
+set ::clock_tree_built 1
+set corner [string tolower $::env(VIEW_CORNER)]
+source flow/setup.tcl
+
+set views $build_dir/views
+file mkdir $views
+
+# ------------------------------------------------------------------
+# Corner
+# ------------------------------------------------------------------
+
+# Only this corner's scene exists in the session. With several loaded,
+# the fast model takes the slow clock-to-output and hides hold at the
+# top level.
+set upper [string toupper $corner]
+if {$upper ne "SS"} {
+    foreach vt {LVT SLVT} {
+        foreach group {AO INVBUF OA SIMPLE} {
+            read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${upper}_nldm_*.lib.gz]] 0]
+        }
+        read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${upper}_nldm_220123.lib
+    }
+    read_liberty [glob $lib_dir/asap7sc7p5t_INVBUF_RVT_${upper}_nldm_*.lib.gz]
+}
+
+# ------------------------------------------------------------------
+# Design and constraints
+# ------------------------------------------------------------------
+
+# The model is timed from a copy of the constraints without
+# set_driving_cell, which the model writer would otherwise add to
+# every arc from the ports (about 25 ps).
+set source [open constraints/func.sdc]
+set copy   [open $views/model.sdc w]
+foreach line [split [read $source] \n] {
+    if {![string match set_driving_cell* [string trim $line]]} {
+        puts $copy $line
+    }
+}
+close $source
+close $copy
+
+read_db $build_dir/final/final.odb
+read_sdc $views/model.sdc
+source $platform_dir/setRC.tcl
+define_scene $corner -liberty [lmap lib [get_libs "*_${upper}_* fakeram*"] {get_name $lib}]
+
+# ------------------------------------------------------------------
+# Parasitics
+# ------------------------------------------------------------------
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $views/kalonji_occ_$corner.spef
+read_spef $views/kalonji_occ_$corner.spef
+
+# ------------------------------------------------------------------
+# Views
+# ------------------------------------------------------------------
+
+write_timing_model -scene $corner -library_name kalonji_occ_$corner -cell_name kalonji_occ $views/kalonji_occ_$corner.lib
+
+if {$corner eq "ss"} {
+    write_abstract_lef -bloat_occupied_layers $views/kalonji_occ.lef
+    file copy -force $build_dir/final/final.sdc $views/kalonji_occ.sdc
+}
+
+# ------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------
+
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+report_clock_latency > $views/latency_$corner.txt
+report_check_types -violators -max_slew -max_capacitance -max_fanout > $views/limits_$corner.txt

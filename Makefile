@@ -8,7 +8,7 @@ BUILD      := build
 CONFIG     := signoff/$(TOP).toml
 PYTHON     ?= python3
 
-.PHONY: all model cases bench check
+.PHONY: all model cases bench function-ci early-ci ci signoff own-checks
 
 all: bench
 
@@ -19,6 +19,9 @@ all: bench
 bench:
 	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
 
+function-ci:
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function -j 8
+
 # Synthesis, layout and hand-off views
 -include tools/tools.mk
 -include flow/flow.mk
@@ -27,3 +30,24 @@ bench:
 # Own checks: reset state, scan shift, fanout, Vt mix
 -include scripts/checks.mk
 -include tools/checks.mk
+
+# ------------------------------------------------------------------
+# Continuous integration and sign-off
+# ------------------------------------------------------------------
+
+early-ci: place
+	signoff run $(CONFIG) --early $(BUILD)/$(TOP)/place/place.def --out $(BUILD)/signoff/early -j 8
+
+ci:
+	bash .ci/run
+
+own-checks:
+	$(MAKE) check-floorplan check-floorplan-fault
+	$(MAKE) check-reset-x check-reset-x-fault
+	$(MAKE) check-scan check-scan-fault
+	$(MAKE) check-fanout check-fanout-fault
+	$(MAKE) check-vt check-vt-fault
+
+signoff: final gds views
+	signoff run $(CONFIG) -j 8 --out $(BUILD)/signoff/$(TOP)
+	$(MAKE) own-checks

@@ -1,0 +1,31 @@
+.. ==================================================================
+.. index.rst   Table of layout and synthesis runs
+.. ==================================================================
+
+=====================
+Kalonji-OCC run table
+=====================
+
+Every run that decided something is listed below, failed ones too, with
+a record of its own. Timing is at SS (0.63 V, 100 C) with 5% OCV and
+28 ps of setup uncertainty, hold at FF with 8 ps. Cell counts leave out
+fill, taps and the nine SRAMs. Figures that rest on the typical-only
+SRAM timing view are estimates.
+
+=====  ==========================  ============  ========  ======  ========  ========  =====  ===========
+Run    Stage reached               Commit        WNS (ps)  TNS     Hold      Overflow  DRC    Cells
+=====  ==========================  ============  ========  ======  ========  ========  =====  ===========
+S1     Synthesis, FILTER_COLS 4/3  3b297ba       +2 est.   0       n/a       n/a       n/a    28,114 /
+                                                                                              26,351
+P1     Detailed placement          6cf71d7       +66.0     0       n/a       0 (est.)  n/a    about 29,000
+B1     Fixed-metal check before    trial flow    n/a       n/a     n/a       n/a       3,817  n/a
+       routing (failed)
+B2     Detailed route, ECO         trial flow    +53.7     0       +6.1 FF   0         0      42,022
+=====  ==========================  ============  ========  ======  ========  ========  =====  ===========
+
+The records are:
+
+* ``s1-synthesis.rst``: cell counts per unit and the choice of FILTER_COLS.
+* ``p1-placement.rst``: the first placement of the full design.
+* ``b1-b2-back-end-trial.rst``: the first clock tree and route, and the
+  floorplan faults that stopped it.

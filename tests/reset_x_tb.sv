@@ -73,11 +73,14 @@ module reset_x_tb;
     repeat (RESET_EDGES) @(posedge clk);
     @(negedge clk) rst_n = 1'b1;
 
+    // The scan outputs are left out: once the chains are stitched they
+    // carry datapath registers, which have no reset, and they are
+    // defined only in shift mode, where the scan shift check covers them.
     for (int cycle = 0; cycle < CHECK_CYCLES; cycle++) begin
       @(negedge clk);
-      if ($isunknown({fill_ready, vec_ready, res_valid, scan_out}))
-        fail($sformatf("F+%0d: unknown output fill_ready=%b vec_ready=%b res_valid=%b scan_out=%b",
-                       cycle, fill_ready, vec_ready, res_valid, scan_out));
+      if ($isunknown({fill_ready, vec_ready, res_valid}))
+        fail($sformatf("F+%0d: unknown output fill_ready=%b vec_ready=%b res_valid=%b",
+                       cycle, fill_ready, vec_ready, res_valid));
       else begin
         if (cycle >= READY_EDGE && !(fill_ready && vec_ready))
           fail($sformatf("F+%0d: fill_ready=%b vec_ready=%b, both must be 1",

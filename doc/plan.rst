@@ -187,3 +187,96 @@ enables are held off while ``scan_en`` is high.
 Every flip-flop is a scan flip-flop (SDFH), stitched into 16 chains by
 location after global placement. The RTL declares ``scan_in`` and
 ``scan_out``, with ``scan_out`` tied low until the chains are stitched.
+
+7 Floorplan
+===========
+
+7.1 Outline
+-----------
+
+The outline is derived from the synthesized netlist at a starting
+utilization of 54% and an aspect ratio of 1.4:1, with the long edge to
+the south, where the neighbours' pins are. The figures below are from
+the netlist of run S1 (FILTER_COLS 4).
+
+==============================  ============  =================================
+Quantity                        Value         Derivation
+==============================  ============  =================================
+Cell area with scan flops       5,264.6 um2   Cell outlines, every flop at the
+                                              size of its scan twin
+SRAM area                       11,938.1 um2  8 x 16.72 x 84.0 + 16.72 x 42.0
+Core area                       31,857 um2    (5,264.6 + 11,938.1) / 0.54
+Core width                      211.194 um    sqrt(31,857 x 1.4), 3,911 sites
+Core height                     150.930 um    559 rows of 0.27 um
+Die                             215.514 x     2.16 um around the core
+                                155.250 um
+SRAM row                        190.08 um     8 x 16.74 + 4 x 14.04
+Room at each end of the row     10.56 um      (211.19 - 190.08) / 2
+==============================  ============  =================================
+
+7.2 Macros
+----------
+
+The eight window SRAMs stand upright along the north edge of the core,
+west to east in lane order (n-1, n, n+1, n+2). All fakeram pins lie on
+the west edge on M4, so each lane's even SRAM is mirrored (MY) and its
+pins face those of the odd SRAM across a channel. The channel holds the
+lane's SRAM input registers, read registers and byte shifter, about 530
+flip-flops and 850 multiplexers, which is about 400 um2 and fills a
+14.04 um channel (52 sites) to about 40%. The SRAM pairs of adjacent
+lanes abut back to back, since no pins face there. Each SRAM sits on
+the M4 track grid so that the router can reach its pins, with a
+keep-out of one site on each channel side, so that the channel's rows
+keep their rails clear of the SRAM and are wide enough for taps.
+
+Each lane's filters are placed south of its SRAM pair. The vector SRAM
+stands in the middle of the logic band, about 15 um above the south
+pins, with the FIFO, the scheduler and the offset unit around it.
+
+7.3 Pins
+--------
+
+Every stream pin lies on the south edge on M5, west to east with the
+LSB first, in this order: fill_valid, fill_ready, fill_last,
+fill_frame, fill_addr, fill_data, vec_valid, vec_ready, vec_data,
+res_valid, res_ready, res_data. The 441 pins are spread over the edge.
+clk, rst_n, scan_en, scan_in and scan_out lie on the west and east
+edges at the height of the logic band. Signals are routed on M1 to M7.
+
+8 Power grid
+============
+
+VDD and VSS run as M1 and M2 rails along the cell rows. M9 straps run
+north to south at a 12 um pitch over the whole core with via stacks down
+to the rails, and they are the block's supply pins. Over the SRAM row,
+M8 straps join the M9 straps to the SRAMs' M4 supply pins. M8 is left
+out over the logic band, because there its straps would lie parallel to
+the rails and block the other net's via stacks. The grid is judged by
+the static IR drop at the workload's power, with 3.5 mW for each window
+SRAM and 2 mW for the vector SRAM, against 3% of the supply.
+
+9 Timing budgets
+================
+
+The port budgets leave the time inside the block listed below, less
+28 ps of setup uncertainty. Every input goes straight into a register
+and every output comes from one, except ``res_ready``, which pops the
+output buffer directly. A result held at the port would otherwise be
+taken twice.
+
+==============  =============  ==================  =================================
+Interface       Outside delay  Inside the block    Path inside
+==============  =============  ==================  =================================
+fill_*          470 ps         473 ps              Pin to the skid buffer register
+vec_*           425 ps         518 ps              Pin to the skid buffer register
+res_valid,      380 ps         563 ps              Register to pin
+res_data
+res_ready       380 ps         563 ps              Pin through a buffer tree to the
+                                                   output buffer's clock gate and
+                                                   state registers
+==============  =============  ==================  =================================
+
+The SRAM clock-to-output is 218 ps in its typical-only view, taken with
+a 10% derate at every corner. The read data are registered raw beside
+the macros, and the byte rotation takes the next stage. Every SRAM
+input comes from a register beside the macro.

@@ -37,14 +37,29 @@ run_reference = gatesyn ref --top $(TOP) --lib $(PLATFORM_DIR)/lib/NLDM/asap7sc7
 
 # The checker refuses paths through links and inputs in its own folder,
 # so it runs in the real build folder with its inputs one level down.
-EQUIV_DIR = $(realpath $(BUILD))/$(TOP)/equiv
+# $(call run_equiv,NAME,NETLIST,MODE): proves NETLIST against the RTL
+EQUIV_DIR = $(realpath $(BUILD))/$(TOP)/$(1)
 
-.PHONY: equiv
-
-equiv: $(BUILD)/$(TOP)/place/place.odb
+define run_equiv
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
 	$(call run_reference,$(EQUIV_DIR)/in)
-	$(PYTHON) tools/strip_port.py $(BUILD)/$(TOP)/place/place.v scan_out $(EQUIV_DIR)/in/place.v
+	$(PYTHON) tools/strip_port.py $(2) scan_out $(EQUIV_DIR)/in/netlist.v
 	cp -r $(BUILD)/$(TOP)/synth/stages $(EQUIV_DIR)/in/stages
-	sed 's|@LIB_DIR@|$(PLATFORM_DIR)/lib/NLDM|g' tools/equiv.yaml > $(EQUIV_DIR)/job.yaml
+	sed -e 's|@LIB_DIR@|$(PLATFORM_DIR)/lib/NLDM|g' -e 's|@MODE@|$(3)|' $(if $(filter settled,$(3)),-e '/^reset/d') \
+	    tools/equiv.yaml > $(EQUIV_DIR)/job.yaml
 	cd $(EQUIV_DIR) && eqcheck --config job.yaml > proof.log 2>&1
+endef
+
+.PHONY: equiv equiv-place
+
+# The stitched netlist is the last one before register copies: its
+# registers pair one to one with the RTL's.
+equiv: $(BUILD)/$(TOP)/stitch/stitch.odb
+	$(call run_equiv,equiv,$(BUILD)/$(TOP)/stitch/stitch.v,reset)
+
+# The placed netlist holds copies of registers (<register>_copyN). Mode
+# settled is the checker's mode for copied registers, and it takes no
+# reset. The checker pairs none of these copies, and the proof ends with
+# exit code 2 (no answer), so this target fails.
+equiv-place: $(BUILD)/$(TOP)/place/place.odb
+	$(call run_equiv,equiv_place,$(BUILD)/$(TOP)/place/place.v,settled)

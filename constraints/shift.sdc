@@ -52,3 +52,15 @@ set_input_delay  {*}$outside -max 3000 $data_inputs
 set_input_delay  {*}$outside -min 0    $data_inputs
 set_output_delay {*}$outside -max 3000 [all_outputs]
 set_output_delay {*}$outside -min 0    [all_outputs]
+
+# ------------------------------------------------------------------
+# Asynchronous reset
+# ------------------------------------------------------------------
+
+# rst_n is asynchronous at the pin in every mode and feeds only the
+# two-stage synchronizer. Its path is bounded to one shift period
+# without clock latency, the input delay included.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_n]
+
+# The synchronizer absorbs any arrival, so the pin has no hold check.
+set_false_path -hold -from [get_ports rst_n]

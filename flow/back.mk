@@ -73,3 +73,12 @@ eco:
 	  || { echo "eco: no SS.spef and FF.spef in ECO_SPEF_DIR ($(ECO_SPEF_DIR))"; exit 1; }
 	@mkdir -p $(FLOW_BUILD)/eco
 	ECO_SPEF_DIR=$(ECO_SPEF_DIR) $(call run_stage,eco,$(FLOW_BUILD)/eco/eco.log)
+
+# ------------------------------------------------------------------
+# Picture
+# ------------------------------------------------------------------
+
+.PHONY: picture-layout
+
+picture-layout: $(FLOW_BUILD)/final/final.def
+	QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/layout_picture.tcl

@@ -66,15 +66,35 @@ report_cts -out_file $build_dir/cts/tree.txt
 
 # Each SRAM gets a driver beside its clock pin, fed from the net that
 # feeds the nearest register leaf buffer, so that the driver stands in
-# for one more leaf of the register tree.
+# for one more leaf of the register tree. The SRAMs run on the free
+# clock, so only leaves with no clock gate between them and the clock
+# port qualify. A leaf behind a gate would stop the SRAM with that
+# gate's enable, and clocks it about 30 ps late.
 proc centre {inst} {
     set box [$inst getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+proc on_free_clock {inst} {
+    while 1 {
+        set net [[$inst findITerm A] getNet]
+        if {[llength [$net getBTerms]]} {
+            return 1
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || ![regexp {^(BUF|CKINV|INV)} [[$driver getMaster] getName]]} {
+            return 0
+        }
+        set inst $driver
+    }
+}
+
 set leaves {}
 foreach inst [$block getInsts] {
-    if {![string match clkbuf_* [$inst getName]]} continue
+    if {![string match clkbuf_* [$inst getName]] || ![on_free_clock $inst]} continue
     foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
         if {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
             lappend leaves [list $inst {*}[centre $inst]]
@@ -83,6 +103,17 @@ foreach inst [$block getInsts] {
     }
 }
 
+if {![llength $leaves]} {
+    error "cts: no register leaf on the free clock to feed the SRAMs"
+}
+
+# The feed is taken three buffers above that leaf. The registers of the
+# free clock hang as deep in the tree as those behind the clock gates,
+# and a driver on the leaf's own input clocked the SRAMs about 48 ps
+# after the registers that write them, against 50 ps of SRAM hold. From
+# three stages up, the SRAM edge comes about 50 ps (SS) ahead of theirs,
+# which took 2,000 hold buffers off the SRAM inputs at no loss of setup.
+set feed_levels 3
 set driver_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set drivers {}
 foreach sram $srams {
@@ -108,7 +139,14 @@ foreach sram $srams {
     set driver [odb::dbInst_create $block $driver_master $name]
     set net [odb::dbNet_create $block $name]
     $net setSigType CLOCK
-    [$driver findITerm A] connect [[$nearest findITerm A] getNet]
+    set feed [[$nearest findITerm A] getNet]
+    for {set level 0} {$level < $feed_levels} {incr level} {
+        foreach iterm [$feed getITerms] {
+            if {[$iterm isOutputSignal]} { set parent [$iterm getInst] }
+        }
+        set feed [[$parent findITerm A] getNet]
+    }
+    [$driver findITerm A] connect $feed
     [$driver findITerm Y] connect $net
     $clock_pin connect $net
     $driver setLocation $x $y
@@ -141,10 +179,12 @@ estimate_parasitics -placement
 
 # Hold is repaired 10 ps past the limit, since sign-off's extraction
 # read about 9 ps less hold slack than the placement estimate. The SRAM
-# inputs (50 ps of hold) and the port inputs take most of the buffers,
-# some 8,400 at 28,000 synthesized cells, hence the raised cap.
+# inputs (50 ps of hold), the scan inputs and the port inputs need it.
+# The HB delay cells, barred with the other weak cells, are freed for
+# hold alone: one of them does the work of three or four buffers.
 repair_design
 repair_timing -setup
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 10 -max_buffer_percent 40
 detailed_placement
 check_placement

@@ -50,6 +50,7 @@ foreach net [$block getNets] {
 global_route -start_incremental
 repair_design
 repair_timing -setup
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 5
 
 # Only new, resized and moved cells are legalized. The rest are locked,

@@ -98,28 +98,38 @@ if {$end_room < 2 * $halo} {
     error "floorplan: the SRAM row ($row_width um) does not fit the core width ($core_width um)"
 }
 
-# The SRAM width is no whole number of sites, so each west edge is put
-# back on the site grid to keep the channel rows at a full 14.04 um.
+# The SRAM width is no whole number of sites, so the west edge of each
+# odd SRAM is put back on the site grid to keep the channel rows at a
+# full 14.04 um.
 proc next_site {x} {
     expr {ceil($x / $::site_width - 1e-6) * $::site_width}
 }
+
+# The SRAM pins lie on a 48 nm grid from the macro's lower edge, so the
+# row is lowered onto the M4 track grid; otherwise the router finds no
+# access to them. Neighbouring lanes abut exactly: any gap under a site
+# leaves M4 slivers that break the spacing rules. The facing edges carry
+# no signal pins, and the supply stripes stop 48 nm short of each edge.
+set track_pitch 0.048
 set x [expr {$core_margin + round($end_room / $site_width) * $site_width}]
-set y [expr {$core_margin + $core_height - $sram_height}]
+set y [expr {floor(($core_margin + $core_height - $sram_height) / $track_pitch) * $track_pitch}]
 for {set lane 0} {$lane < 4} {incr lane} {
     place_macro -macro_name [$window($lane,even) getName] -location [list $x $y] -orientation MY -exact
     set x [expr {[next_site [expr {$x + $sram_width}]] + $channel}]
     place_macro -macro_name [$window($lane,odd) getName] -location [list $x $y] -orientation R0 -exact
-    set x [next_site [expr {$x + $sram_width}]]
+    set x [expr {$x + $sram_width}]
 }
 puts $report [format "%-22s %10.3f um" "SRAM row" $row_width]
 puts $report [format "%-22s %10.3f um" "room at each end" $end_room]
 puts $report [format "%-22s %10.3f um" "lane channel" $channel]
 
 # The vector SRAM stands upright in the middle of the logic band, with
-# its pins facing west towards the scheduler.
+# its pins facing west towards the scheduler. Its lower edge is on a
+# multiple of 2.16 um, where the 0.27 um rows and the M4 tracks meet.
 set band_height [expr {$core_height - $sram_height}]
+set common_pitch 2.16
 set x [expr {$core_margin + round(($core_width / 2 + 8.0) / $site_width) * $site_width}]
-set y [expr {$core_margin + round(($band_height - [[$vector_sram getMaster] getHeight] / double($dbu)) / 2 / $row_height) * $row_height}]
+set y [expr {$core_margin + round(($band_height - [[$vector_sram getMaster] getHeight] / double($dbu)) / 2 / $common_pitch) * $common_pitch}]
 place_macro -macro_name [$vector_sram getName] -location [list $x $y] -orientation R0 -exact
 close $report
 
@@ -127,16 +137,18 @@ close $report
 # Keep-outs
 # ------------------------------------------------------------------
 
-# The pin sides of the window SRAMs face the channels and get no
-# keep-out, so that the channel rows stay 14 um wide and take taps.
+# The pin sides of the window SRAMs face the channels and keep out one
+# site only, so that the channel rows stay wide enough for taps. Without
+# that site the channel-row rails short to the SRAM edge.
 set keep_out [expr {round($halo * $dbu)}]
+set pin_side_keep_out [expr {round($site_width * $dbu)}]
 foreach inst $macros {
     $inst setPlacementStatus FIRM
     $inst setHalo $keep_out $keep_out $keep_out $keep_out
 }
 for {set lane 0} {$lane < 4} {incr lane} {
-    $window($lane,even) setHalo $keep_out $keep_out 0 $keep_out
-    $window($lane,odd)  setHalo 0 $keep_out $keep_out $keep_out
+    $window($lane,even) setHalo $keep_out $keep_out $pin_side_keep_out $keep_out
+    $window($lane,odd)  setHalo $pin_side_keep_out $keep_out $keep_out $keep_out
 }
 
 # Row pieces beside the ends of the SRAM row are too short for a tap and

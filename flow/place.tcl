@@ -182,10 +182,18 @@ global_connect
 # Repair
 # ------------------------------------------------------------------
 
+# scan_en is held constant by the functional constraints, and both the
+# port buffers and the electrical repair leave a constant net alone. It
+# is released here, so that its port gets a buffer and the top of its
+# tree is repaired for slew, and held again before timing repair.
+unset_case_analysis [get_ports scan_en]
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
+
 # The fanout limit is the flow's own; the constraints set none.
 set_max_fanout $fanout_limit [current_design]
 estimate_parasitics -placement
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup

@@ -58,6 +58,7 @@ report_tns -min
 # move are routed again at the end of the incremental session.
 global_route -start_incremental
 repair_timing -setup
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 10 -max_buffer_percent 40
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/route/congestion_repair.rpt

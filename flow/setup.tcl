@@ -35,6 +35,7 @@ read_liberty $lib_dir/fakeram_256x64.lib
 
 # RVT is present only for the port driver of the constraints.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R DFFHQx4* DFFL* DHL* DLL* ICG*}
+set hold_cells     {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 proc load_stage {stage} {
     read_db $::build_dir/$stage/$stage.odb

@@ -45,6 +45,38 @@ proc next_flop {net} {
     return ""
 }
 
+# A net that no longer reaches a load is removed, with every buffer,
+# inverter or tie cell that drove nothing else.
+proc remove_dead_net {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { return }
+    }
+    if {[llength [$net getBTerms]]} { return }
+    set drivers {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[regexp {^(BUF|INV|TIE)} [[$inst getMaster] getName]]} {
+            lappend drivers $inst
+        }
+    }
+    if {[llength $drivers] != [llength [$net getITerms]]} {
+        error "stitch: [$net getName] has drivers that are not buffers or ties"
+    }
+    odb::dbNet_destroy $net
+    foreach inst $drivers {
+        set inputs {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend inputs [$iterm getNet]
+            }
+        }
+        odb::dbInst_destroy $inst
+        foreach input $inputs {
+            remove_dead_net $input
+        }
+    }
+}
+
 # ------------------------------------------------------------------
 # Chains
 # ------------------------------------------------------------------
@@ -67,13 +99,32 @@ if {$sync_first eq "" || $sync_second eq ""} {
 
 # Sixteen bands from north to south, each run west to east, so that
 # chain 0 starts at the upper scan_in pin and ends at the upper scan_out.
+# Within a band the flops behind one clock gate follow each other, and
+# the groups go by their mean x. Neighbours on different branches of the
+# clock tree differ by up to 60 ps at FF, which each shift path between
+# them would make up in hold buffers.
 set flops [lsort -real -decreasing -index 2 $flops]
 set total [llength $flops]
 set chains {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set first [expr {$chain * $total / $chain_count}]
     set last  [expr {($chain + 1) * $total / $chain_count - 1}]
-    set band  [lsort -real -index 1 [lrange $flops $first $last]]
+    set groups [dict create]
+    foreach entry [lsort -real -index 1 [lrange $flops $first $last]] {
+        dict lappend groups [[[lindex $entry 0] findITerm CLK] getNet] $entry
+    }
+    set order {}
+    dict for {clock_net entries} $groups {
+        set sum 0.0
+        foreach entry $entries {
+            set sum [expr {$sum + [lindex $entry 1]}]
+        }
+        lappend order [list $clock_net [expr {$sum / [llength $entries]}]]
+    }
+    set band {}
+    foreach group [lsort -real -index 1 $order] {
+        lappend band {*}[dict get $groups [lindex $group 0]]
+    }
     set members {}
     foreach entry $band {
         set inst [lindex $entry 0]
@@ -98,21 +149,14 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         set previous [[$inst findITerm QN] getNet]
     }
 
-    # scan_out is tied low in the RTL until the chains exist.
+    # scan_out is tied low in the RTL until the chains exist. Its old
+    # driver (a buffer behind the shared tie cell) would keep the port's
+    # net name and drive it beside the chain in the written netlist.
     set bterm [$block findBTerm "scan_out\[$chain\]"]
     set old [$bterm getNet]
     if {$old ne "NULL"} {
         $bterm disconnect
-        foreach iterm [$old getITerms] {
-            set inst [$iterm getInst]
-            if {[string match TIE* [[$inst getMaster] getName]] && [llength [$old getITerms]] == 1} {
-                odb::dbInst_destroy $inst
-                break
-            }
-        }
-        if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
-            odb::dbNet_destroy $old
-        }
+        remove_dead_net $old
     }
     $bterm connect $previous
     puts $report [format "chain %2d  %5d flops  %s .. %s" $chain [llength $members] \
@@ -154,8 +198,8 @@ proc buffer_net {net limit prefix} {
         if {[llength $loads] <= $limit} break
         foreach group [split_loads $loads $limit] {
             set name "${prefix}_${level}_$::buffer_count"
-            set buffer [odb::dbInst_create $::block $::tree_buffer $name]
-            set branch [odb::dbNet_create $::block $name]
+            set buffer [odb::dbInst_create $::block $::tree_buffer ${name}_buffer]
+            set branch [odb::dbNet_create $::block ${name}_net]
             set x 0
             set y 0
             foreach entry $group {
@@ -180,3 +224,4 @@ puts "stitch: $buffer_count buffers on scan_en"
 global_connect
 
 save_stage stitch
+write_verilog -remove_cells TAPCELL_ASAP7_75t_L $build_dir/stitch/stitch.v

@@ -75,7 +75,14 @@ for {set lane 0} {$lane < 4 && [dict exists $window $lane even] && [dict exists 
     set even_box [$even getBBox]
     set odd_box  [$odd getBBox]
     check [expr {[$even getOrient] eq "MY" && [$odd getOrient] eq "R0"}] "lane $lane: even SRAM MY, odd SRAM R0"
-    check [expr {[$even_box yMax] == [$core yMax] && [$odd_box yMax] == [$core yMax]}] "lane $lane: SRAM pair on the north edge of the core"
+    # Lowered onto the M4 track grid, the pair ends less than one track
+    # pitch (48 nm) below the north edge of the core.
+    set gap_even [expr {[$core yMax] - [$even_box yMax]}]
+    set gap_odd  [expr {[$core yMax] - [$odd_box yMax]}]
+    check [expr {$gap_even == $gap_odd && $gap_even >= 0 && [um $gap_even] < 0.048}] \
+        [format "lane %d: SRAM pair on the north edge of the core, %.3f um below it" $lane [um $gap_even]]
+    check [expr {[$even_box yMin] % round(0.048 * $dbu) == 0 && [$odd_box yMin] % round(0.048 * $dbu) == 0}] \
+        "lane $lane: SRAM pair on the M4 track grid"
     check [expr {[$even_box xMin] >= $previous_right && [$even_box xMax] < [$odd_box xMin]}] "lane $lane: west to east in lane order, even west of odd"
     set channel [um [expr {[$odd_box xMin] - [$even_box xMax]}]]
     check [expr {$channel >= 13.5 && $channel <= 16.5}] [format "lane %d: channel %.2f um" $lane $channel]

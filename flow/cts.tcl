@@ -137,7 +137,7 @@ foreach sram $srams {
 
     set name "[string map {. _} [$sram getName]]_clock"
     set driver [odb::dbInst_create $block $driver_master $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block "${name}_net"]
     $net setSigType CLOCK
     set feed [[$nearest findITerm A] getNet]
     for {set level 0} {$level < $feed_levels} {incr level} {

@@ -18,29 +18,34 @@ global_connect
 # Core mesh
 # ------------------------------------------------------------------
 
-# The M9 straps are the block's supply pins. Their pitch of 12 um puts
-# at least one VDD and one VSS strap over every SRAM.
-
+# Narrow M5 and M6 straps take the rails up, and M7, M8 and M9 spread
+# the current. A stack from the rails straight to M9 would leave a pad
+# as wide as the M9 strap on M7, beyond M7's largest width of 0.64 um.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 4.4 -pitch 12.0 -offset 3.0
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.2   -pitch 10.8 -offset 1.5
+add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 2.0   -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 4.4   -pitch 12.0 -offset 3.0
 
-# Via stacks through M6/M7 and M8/M9 need a wider cut pitch than the
-# generator picks, or the V6 and V8 arrays break their spacing rules.
+# The generator's V6 and V8 arrays break the deck's cut spacing, so
+# those two connections get a wider cut pitch.
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.114 0.114}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # ------------------------------------------------------------------
 # SRAM supply pins
 # ------------------------------------------------------------------
 
-# M8 runs parallel to the rails and would cut off the via stacks of the
-# other net, so the M8 straps lie over the SRAMs only, where no rails run.
+# The M5 straps cross the SRAMs' M4 supply pins.
 define_pdn_grid -macro -name sram -cells {fakeram_256x128 fakeram_256x64} -voltage_domains CORE
-add_pdn_stripe -grid sram -layer M8 -width 1.6 -spacing 4.4 -pitch 12.0 -offset 3.0
-add_pdn_connect -grid sram -layers {M4 M9} -cut_pitch {0.114 0.114}
-add_pdn_connect -grid sram -layers {M8 M9} -cut_pitch {0.114 0.114}
+add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
 

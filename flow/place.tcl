@@ -136,7 +136,7 @@ foreach flop $flops {
         } else {
             set name "[$flop getName]_copy$copy"
             set driver [odb::dbInst_create $block [$flop getMaster] $name]
-            set group_net [odb::dbNet_create $block $name]
+            set group_net [odb::dbNet_create $block "${name}_net"]
             foreach pin {D CLK SE} {
                 [$driver findITerm $pin] connect [[$flop findITerm $pin] getNet]
             }
@@ -158,7 +158,7 @@ foreach flop $flops {
             if {$inverted_net eq ""} {
                 set name "[$flop getName]_invert$copy"
                 set gate [odb::dbInst_create $block $inverter $name]
-                set inverted_net [odb::dbNet_create $block $name]
+                set inverted_net [odb::dbNet_create $block "${name}_net"]
                 [$gate findITerm A] connect $group_net
                 [$gate findITerm Y] connect $inverted_net
                 $gate setLocation $x $y

@@ -5,11 +5,16 @@
 FLOW_BUILD := $(BUILD)/$(TOP)
 export FLOW_BUILD
 
+# Outline frozen with the RTL: 54% of the frozen netlist's cell and SRAM
+# area at 1.4:1. The floorplan stage still prints the derivation.
+CORE_SIZE ?= 211.194 150.930
+export CORE_SIZE
+
 STAGES      := floorplan pins grid taps scan global stitch place
 FLOW_COMMON := flow/setup.tcl constraints/func.sdc
 
 synth_inputs     := $(RTL_FILES) tools/synth.tcl constraints/func.sdc
-floorplan_inputs := $(FLOW_BUILD)/synth/synth.v
+floorplan_inputs := $(FLOW_BUILD)/synth/synth.v flow/flow.mk
 pins_inputs      := $(FLOW_BUILD)/floorplan/floorplan.odb
 grid_inputs      := $(FLOW_BUILD)/pins/pins.odb
 taps_inputs      := $(FLOW_BUILD)/grid/grid.odb

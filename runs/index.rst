@@ -21,6 +21,7 @@ P1     Detailed placement          6cf71d7       +66.0     0       n/a       0 (
 B1     Fixed-metal check before    trial flow    n/a       n/a     n/a       n/a       3,817  n/a
        routing (failed)
 B2     Detailed route, ECO         trial flow    +53.7     0       +6.1 FF   0         0      42,022
+F1     Sign-off PASS               dbbfc70       +33.8     0       +8.7 FF   0         0      34,480
 =====  ==========================  ============  ========  ======  ========  ========  =====  ===========
 
 The records are:
@@ -29,3 +30,7 @@ The records are:
 * ``p1-placement.rst``: the first placement of the full design.
 * ``b1-b2-back-end-trial.rst``: the first clock tree and route, and the
   floorplan faults that stopped it.
+* ``f1-signoff.rst``: the routed block and the whole sign-off run.
+
+``signoff.csv`` holds the main figures of run F1, written by the sign-off
+command, against which later runs are compared.

@@ -201,6 +201,12 @@ detailed_placement
 improve_placement
 check_placement
 
+# Unconstrained endpoints, unclocked registers and loops stop the flow.
+# Before stitching the scan inputs are tied, so the check waits until here.
+if {![check_setup -unconstrained_endpoints -no_clock -loops]} {
+    error "place: the constraints leave endpoints unconstrained or registers unclocked"
+}
+
 # ------------------------------------------------------------------
 # Reports
 # ------------------------------------------------------------------

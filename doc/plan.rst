@@ -184,9 +184,20 @@ low, the ``shift`` mode at 10 ns with ``scan_en`` high. Clock gates
 with an enable, and take ``scan_en`` as their test enable. The SRAM chip
 enables are held off while ``scan_en`` is high.
 
+One clock tree from ``clk`` reaches every register, with the clock
+gates inside it. The nine SRAM clock pins are taken off the tree before
+it is built, because they stand about 85 um north of the logic band and
+would see 160 ps of slew as leaves. Each is then driven by a BUFx12f
+beside its pin, fed from the ungated clock three buffer levels above the
+leaves, so that an SRAM is clocked about 50 ps ahead of the registers
+that write it, which covers the SRAM's hold time.
+
 Every flip-flop is a scan flip-flop (SDFH), stitched into 16 chains by
-location after global placement. The RTL declares ``scan_in`` and
-``scan_out``, with ``scan_out`` tied low until the chains are stitched.
+location after global placement. Within each band of the die the
+flip-flops behind one clock gate are stitched together, so that a chain
+seldom crosses between clock branches, which would need hold buffers.
+The RTL declares ``scan_in`` and ``scan_out``, with ``scan_out`` tied
+low until the chains are stitched. ``scan_en`` is buffered as a tree.
 
 7 Floorplan
 ===========

@@ -96,9 +96,9 @@ maximum latency over those blocks and fails if either differs from L.
 4 Results
 =========
 
-The sign-off command's bench, coverage and mutant checks were run at
-commit f679e05 (``signoff run --only lock,bench,coverage,mutants``). The
-figures are listed below.
+The sign-off command's bench, coverage and mutant checks were run in
+the whole sign-off run F1 at commit dbbfc70. The figures are listed
+below.
 
 ==========================  =============  ==========================
 Figure                      Result         Bound
@@ -128,3 +128,36 @@ the specification can see them.
   reaches only an assertion, and whose samples are rewritten by the
   aligned pass before the SAD unit reads them. Every port was equal to
   the unmutated design in 30 runs.
+
+5 Own checks
+============
+
+The checks below cover what the sign-off command does not measure.
+Each has a fault target that builds a bad input and fails unless the
+check fails on it, and each was seen to fail there. The results are
+from the layout of run F1 (commit dbbfc70).
+
+==================  ===========================================  =========================================
+Check               Result on run F1                             Bad input that made it fail
+==================  ===========================================  =========================================
+check-floorplan     40 items pass                                fill_data[5] and fill_data[6] swapped
+check-reset-x       No unknown control output in 200 cycles      RTL with the reset of res_valid removed
+                    after the minimum reset, on the RTL and on
+                    the routed netlist
+check-scan          16 chains, 9,704 flip-flops, every pattern   scan_in[3] and scan_in[4] swapped
+                    out after the chain's length
+check-fanout        Worst register drives 32 leaf loads          40 loads added to one register
+check-vt            SLVT is 3.1% of 34,480 cells                 Every LVT cell renamed to SLVT
+==================  ===========================================  =========================================
+
+The reset-state check judges ``fill_ready``, ``vec_ready`` and
+``res_valid``. The scan outputs are left out, because after stitching
+they carry datapath registers without reset, and they are covered by
+the scan shift check.
+
+The equivalence proof of the routed netlist with the project's own
+prover is open: it ends with no answer, with 445 registers unpaired,
+the copies made by the placement stage and their originals. The
+stitched netlist before cloning is proved equal to the RTL in CI, and
+the sign-off command's equivalence and RTL checks pass on the routed
+netlist.

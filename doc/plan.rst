@@ -257,14 +257,20 @@ edges at the height of the logic band. Signals are routed on M1 to M7.
 8 Power grid
 ============
 
-VDD and VSS run as M1 and M2 rails along the cell rows. M9 straps run
-north to south at a 12 um pitch over the whole core with via stacks down
-to the rails, and they are the block's supply pins. Over the SRAM row,
-M8 straps join the M9 straps to the SRAMs' M4 supply pins. M8 is left
-out over the logic band, because there its straps would lie parallel to
-the rails and block the other net's via stacks. The grid is judged by
-the static IR drop at the workload's power, with 3.5 mW for each window
-SRAM and 2 mW for the vector SRAM, against 3% of the supply.
+VDD and VSS run as M1 and M2 rails along the cell rows. The rails climb
+through narrow straps on M5 (0.12 um, 5.4 um pitch) and M6 (0.288 um,
+5.4 um pitch) to straps on M7 (0.544 um, 10.8 um pitch), M8 (1.6 um,
+10.8 um pitch) and M9 (1.6 um, 12 um pitch) over the whole core. The M9
+straps are the block's supply pins. A stack from the rails straight to
+M9 would leave an M7 pad as wide as the M9 strap, beyond the 0.64 um
+that M7 allows, so every stack ends on the M7 straps. The M5 straps
+cross the SRAMs' M4 supply pins and connect to them there. The vias
+from M6 to M7 and from M8 to M9 use a wider cut pitch than the grid
+generator picks, since its arrays break the cut spacing rules.
+
+The grid is judged by the static IR drop at the workload's power, with
+3.5 mW for each window SRAM and 2 mW for the vector SRAM, against 3% of
+the supply, fed over the M9 pins. Run F1 measured 1.07%.
 
 9 Timing budgets
 ================

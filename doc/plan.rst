@@ -225,6 +225,17 @@ SRAM row                        190.08 um     8 x 16.74 + 4 x 14.04
 Room at each end of the row     10.56 um      (211.19 - 190.08) / 2
 ==============================  ============  =================================
 
+7.1.1 Size
+~~~~~~~~~~
+
+The planned size of the block is about 35,000 placed cells, with a
+ceiling of 70,000 in the locked limits. The figure is measured, not
+estimated: run S1 synthesized 28,114 cells at FILTER_COLS 4, and run F1
+placed 34,480 cells (not counting 4,248 tap cells) once scan, clock
+tree, register copies and hold buffers were added. The outline of
+section 7.1 is frozen with the RTL, so the die of 215.514 x 155.250 um
+(33,458.5 um2) is also a goal of the limits, at most 33,460 um2.
+
 7.2 Macros
 ----------
 

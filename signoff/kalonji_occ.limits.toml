@@ -4,7 +4,7 @@
 
 kind  = "block"
 kit   = "asap7"
-cells = 100000    # size ceiling: twice the planned 50,000 placed cells
+cells = 70000     # size ceiling: twice the planned 35,000 placed cells
 
 # ------------------------------------------------------------------
 # Timing
@@ -108,3 +108,10 @@ max    = 16
 figure = "latency_spread_cycles"
 value  = "bench_max_latency_max_cycles - bench_min_latency_min_cycles"
 max    = 0
+
+# Outline frozen with the RTL: 54% starting utilization at 1.4:1 gives a
+# core of 211.194 x 150.930 um and, with 2.16 um margins, a die of
+# 215.514 x 155.250 um (33,458.5 um2), held for die cost
+[[goal]]
+figure = "die_area_um2"
+max    = 33460

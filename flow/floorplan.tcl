@@ -6,7 +6,14 @@ source flow/setup.tcl
 
 read_verilog $build_dir/synth/synth.v
 link_design kalonji_occ
-read_sdc constraints/func.sdc
+
+# The shift constraints are otherwise read only by sign-off. They are
+# read once here, ahead of the functional ones, so that their queries
+# pass the same check. The functional read then redefines the clock and
+# every delay. Nothing in this stage is timed, and the database keeps no
+# constraints.
+read_constraints $shift_sdc
+read_constraints $func_sdc
 source $platform_dir/setRC.tcl
 
 set block [ord::get_db_block]
@@ -155,5 +162,108 @@ for {set lane 0} {$lane < 4} {incr lane} {
 # are dropped. The limit is 12 um because one of 14 um also drops the
 # 14.04 um channel rows.
 cut_rows -row_min_width 12
+
+# ------------------------------------------------------------------
+# SRAM placement check
+# ------------------------------------------------------------------
+
+set planned([$vector_sram getName]) R0
+for {set lane 0} {$lane < 4} {incr lane} {
+    set planned([$window($lane,even) getName]) MY
+    set planned([$window($lane,odd) getName])  R0
+}
+
+set tech      [[ord::get_db] getTech]
+set core      [$block getCoreArea]
+set site_dbu  [expr {round($site_width * $dbu)}]
+set m4_tracks [dict create]
+foreach track [[$block findTrackGrid [$tech findLayer M4]] getGridY] {
+    dict set m4_tracks $track 1
+}
+
+# Each SRAM lies inside the core in its planned orientation, with every
+# signal pin centred on an M4 track. The pin side is the edge nearer the
+# mean pin position.
+set faults {}
+foreach inst $macros {
+    set name [$inst getName]
+    set box  [$inst getBBox]
+    set body($name) [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    set halo [$inst getHalo]
+    set keep($name) [expr {$halo eq "NULL" ? {0 0 0 0} : [list [$halo xMin] [$halo yMin] [$halo xMax] [$halo yMax]]}]
+
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        lappend faults "$name reaches outside the core"
+    }
+    if {[$inst getOrient] ne $planned($name)} {
+        lappend faults "$name stands in [$inst getOrient], not in $planned($name)"
+    }
+
+    set pin_x 0
+    set pin_count 0
+    set off_track {}
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+        set pin [$iterm getBBox]
+        incr pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+        incr pin_count
+        if {([$pin yMin] + [$pin yMax]) % 2 || ![dict exists $m4_tracks [expr {([$pin yMin] + [$pin yMax]) / 2}]]} {
+            lappend off_track [[$iterm getMTerm] getName]
+        }
+    }
+    if {$pin_count == 0} {
+        error "floorplan: $name shows no signal pins, so its placement cannot be judged"
+    }
+    if {[llength $off_track]} {
+        lappend faults "$name has [llength $off_track] signal pins off the M4 tracks, [lindex $off_track 0] first"
+    }
+    set pin_side($name) [expr {$pin_x / $pin_count < ([$box xMin] + [$box xMax]) / 2 ? "west" : "east"}]
+}
+
+# The west edge lies on the site grid, or against the east edge of a
+# neighbour. Two SRAMs may abut only where neither has its pins. Apart
+# from that, no SRAM reaches into another or into its halo.
+foreach inst $macros {
+    set name [$inst getName]
+    lassign $body($name) left bottom right top
+    if {($left - [$core xMin]) % $site_dbu == 0} continue
+    set against 0
+    foreach other $macros {
+        lassign $body([$other getName]) other_left other_bottom other_right other_top
+        if {$other_right == $left && $other_bottom < $top && $other_top > $bottom} {
+            set against 1
+        }
+    }
+    if {!$against} {
+        lappend faults "$name has its west edge at [expr {$left / double($dbu)}] um, off the site grid"
+    }
+}
+
+foreach inst $macros {
+    set name [$inst getName]
+    lassign $body($name) left bottom right top
+    foreach other $macros {
+        set other_name [$other getName]
+        if {$other_name eq $name} continue
+        lassign $body($other_name) other_left other_bottom other_right other_top
+        lassign $keep($other_name) halo_left halo_bottom halo_right halo_top
+        set abut [expr {$other_bottom < $top && $other_top > $bottom &&
+            (($right == $other_left && $pin_side($name) eq "west" && $pin_side($other_name) eq "east") ||
+             ($left == $other_right && $pin_side($name) eq "east" && $pin_side($other_name) eq "west"))}]
+        if {$abut} continue
+        if {$left < $other_right + $halo_right && $right > $other_left - $halo_left &&
+            $bottom < $other_top + $halo_top && $top > $other_bottom - $halo_bottom} {
+            lappend faults "$name reaches into $other_name or its halo"
+        }
+    }
+}
+
+foreach fault $faults {
+    puts "floorplan: $fault"
+}
+if {[llength $faults]} {
+    error "floorplan: [lindex $faults 0]"
+}
+puts "floorplan: [llength $macros] SRAMs inside the core, on the grid and clear of each other"
 
 save_stage floorplan

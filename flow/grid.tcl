@@ -13,6 +13,7 @@ add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 set_voltage_domain -name CORE -power VDD -ground VSS
 global_connect
+check_supply_pins grid
 
 # ------------------------------------------------------------------
 # Core mesh

@@ -218,6 +218,16 @@ report_design_area
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end > $build_dir/place/endpoints.txt
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {fanout} > $build_dir/place/paths.txt
 
+# ------------------------------------------------------------------
+# Supplies
+# ------------------------------------------------------------------
+
+# Register copies and repair buffers came after the grid stage, and
+# every cell now stands on the rails.
+check_supply_pins place
+check_power_grid -net VDD
+check_power_grid -net VSS
+
 save_stage place
 write_verilog $build_dir/place/place.v
 

@@ -37,11 +37,114 @@ read_liberty $lib_dir/fakeram_256x64.lib
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R DFFHQx4* DFFL* DHL* DLL* ICG*}
 set hold_cells     {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
+# ------------------------------------------------------------------
+# Constraints
+# ------------------------------------------------------------------
+
+# FUNC_SDC and SHIFT_SDC point a run at other copies of the constraints.
+set func_sdc  [expr {[info exists ::env(FUNC_SDC)]  ? $::env(FUNC_SDC)  : "constraints/func.sdc"}]
+set shift_sdc [expr {[info exists ::env(SHIFT_SDC)] ? $::env(SHIFT_SDC) : "constraints/shift.sdc"}]
+
+set object_queries {get_cells get_clocks get_lib_cells get_lib_pins get_libs get_nets get_pins get_ports}
+
+# A query that matches nothing only warns, and the constraint around it
+# then does nothing. The timer runs the file at global level, so only
+# queries at level 1 are written in the file. Those inside the sign-off
+# helper's procs, and the timer's own lookups with -quiet, are left out.
+proc note_query {command code result operation} {
+    if {[info level] == 1 && "-quiet" ni $command} {
+        lappend ::constraint_queries [list $command [llength $result]]
+    }
+}
+
+proc read_constraints {file} {
+    set ::constraint_queries {}
+    foreach query $::object_queries {
+        trace add execution $query leave note_query
+    }
+    set failed [catch {read_sdc $file} message options]
+    foreach query $::object_queries {
+        trace remove execution $query leave note_query
+    }
+    if {$failed} {
+        return -options $options $message
+    }
+
+    set channel [open $file]
+    set lines [split [read $channel] \n]
+    close $channel
+    set written [lsearch -all -regexp $lines {^[^#]*\[get_}]
+    if {[llength $written] && ![llength $::constraint_queries]} {
+        error "constraints: none of the object queries in $file was seen, so none could be judged"
+    }
+
+    set faults {}
+    foreach entry $::constraint_queries {
+        lassign $entry command count
+        if {$count > 0} continue
+        set numbers {}
+        foreach index $written {
+            if {[string first $command [lindex $lines $index]] >= 0} {
+                lappend numbers [expr {$index + 1}]
+            }
+        }
+        set where [expr {[llength $numbers] ? " line [join $numbers {, }]" : ""}]
+        set fault "$file$where: $command matches nothing"
+        if {$fault ni $faults} {
+            lappend faults $fault
+        }
+    }
+    foreach fault $faults {
+        puts "constraints: $fault"
+    }
+    if {[llength $faults]} {
+        error "constraints: [lindex $faults 0]"
+    }
+}
+
 proc load_stage {stage} {
     read_db $::build_dir/$stage/$stage.odb
-    read_sdc constraints/func.sdc
+    read_constraints $::func_sdc
     source $::platform_dir/setRC.tcl
     set_dont_use $::dont_use_cells
+}
+
+# ------------------------------------------------------------------
+# Supply pins
+# ------------------------------------------------------------------
+
+# The grid check follows the shapes of VDD and VSS only, so it passes a
+# supply pin that is on no net or on another one. Every power pin must
+# be on VDD and every ground pin on VSS.
+proc check_supply_pins {stage} {
+    set faults {}
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            switch [[$iterm getMTerm] getSigType] {
+                POWER   { set supply VDD }
+                GROUND  { set supply VSS }
+                default { continue }
+            }
+            incr count
+            set net [$iterm getNet]
+            set net_name [expr {$net eq "NULL" ? "no net" : [$net getName]}]
+            if {$net_name ne $supply} {
+                lappend faults "[$inst getName]/[[$iterm getMTerm] getName] is on $net_name, not on $supply"
+            }
+        }
+    }
+    if {$count == 0} {
+        error "$stage: no supply pins found, so none could be judged"
+    }
+    foreach fault [lrange $faults 0 19] {
+        puts "$stage: $fault"
+    }
+    if {[llength $faults]} {
+        set more [expr {[llength $faults] - 1}]
+        error "$stage: [lindex $faults 0][expr {$more ? ", and $more more" : ""}]"
+    }
+    puts "$stage: $count supply pins on VDD and VSS"
 }
 
 proc save_stage {stage} {

@@ -92,6 +92,29 @@ proc on_free_clock {inst} {
     }
 }
 
+# Lane channels lie between the even and the odd SRAM of each lane
+set channels {}
+foreach sram $srams {
+    if {[regexp {u_sram_even} [$sram getName]]} {
+        set odd [$block findInst [string map {u_sram_even u_sram_odd} [$sram getName]]]
+        lappend channels [expr {([[$sram getBBox] xMax] + [[$odd getBBox] xMin]) / 2}]
+    }
+}
+
+proc channel_x {x y} {
+    foreach sram $::srams {
+        set box [$sram getBBox]
+        if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+            set nearest [lindex $::channels 0]
+            foreach channel $::channels {
+                if {abs($channel - $x) < abs($nearest - $x)} { set nearest $channel }
+            }
+            return $nearest
+        }
+    }
+    return $x
+}
+
 set leaves {}
 foreach inst [$block getInsts] {
     if {![string match clkbuf_* [$inst getName]] || ![on_free_clock $inst]} continue
@@ -115,30 +138,40 @@ if {![llength $leaves]} {
 # which took 2,000 hold buffers off the SRAM inputs at no loss of setup.
 set feed_levels 3
 set driver_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-set drivers {}
+
+# SRAMs of one lane share a feed
+set groups {}
 foreach sram $srams {
-    set clock_pin [$sram findITerm clk]
-    set pin  [$clock_pin getBBox]
-    set box  [$sram getBBox]
-    set east [expr {[$pin xMin] > ([$box xMin] + [$box xMax]) / 2}]
-    set x [expr {$east ? [$pin xMax] + $dbu : [$pin xMin] - 2 * $dbu}]
-    set y [expr {[$pin yMin] - $dbu}]
+    set key [expr {[regexp {^(u_lane\d+)} [$sram getName] -> lane] ? $lane : [$sram getName]}]
+    dict lappend groups $key $sram
+}
+
+set drivers {}
+dict for {key members} $groups {
+    set targets {}
+    foreach sram $members {
+        set clock_pin [$sram findITerm clk]
+        set pin  [$clock_pin getBBox]
+        set box  [$sram getBBox]
+        set east [expr {[$pin xMin] > ([$box xMin] + [$box xMax]) / 2}]
+        set x [expr {$east ? [$pin xMax] + $dbu : [$pin xMin] - 2 * $dbu}]
+        set y [expr {[$pin yMin] - $dbu}]
+        lappend targets [list $sram $clock_pin $x $y]
+    }
+    set middle_x [expr {round([tcl::mathop::+ {*}[lmap target $targets {lindex $target 2}]] / double([llength $targets]))}]
+    set middle_y [expr {round([tcl::mathop::+ {*}[lmap target $targets {lindex $target 3}]] / double([llength $targets]))}]
 
     set nearest ""
     set best 0
     foreach entry $leaves {
         lassign $entry leaf leaf_x leaf_y
-        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        set distance [expr {abs($leaf_x - $middle_x) + abs($leaf_y - $middle_y)}]
         if {$nearest eq "" || $distance < $best} {
             set nearest $leaf
             set best $distance
         }
     }
 
-    set name "[string map {. _} [$sram getName]]_clock"
-    set driver [odb::dbInst_create $block $driver_master $name]
-    set net [odb::dbNet_create $block "${name}_net"]
-    $net setSigType CLOCK
     set feed [[$nearest findITerm A] getNet]
     for {set level 0} {$level < $feed_levels} {incr level} {
         foreach iterm [$feed getITerms] {
@@ -146,13 +179,56 @@ foreach sram $srams {
         }
         set feed [[$parent findITerm A] getNet]
     }
-    [$driver findITerm A] connect $feed
-    [$driver findITerm Y] connect $net
-    $clock_pin connect $net
-    $driver setLocation $x $y
-    $driver setPlacementStatus PLACED
-    lappend drivers [list $driver $x $y]
-    puts [format "%-32s fed beside %s, %.1f um away" [$sram getName] [$nearest getName] [expr {$best / double($dbu)}]]
+    foreach iterm [$feed getITerms] {
+        if {[$iterm isOutputSignal]} { set source [$iterm getInst] }
+    }
+    lassign [centre $source] source_x source_y
+
+    # The feed can stand 100 um from the SRAM clock pins, and a single
+    # wire that long reached 87 ps of slew at SS. Repeaters split the way
+    # across then up the lane channel into spans of 40 um at most. One
+    # that would land on an SRAM goes to the nearest lane channel.
+    set across [expr {abs($middle_x - $source_x)}]
+    set up     [expr {abs($middle_y - $source_y)}]
+    set length [expr {$across + $up}]
+    set spans  [expr {max(1, int(ceil($length / (40.0 * $dbu))))}]
+    set net $feed
+    for {set index 1} {$index < $spans} {incr index} {
+        set along [expr {$length * $index / double($spans)}]
+        if {$along <= $across} {
+            set x [expr {round($source_x + ($middle_x > $source_x ? 1 : -1) * $along)}]
+            set y $source_y
+        } else {
+            set x $middle_x
+            set y [expr {round($source_y + ($middle_y > $source_y ? 1 : -1) * ($along - $across))}]
+        }
+        set x [channel_x $x $y]
+        set name "${key}_clock_repeater$index"
+        set repeater [odb::dbInst_create $block $driver_master $name]
+        set output [odb::dbNet_create $block "${name}_net"]
+        $output setSigType CLOCK
+        [$repeater findITerm A] connect $net
+        [$repeater findITerm Y] connect $output
+        $repeater setLocation $x $y
+        $repeater setPlacementStatus PLACED
+        set net $output
+    }
+
+    foreach target $targets {
+        lassign $target sram clock_pin x y
+        set name "[string map {. _} [$sram getName]]_clock"
+        set driver [odb::dbInst_create $block $driver_master $name]
+        set output [odb::dbNet_create $block "${name}_net"]
+        $output setSigType CLOCK
+        [$driver findITerm A] connect $net
+        [$driver findITerm Y] connect $output
+        $clock_pin connect $output
+        $driver setLocation $x $y
+        $driver setPlacementStatus PLACED
+        lappend drivers [list $driver $x $y]
+        puts [format "%-32s fed beside %s, %.1f um from the feed, %d repeaters" \
+            [$sram getName] [$nearest getName] [expr {$length / double($dbu)}] [expr {$spans - 1}]]
+    }
 }
 global_connect
 detailed_placement
@@ -174,7 +250,7 @@ foreach entry $drivers {
 
 # Port budgets follow the built tree from here on.
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_constraints $func_sdc
 estimate_parasitics -placement
 
 # Hold is repaired 10 ps past the limit, since sign-off's extraction

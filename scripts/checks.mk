@@ -1,5 +1,5 @@
 # ==================================================================
-# checks.mk   Fanout and Vt checks, gate-level cell models
+# checks.mk   Fanout, Vt and clock slew checks, cell models
 # ==================================================================
 
 BUILD         ?= build
@@ -13,8 +13,11 @@ CHECK_TIMEOUT ?= 1200
 LAYOUT_DEF    := $(BUILD)/$(TOP)/final/final.def
 FANOUT_DEF    ?= $(LAYOUT_DEF)
 VT_DEF        ?= $(LAYOUT_DEF)
+SLEW_DEF      ?= $(LAYOUT_DEF)
+SLEW_SPEF_DIR ?= $(BUILD)/signoff/$(TOP)/parasitics
 
 .PHONY: check-fanout check-fanout-fault check-vt check-vt-fault
+.PHONY: check-clock-slew check-clock-slew-fault
 
 # ------------------------------------------------------------------
 # Verdicts
@@ -75,6 +78,37 @@ check-vt-fault:
 	@timeout $(CHECK_TIMEOUT) $(PYTHON) scripts/check_vt.py $(CHECKS)/vt_fault/fault.def \
 	  > $(CHECKS)/vt_fault/check.log 2>&1; \
 	$(call check_caught,check-vt,$(CHECKS)/vt_fault/check.log)
+
+# ------------------------------------------------------------------
+# Clock slew
+# ------------------------------------------------------------------
+
+clock_slew = CHECK_DEF=$(1) CHECK_SPEF_DIR=$(SLEW_SPEF_DIR) CHECK_OUT=$(2) \
+	$(layout_tcl) scripts/check_clock_slew.tcl > $(2)/check.log 2>&1
+
+check-clock-slew:
+	@rm -rf $(CHECKS)/clock_slew && mkdir -p $(CHECKS)/clock_slew
+	@$(call clock_slew,$(SLEW_DEF),$(CHECKS)/clock_slew); \
+	$(call check_pass,check-clock-slew,$(CHECKS)/clock_slew/check.log)
+
+# The layout copy keeps every net name, so it is timed with the
+# parasitics extracted from the original. The weakened buffer must be
+# among the offenders, because a layout that fails already would fail
+# the copy too.
+check-clock-slew-fault:
+	@rm -rf $(CHECKS)/clock_slew_fault && mkdir -p $(CHECKS)/clock_slew_fault
+	@CHECK_DEF=$(SLEW_DEF) CHECK_FAULT=clock_downsize CHECK_OUT=$(CHECKS)/clock_slew_fault/fault.def \
+	  $(layout_tcl) scripts/layout_fault.tcl > $(CHECKS)/clock_slew_fault/fault.log 2>&1 \
+	  || { cat $(CHECKS)/clock_slew_fault/fault.log; exit 1; }
+	@grep '^fault:' $(CHECKS)/clock_slew_fault/fault.log
+	@$(call clock_slew,$(CHECKS)/clock_slew_fault/fault.def,$(CHECKS)/clock_slew_fault); \
+	$(call check_caught,check-clock-slew,$(CHECKS)/clock_slew_fault/check.log)
+	@buffer=$$(sed -n 's/^fault: \([^ ]*\) .*/\1/p' $(CHECKS)/clock_slew_fault/fault.log); \
+	if test -n "$$buffer" && grep -qF " $$buffer/Y" $(CHECKS)/clock_slew_fault/check.log; then \
+	  echo "check-clock-slew-fault: $$buffer/Y is listed over the limit"; \
+	else \
+	  echo "check-clock-slew-fault: the weakened buffer is not listed over the limit"; exit 1; \
+	fi
 
 # ------------------------------------------------------------------
 # Cell models for gate-level simulation

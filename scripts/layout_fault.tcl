@@ -60,6 +60,27 @@ switch $fault {
         }
         puts "fault: 40 loads added to [$register getName]"
     }
+    clock_downsize {
+        # The strongest tree buffer with the most loads becomes a BUFx2.
+        # Net and pin names stay, so the extracted parasitics still fit.
+        set chosen ""
+        set most 0
+        foreach inst [$block getInsts] {
+            set master_name [[$inst getMaster] getName]
+            if {![string match clkbuf_* [$inst getName]] || ![regexp {^BUFx(12|16|24)} $master_name]} continue
+            set loads [expr {[llength [[[$inst findITerm Y] getNet] getITerms]] - 1}]
+            if {$loads > $most} {
+                set chosen $inst
+                set most $loads
+            }
+        }
+        if {$chosen eq ""} {
+            error "fault: no clock tree buffer of BUFx12 or stronger"
+        }
+        set old_master [[$chosen getMaster] getName]
+        $chosen swapMaster [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+        puts "fault: [$chosen getName] ($old_master, $most loads) swapped for BUFx2_ASAP7_75t_L"
+    }
     default {
         error "fault: unknown fault $fault"
     }

@@ -13,7 +13,8 @@ SRAM_MODELS    = $(if $(wildcard tb/models/*.sv),tb/occ_tb_pkg.sv $(wildcard tb/
 RESET_NETLIST ?=
 SCAN_DEF      ?= $(LAYOUT_DEF)
 
-.PHONY: check-reset-x check-reset-x-fault check-scan check-scan-fault
+.PHONY: check-reset-x check-reset-x-fault check-reset-start check-reset-start-fault
+.PHONY: check-scan check-scan-fault
 
 # ------------------------------------------------------------------
 # Four-state reset
@@ -37,6 +38,65 @@ check-reset-x-fault: $(CELL_MODELS)
 	@$(call reset_sim,$(patsubst rtl/occ_res_out.sv,$(RESET_FAULT_FILE),$(RTL_FILES))) \
 	  > $(CHECKS)/reset_fault/check.log 2>&1; \
 	$(call check_caught,check-reset-x,$(CHECKS)/reset_fault/check.log)
+
+# ------------------------------------------------------------------
+# Minimum reset from a random start state
+# ------------------------------------------------------------------
+
+RESET_START_NETLIST ?= $(LAYOUT_DEF:.def=.v)
+RESET_START_SEEDS   ?= 1 2 3 4 5 6 7 8
+RESET_START_DIR     := $(CHECKS)/reset_start
+
+# The design's own assertions are dropped because the random state
+# trips them in the cycles before the reset reaches the core.
+start_sim = $(POPPY_SIM) --top reset_start_tb --two-state=random:$(1) --two-state-module $(TOP) \
+	--two-state-no-assert $(SRAM_MODELS) $(CELL_MODELS) $(2) tests/reset_start_tb.sv +seed=$(1)
+
+# $(call start_runs,LABEL,DESIGN_FILES,OUT_DIR): one run a seed, counted in runs and fails
+start_runs = for seed in $(RESET_START_SEEDS); do \
+	  log=$(3)/$(1)_$$seed.log; runs=$$((runs + 1)); \
+	  $(call start_sim,$$seed,$(2)) > $$log 2>&1; status=$$?; \
+	  if test $$status -eq 0 && grep -q '^reset-start: PASS' $$log; then \
+	    echo "$(1) $$(grep '^reset-start: PASS' $$log)"; \
+	  else \
+	    fails=$$((fails + 1)); \
+	    echo "$(1) seed $$seed: not passed, exit status $$status, log in $$log"; \
+	    grep -m 4 'reset-start: ' $$log; \
+	  fi; \
+	done
+
+start_verdict = if test $$runs -ge $(1) && test $$fails -eq 0; then \
+	  echo "check-reset-start: PASS, $$runs runs from random start states"; \
+	else \
+	  echo "check-reset-start: FAIL, $$fails of $$runs runs not passed"; exit 1; \
+	fi
+
+start_inputs = test $(words $(RESET_START_SEEDS)) -ge 8 \
+	  || { echo "check-reset-start: $(words $(RESET_START_SEEDS)) seeds given, 8 are needed"; exit 1; }; \
+	test -n "$(RTL_FILES)" || { echo "check-reset-start: no design files in design.json"; exit 1; }
+
+check-reset-start: $(CELL_MODELS)
+	@$(start_inputs)
+	@test -f $(RESET_START_NETLIST) || { echo "check-reset-start: no netlist at $(RESET_START_NETLIST)"; exit 1; }
+	@rm -rf $(RESET_START_DIR) && mkdir -p $(RESET_START_DIR)
+	@( runs=0; fails=0; \
+	  $(call start_runs,rtl,$(RTL_FILES),$(RESET_START_DIR)); \
+	  $(call start_runs,netlist,$(RESET_START_NETLIST),$(RESET_START_DIR)); \
+	  $(call start_verdict,16) ) > $(RESET_START_DIR)/check.log 2>&1; \
+	$(call check_pass,check-reset-start,$(RESET_START_DIR)/check.log)
+
+# vec_ready of a copy of the vector FIFO loses its port reset.
+START_FAULT_FILE := $(CHECKS)/reset_start_fault/occ_vec_fifo.sv
+
+check-reset-start-fault: $(CELL_MODELS)
+	@$(start_inputs)
+	@rm -rf $(CHECKS)/reset_start_fault && mkdir -p $(CHECKS)/reset_start_fault
+	@sed "s/vec_ready <= 1'b0;/vec_ready <= ~\&skid_valid_next;/" rtl/occ_vec_fifo.sv > $(START_FAULT_FILE)
+	@! cmp -s rtl/occ_vec_fifo.sv $(START_FAULT_FILE) || { echo "check-reset-start-fault: fault not placed"; exit 1; }
+	@( runs=0; fails=0; \
+	  $(call start_runs,rtl,$(patsubst rtl/occ_vec_fifo.sv,$(START_FAULT_FILE),$(RTL_FILES)),$(CHECKS)/reset_start_fault); \
+	  $(call start_verdict,8) ) > $(CHECKS)/reset_start_fault/check.log 2>&1; \
+	$(call check_caught,check-reset-start,$(CHECKS)/reset_start_fault/check.log)
 
 # ------------------------------------------------------------------
 # Scan shift

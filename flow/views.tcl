@@ -3,28 +3,45 @@
 # ==================================================================
 
 set ::clock_tree_built 1
-set corner [string tolower $::env(VIEW_CORNER)]
-source flow/setup.tcl
+set corner       [string tolower $::env(VIEW_CORNER)]
+set upper        [string toupper $corner]
+set platform_dir $::env(PLATFORM_DIR)
+set build_dir    $::env(FLOW_BUILD)
+set lib_dir      $platform_dir/lib/NLDM
+
+set_thread_count 4
 
 set views $build_dir/views
 file mkdir $views
 
 # ------------------------------------------------------------------
-# Corner
+# Physical views
 # ------------------------------------------------------------------
 
-# Only this corner's scene exists in the session. With several loaded,
-# the fast model takes the slow clock-to-output and hides hold at the
-# top level.
-set upper [string toupper $corner]
-if {$upper ne "SS"} {
-    foreach vt {LVT SLVT} {
-        foreach group {AO INVBUF OA SIMPLE} {
-            read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${upper}_nldm_*.lib.gz]] 0]
-        }
-        read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${upper}_nldm_220123.lib
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+read_lef $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+read_lef $platform_dir/lef/fakeram_256x128.lef
+read_lef $platform_dir/lef/fakeram_256x64.lef
+
+# ------------------------------------------------------------------
+# Corner libraries
+# ------------------------------------------------------------------
+
+# Only this corner is read, so the shared stage setup, which always
+# loads SS, is not sourced here. The first library read sets the
+# model's units and the last one its nominal voltage and temperature.
+# The SRAM views (ns, pF, typical) therefore go between the flavours.
+foreach vt {LVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE} {
+        read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${upper}_nldm_*.lib.gz]] 0]
     }
-    read_liberty [glob $lib_dir/asap7sc7p5t_INVBUF_RVT_${upper}_nldm_*.lib.gz]
+    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${upper}_nldm_220123.lib
+
+    if {$vt eq "LVT"} {
+        read_liberty $lib_dir/fakeram_256x128.lib
+        read_liberty $lib_dir/fakeram_256x64.lib
+    }
 }
 
 # ------------------------------------------------------------------
@@ -32,8 +49,8 @@ if {$upper ne "SS"} {
 # ------------------------------------------------------------------
 
 # The model is timed from a copy of the constraints without
-# set_driving_cell, which the model writer would otherwise add to
-# every arc from the ports (about 25 ps).
+# set_driving_cell, so that no port driver is counted into its arcs.
+# The top level adds its own drivers.
 set source [open constraints/func.sdc]
 set copy   [open $views/model.sdc w]
 foreach line [split [read $source] \n] {
@@ -47,7 +64,7 @@ close $copy
 read_db $build_dir/final/final.odb
 read_sdc $views/model.sdc
 source $platform_dir/setRC.tcl
-define_scene $corner -liberty [lmap lib [get_libs "*_${upper}_* fakeram*"] {get_name $lib}]
+define_scene $corner -liberty [lmap lib [get_libs *] {get_name $lib}]
 
 # ------------------------------------------------------------------
 # Parasitics

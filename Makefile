@@ -29,6 +29,8 @@ function-ci:
 
 # Own checks: reset state, scan shift, fanout, Vt mix
 -include scripts/checks.mk
+-include scripts/views.mk
+-include scripts/reports.mk
 -include tools/checks.mk
 
 # ------------------------------------------------------------------
@@ -44,10 +46,14 @@ ci:
 own-checks:
 	$(MAKE) check-floorplan check-floorplan-fault
 	$(MAKE) check-reset-x check-reset-x-fault
+	$(MAKE) check-reset-start check-reset-start-fault
 	$(MAKE) check-scan check-scan-fault
 	$(MAKE) check-fanout check-fanout-fault
 	$(MAKE) check-vt check-vt-fault
+	$(MAKE) check-clock-slew check-clock-slew-fault
+	$(MAKE) check-views check-views-fault
 
 signoff: final gds views
 	signoff run $(CONFIG) -j 8 --out $(BUILD)/signoff/$(TOP)
 	$(MAKE) own-checks
+	$(MAKE) reports

@@ -37,29 +37,68 @@ run_reference = gatesyn ref --top $(TOP) --lib $(PLATFORM_DIR)/lib/NLDM/asap7sc7
 
 # The checker refuses paths through links and inputs in its own folder,
 # so it runs in the real build folder with its inputs one level down.
-# $(call run_equiv,NAME,NETLIST,MODE): proves NETLIST against the RTL
 EQUIV_DIR = $(realpath $(BUILD))/$(TOP)/$(1)
+EQUIV_JOB = sed -e 's|@LIB_DIR@|$(PLATFORM_DIR)/lib/NLDM|g' -e 's|@MODE@|reset|' tools/$(1).yaml > $(2)
 
-define run_equiv
+# $(call equiv_inputs,NAME,NETLIST,FILE): reference, stages and the netlist
+define equiv_inputs
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
 	$(call run_reference,$(EQUIV_DIR)/in)
-	$(PYTHON) tools/strip_port.py $(2) scan_out $(EQUIV_DIR)/in/netlist.v
 	cp -r $(BUILD)/$(TOP)/synth/stages $(EQUIV_DIR)/in/stages
-	sed -e 's|@LIB_DIR@|$(PLATFORM_DIR)/lib/NLDM|g' -e 's|@MODE@|$(3)|' $(if $(filter settled,$(3)),-e '/^reset/d') \
-	    tools/equiv.yaml > $(EQUIV_DIR)/job.yaml
+	$(PYTHON) tools/strip_port.py $(2) scan_out $(EQUIV_DIR)/in/$(3)
+endef
+
+# $(call run_equiv,NAME,NETLIST): proves NETLIST against the RTL
+define run_equiv
+	$(call equiv_inputs,$(1),$(2),netlist.v)
+	$(call EQUIV_JOB,equiv,$(EQUIV_DIR)/job.yaml)
 	cd $(EQUIV_DIR) && eqcheck --config job.yaml > proof.log 2>&1
 endef
 
-.PHONY: equiv equiv-place
+# $(call run_equiv_layout,NAME,NETLIST): two proofs, the merged netlist
+# against the RTL, then the layout netlist against the merged one
+define run_equiv_layout
+	$(call equiv_inputs,$(1),$(2),layout.v)
+	$(PYTHON) tools/merge_copies.py $(EQUIV_DIR)/in/layout.v $(EQUIV_DIR)/in/netlist.v $(EQUIV_DIR)/in/copies
+	$(call EQUIV_JOB,equiv,$(EQUIV_DIR)/job.yaml)
+	$(call EQUIV_JOB,equiv_copies,$(EQUIV_DIR)/copies.yaml)
+	cd $(EQUIV_DIR) && eqcheck --config job.yaml > proof.log 2>&1
+	cd $(EQUIV_DIR) && eqcheck --config copies.yaml > copies.log 2>&1
+endef
+
+.PHONY: equiv equiv-place equiv-place-fault equiv-routed
 
 # The stitched netlist is the last one before register copies: its
 # registers pair one to one with the RTL's.
 equiv: $(BUILD)/$(TOP)/stitch/stitch.odb
-	$(call run_equiv,equiv,$(BUILD)/$(TOP)/stitch/stitch.v,reset)
+	$(call run_equiv,equiv,$(BUILD)/$(TOP)/stitch/stitch.v)
 
-# The placed netlist holds copies of registers (<register>_copyN). Mode
-# settled is the checker's mode for copied registers, and it takes no
-# reset. The checker pairs none of these copies, and the proof ends with
-# exit code 2 (no answer), so this target fails.
 equiv-place: $(BUILD)/$(TOP)/place/place.odb
-	$(call run_equiv,equiv_place,$(BUILD)/$(TOP)/place/place.v,settled)
+	$(call run_equiv_layout,equiv_place,$(BUILD)/$(TOP)/place/place.v)
+
+# No prerequisite, so that the target never starts the back end. The
+# sign-off target builds the final layout before it.
+equiv-routed:
+	@test -f $(BUILD)/$(TOP)/final/final.v || { echo "equiv-routed: no netlist at $(BUILD)/$(TOP)/final/final.v"; exit 1; }
+	$(call run_equiv_layout,equiv_routed,$(BUILD)/$(TOP)/final/final.v)
+
+# The first AND gate of the placed netlist becomes an OR. The merged
+# netlist keeps the gate, so the proof against the RTL must end in
+# exit code 1 (not equivalent).
+EQUIV_FAULT := $(BUILD)/$(TOP)/equiv_fault_input/place.v
+
+equiv-place-fault: $(BUILD)/$(TOP)/place/place.odb
+	@mkdir -p $(dir $(EQUIV_FAULT))
+	sed -E '0,/^ AND2x2_ASAP7_75t_L /s// OR2x2_ASAP7_75t_L /' $(BUILD)/$(TOP)/place/place.v > $(EQUIV_FAULT)
+	@! cmp -s $(BUILD)/$(TOP)/place/place.v $(EQUIV_FAULT) || { echo "equiv-place-fault: fault not placed"; exit 1; }
+	$(call equiv_inputs,equiv_fault,$(EQUIV_FAULT),layout.v)
+	$(PYTHON) tools/merge_copies.py $(call EQUIV_DIR,equiv_fault)/in/layout.v $(call EQUIV_DIR,equiv_fault)/in/netlist.v \
+	    $(call EQUIV_DIR,equiv_fault)/in/copies
+	$(call EQUIV_JOB,equiv,$(call EQUIV_DIR,equiv_fault)/job.yaml)
+	@cd $(call EQUIV_DIR,equiv_fault) && eqcheck --config job.yaml > proof.log 2>&1; status=$$?; \
+	grep -h 'Verdict' proof.log; \
+	if test $$status -eq 1; then \
+	  echo "equiv-place-fault: the proof failed with exit code 1 on the changed gate, as it must"; \
+	else \
+	  echo "equiv-place-fault: exit code $$status on the changed gate, not 1"; exit 1; \
+	fi

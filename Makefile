@@ -27,7 +27,7 @@ function-ci:
 -include flow/flow.mk
 -include flow/back.mk
 
-# Own checks: reset state, scan shift, fanout, Vt mix
+# Own checks and reports
 -include scripts/checks.mk
 -include scripts/views.mk
 -include scripts/reports.mk
@@ -52,8 +52,10 @@ own-checks:
 	$(MAKE) check-vt check-vt-fault
 	$(MAKE) check-clock-slew check-clock-slew-fault
 	$(MAKE) check-views check-views-fault
+	$(MAKE) equiv-place-fault
 
 signoff: final gds views
 	signoff run $(CONFIG) -j 8 --out $(BUILD)/signoff/$(TOP)
+	$(MAKE) equiv-routed
 	$(MAKE) own-checks
 	$(MAKE) reports

@@ -3,17 +3,17 @@ kalonji_occ,bench_block_cycles,64
 kalonji_occ,bench_latency_max_cycles,13
 kalonji_occ,bench_latency_min_cycles,13
 kalonji_occ,blocks_per_us,16.5695
-kalonji_occ,cell_area_um2,5912.82
+kalonji_occ,cell_area_um2,5958.74
 kalonji_occ,core_area_um2,31875.5
 kalonji_occ,die_area_um2,33458.5
 kalonji_occ,excepted_endpoints,4
 kalonji_occ,exceptions,6
-kalonji_occ,hold_slack_ns,0.008685
+kalonji_occ,hold_slack_ns,0.00861
 kalonji_occ,latency_spread_cycles,0
 kalonji_occ,max_delays_ns,10.943
 kalonji_occ,period_ns,0.943
-kalonji_occ,power_mw,70.5547
-kalonji_occ,setup_slack_ns,0.033829
+kalonji_occ,power_mw,70.5683
+kalonji_occ,setup_slack_ns,0.064148
 kalonji_occ,synth_cells,28105
 kalonji_occ,timed_endpoints,41585
-kalonji_occ,wire_length_um,269496
+kalonji_occ,wire_length_um,269345

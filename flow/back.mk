@@ -58,8 +58,13 @@ $(FLOW_BUILD)/views/inputs.sha: $(views_inputs) FORCE
 $(FLOW_BUILD)/views/kalonji_occ_%.lib: $(FLOW_BUILD)/views/inputs.sha
 	VIEW_CORNER=$* $(call run_stage,views,$(FLOW_BUILD)/views/views_$*.log)
 
+# The constraints of each mode, as read on the final layout
+$(FLOW_BUILD)/views/kalonji_occ_%.sdc: $(FLOW_BUILD)/views/inputs.sha flow/mode_sdc.tcl constraints/%.sdc
+	VIEW_MODE=$* $(call run_stage,mode_sdc,$(FLOW_BUILD)/views/sdc_$*.log)
+
 .NOTPARALLEL: views
-views: $(foreach corner,$(VIEW_CORNERS),$(FLOW_BUILD)/views/kalonji_occ_$(corner).lib)
+views: $(foreach corner,$(VIEW_CORNERS),$(FLOW_BUILD)/views/kalonji_occ_$(corner).lib) \
+       $(foreach mode,func shift,$(FLOW_BUILD)/views/kalonji_occ_$(mode).sdc)
 
 # ------------------------------------------------------------------
 # ECO

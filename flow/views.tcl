@@ -82,7 +82,6 @@ write_timing_model -scene $corner -library_name kalonji_occ_$corner -cell_name k
 
 if {$corner eq "ss"} {
     write_abstract_lef -bloat_occupied_layers $views/kalonji_occ.lef
-    file copy -force $build_dir/final/final.sdc $views/kalonji_occ.sdc
 }
 
 # ------------------------------------------------------------------

@@ -188,9 +188,13 @@ One clock tree from ``clk`` reaches every register, with the clock
 gates inside it. The nine SRAM clock pins are taken off the tree before
 it is built, because they stand about 85 um north of the logic band and
 would see 160 ps of slew as leaves. Each is then driven by a BUFx12f
-beside its pin, fed from the ungated clock three buffer levels above the
-leaves, so that an SRAM is clocked about 50 ps ahead of the registers
-that write it, which covers the SRAM's hold time.
+beside its pin. The two SRAMs of a lane share a feed on the ungated
+clock, three buffer levels above the register leaf nearest to the pair,
+and BUFx12f repeaters split the way from that feed into spans of 40 um
+at most, across and then up the lane channel, so that no clock pin sees
+more than 60 ps of slew at SS. The SRAM edge then comes about 20 ps
+after that of the registers which write it at FF, and hold buffers on
+the SRAM inputs cover the SRAM's hold time of 50 ps.
 
 Every flip-flop is a scan flip-flop (SDFH), stitched into 16 chains by
 location after global placement. Within each band of the die the

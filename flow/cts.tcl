@@ -133,9 +133,10 @@ if {![llength $leaves]} {
 # The feed is taken three buffers above that leaf. The registers of the
 # free clock hang as deep in the tree as those behind the clock gates,
 # and a driver on the leaf's own input clocked the SRAMs about 48 ps
-# after the registers that write them, against 50 ps of SRAM hold. From
-# three stages up, the SRAM edge comes about 50 ps (SS) ahead of theirs,
-# which took 2,000 hold buffers off the SRAM inputs at no loss of setup.
+# after the registers that write them, against 50 ps of SRAM hold. With
+# the repeaters below, the SRAM edge comes about 20 ps after theirs at
+# FF. A feed one level higher saved 210 hold buffers but cost 20 ps of
+# setup.
 set feed_levels 3
 set driver_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 

@@ -70,7 +70,7 @@ R13   high      PHASE 0, bx 4, fg_x = 512, bg_x = -512:     The check compares t
 2 Finding with no change
 ========================
 
-The size ceiling of the locked limits allows 150,000 synthesized cells,
-three times the planned count. It stays as a ceiling, because synthesis
+The size ceiling of the locked limits allows 105,000 synthesized cells,
+three times the planned count of 35,000. It stays as a ceiling, because synthesis
 settings alone move the count by half. The planned size is held by
 FILTER_COLS and by the cell counts per unit in the run records.

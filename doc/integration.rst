@@ -8,66 +8,259 @@ Kalonji-OCC integration notes
 
 Kalonji-OCC is delivered as one ASAP7 hard macro of 215.514 x 155.250
 um, with every stream pin on its south edge facing the frame cache and
-the interpolator. This document lists the views that the build writes
-and what the top level must provide. The ports and their behaviour are
-given in the interface document (Kalonji-OCC interface).
+the interpolator. This datasheet gives the views that the build writes
+and what the top level needs beyond them. The ports and their behaviour
+are given in the interface document (Kalonji-OCC interface). Every
+figure below comes from run F2 unless another run is named, and the
+figures that involve SRAM timing are estimates (section 9).
 
 1 Views
 =======
 
-``make final gds views`` writes the views below into
-``build/kalonji_occ/``. None of them is committed, because each is
-rebuilt from the committed sources.
+``make views`` writes the views below from the final database, and
+``make signoff`` builds them before it runs the sign-off command. None
+of them is committed, because each is rebuilt from the committed
+sources.
 
 ======================================  ===============================================
 File                                    Content
 ======================================  ===============================================
-final/final.gds                         Layout, cells as instances, streamed with the
-                                        platform's layer map. The SRAMs are black boxes
-                                        of the platform.
-views/kalonji_occ.lef                   Abstract with pins, obstructions and the M9
-                                        supply straps
-views/kalonji_occ_ss.lib                Timing model at SS, 0.63 V, 100 C
-views/kalonji_occ_ff.lib                Timing model at FF (hold at the top level)
-views/kalonji_occ_tt.lib                Timing model at TT
+final/final.gds                         Layout, with the nine SRAMs referenced as
+                                        cells of the platform (fakeram_256x128,
+                                        fakeram_256x64)
+views/kalonji_occ.lef                   Abstract, die size, pins, M9 supply pins,
+                                        obstructions on every layer
+views/kalonji_occ_ss.lib                Timing model at SS, 0.63 V, 100 C (setup)
+views/kalonji_occ_ff.lib                Timing model at FF, 0.77 V, 0 C (hold)
+views/kalonji_occ_tt.lib                Timing model at TT, 0.70 V, 25 C
 final/final.v                           Netlist without fill and taps
 views/kalonji_occ_{ss,tt,ff}.spef       Extracted parasitics for each corner
-final/final.sdc                         Constraints of the ``func`` mode as applied
-constraints/func.sdc, shift.sdc         Constraints by mode, in the repository
+views/kalonji_occ_func.sdc              Constraints of mode ``func`` as applied to the
+                                        final layout, clock propagated
+views/kalonji_occ_shift.sdc             Constraints of mode ``shift`` as applied
+constraints/func.sdc, shift.sdc         Constraints by mode, as written
 ======================================  ===============================================
 
-Each timing model is written in a session with one corner loaded, from
-the constraints without their driving cell, so that the clock port's
-driver is not counted into every arc. Every figure in these models that
-rests on the SRAM timing is an estimate, because the SRAMs have a
-typical-only timing view, which is derated by 10% at every corner.
+Each timing model is written in a session of its own with only its
+corner's libraries loaded, from the functional constraints without
+their driving cell. The own check ``check-views`` holds the views to
+the layout and to the block's own timing (section 8).
 
-2 Clock and reset
-=================
+2 Pins
+======
 
-The block has one clock pin, ``clk``, and one tree inside it, which also
-clocks the nine SRAMs. The top level sees the insertion delay in the
-timing models. ``rst_n`` is asynchronous and is synchronized inside.
-It must be low for at least three clock cycles. The reset of the block
-alone, while its neighbours run, is described in the interface
-document, section 1.
+The stream pins stand on the south edge on M5 at a pitch of 0.48 um,
+bus bits LSB first from west to east. The clock, reset and scan inputs
+stand on the west edge and the scan outputs on the east edge, on M4 at
+a pitch of 1.92 um. The table below gives each interface with the
+centre of its first and last pin, measured from the die's south-west
+corner.
 
-3 Test
+=========  ==========  =====  ========================  ===========  ===========
+Interface  Edge        Layer  Order                     First pin    Last pin
+=========  ==========  =====  ========================  ===========  ===========
+Fill       south       M5     fill_valid, fill_ready,   x = 3.180    x = 130.572
+                              fill_last, fill_frame,
+                              fill_addr, fill_data
+                              (269 pins)
+Vectors    south       M5     vec_valid, vec_ready,     x = 131.052  x = 161.964
+                              vec_data (66 pins)
+Results    south       M5     res_valid, res_ready,     x = 162.444  x = 212.364
+                              res_data (106 pins)
+Control    west        M4     clk, rst_n, scan_en       y = 52.908   y = 49.068
+Scan in    west        M4     scan_in[0] to [15]        y = 47.148   y = 18.348
+Scan out   east        M4     scan_out[0] to [15]       y = 50.028   y = 21.228
+Supplies   over block  M9     VDD and VSS straps,       VDD at       VSS 6 um
+                              1.6 um wide, 12 um pitch  x = 11.16    east of each
+                                                                     VDD strap
+=========  ==========  =====  ========================  ===========  ===========
+
+3 Clock
+=======
+
+The block has one clock pin, ``clk``, and one tree inside it, which
+also clocks the nine SRAMs. The top level sees the tree's insertion
+delay in the timing models. The figures below were measured with the
+locked port driver (BUFx4_ASAP7_75t_R) on ``clk``.
+
+===============================  =========  =========
+Figure                           SS         FF
+===============================  =========  =========
+Mean insertion delay, registers  240.8 ps   145.5 ps
+Slew at the clock root           19.2 ps    9.9 ps
+Worst slew at any clock pin      47.3 ps    42.2 ps
+===============================  =========  =========
+
+The clock skew at the registers is 37.7 ps, as the sign-off command
+measures it. The clock root is the ``clk`` pin and the first tree
+buffer behind it, and the slews are those of the own clock slew check
+on the sign-off parasitics.
+
+The port budgets of the block count from the clock at its registers.
+A top level that clocks its neighbours' registers as late after the
+``clk`` pin as the block's reference registers (section 8) sees the
+budgets as the block was signed off.
+
+4 Reset
+=======
+
+``rst_n`` is asynchronous and is synchronized inside. It must be low at
+three consecutive rising edges at least. The top level must bound its
+path to the pin by the block's own budget of 471.5 ps from the clock
+edge, because the timing models time ``rst_n`` only as a maximum delay.
+A reset of the block alone, while its neighbours run, acts at the
+ports as listed below (R is the first edge at which ``rst_n`` is
+sampled low, F the first at which it is sampled high again).
+
+==============  ================================================================
+Port            During and after a reset of the block alone
+==============  ================================================================
+fill_ready      Low after R + 2, high again after F + 2
+vec_ready       Low after R + 2, high again after F + 2
+res_valid       Low after R + 2, until a block issued after F + 3 completes
+res_data        Not reset, meaningful only while ``res_valid`` is high
+fill_*, vec_*   Not sampled from R + 3 to F + 2; the first transfer can
+                complete at F + 3
+res_ready       Not sampled from R + 3 to F + 2
+scan_out        Driven by the last flip-flop of each chain, not reset
+==============  ================================================================
+
+A transfer that completes at R + 2 or earlier counts as made. The SRAM
+contents are kept through reset, while the configuration registers and
+the barrier counts return to their reset values, so the frame cache
+must restart its barrier numbering.
+
+5 Scan
 ======
 
 ``scan_en`` high selects shift mode, in which the 16 chains run from
-``scan_in`` to ``scan_out`` at up to 100 MHz. Each chain inverts the
-data at every flip-flop, because the scan flip-flops have only an
-inverted output, so the pattern out of a chain of odd length is
-inverted. The chain lengths are written by the flow to
-``build/kalonji_occ/stitch/chains.txt``. ``scan_en`` must be low in
-functional mode, and it also holds the SRAMs disabled.
+``scan_in`` to ``scan_out`` at up to 100 MHz (shift mode, 10 ns).
+``scan_en`` must be low in functional mode, and it also holds the SRAMs
+disabled. The scan flip-flops have only an inverted output, so each
+chain inverts the data at every flip-flop, and the data out of a chain
+is inverted when its count of inversions is odd. The chains are listed
+below, as traced from the routed layout by ``check-scan``.
 
-4 Power
+=====  ===========  ========  =====  ===========  ========
+Chain  Flip-flops   Inverted  Chain  Flip-flops   Inverted
+=====  ===========  ========  =====  ===========  ========
+0      584          no        8      618          no
+1      585          yes       9      586          no
+2      585          yes       10     591          yes
+3      585          yes       11     613          yes
+4      598          no        12     601          yes
+5      687          yes       13     615          yes
+6      651          yes       14     586          no
+7      620          no        15     599          yes
+=====  ===========  ========  =====  ===========  ========
+
+The chains hold 9,704 flip-flops, the 9,359 registers of the RTL and
+345 copies that the placement stage makes to hold the fanout limit.
+Chain N runs from ``scan_in[N]`` to ``scan_out[N]``.
+
+6 Power
 =======
 
 The supply pins are the M9 straps of VDD and VSS, which run north to
-south over the whole block. The top level connects to them from above.
-The static IR drop is judged inside the block against 3% of the supply
-at the workload's power, with 3.5 mW for each window SRAM and 2 mW for
-the vector SRAM. A drop in the top level's own grid adds to it.
+south over the whole block. The top level connects to them from above
+with straps on the same pitch. The figures below are at the workload's
+activity (one block every 64 cycles) at 0.70 V.
+
+===============================  ===================  ==========================
+Figure                           Value                Note
+===============================  ===================  ==========================
+Power                            70.6 mW              57.1 mW of it in the SRAMs
+Static IR drop inside the block  7.8 mV (1.12%)       against 3% of the supply
+Share of the 3% limit used       37%                  the top level's grid may
+                                                      drop 1.88% (13.2 mV) more
+===============================  ===================  ==========================
+
+The SRAM power rests on 3.5 mW for each window SRAM and 2 mW for the
+vector SRAM, taken as their share of the workload.
+
+7 Keep-out
+==========
+
+The abstract obstructs every layer from M1 to M9 over the whole die,
+apart from the pins, so the top level routes around the block and
+reaches the M9 supply straps only from above. The block's cells keep
+2.16 um (eight rows) from the die edge on every side. The top level
+must leave a placement keep-out of the same 2.16 um around the die, so
+that its cells and taps do not crowd the pins' access and the rows on
+both sides end with their own boundary cells. On the south edge, the
+441 stream pins fill the M5 tracks from x = 3.18 to 212.36 um, so the
+wiring to them must leave southward on M5 within that keep-out.
+
+8 Agreement of the models with the block
+========================================
+
+``make check-views`` holds the abstract to the die and the floorplan's
+pin rules, and each model to the RTL's ports, with ``clk`` as its clock
+pin, setup and hold arcs on every synchronous input and a
+clock-to-output arc on every output. The clock-to-output delay of every
+output must also fall from SS to TT to FF, so that a fast model which
+carries slow timing fails.
+
+The block is then timed as a model inside a small top level with the
+neighbours' budgets (fill 470 ps, vectors 425 ps, results 380 ps), the
+locked driver BUFx4_ASAP7_75t_R on every input and 4 fF on every
+output. Its setup at SS and hold at FF, as the worst slack of each port
+group, are compared with the flat block timed on the sign-off
+parasitics. The top level has no registers, so its slacks are shifted
+by the arrival of the clock at the block's reference register.
+
+The tolerance is derived from the two differences that remain after
+that shift, each measured apart on the layout of run F1. The model's
+tables are interpolated over slew and load, and the views are extracted
+by the layout tool while sign-off extracts with its own engine. The
+derates add nothing, because the setup and hold arcs carry the block's
+derates while the clock-to-output arcs carry none, and the top level's
+own derate applies to them. The table below gives the largest
+difference of a group's worst slack for each source, and of a single
+port in brackets.
+
+==============================  ============  ===========
+Source                          SS setup      FF hold
+==============================  ============  ===========
+Model tables                    1.7 (3.5) ps  0.3 (2.9) ps
+Extraction                      6.8 (14.6)    1.1 (5.6)
+Sum of the group figures        8.5           1.4
+Tolerance                       10            5
+==============================  ============  ===========
+
+Both tolerances are well below the errors that the check must find. In
+a trial, the SS model used as the FF view moved hold at the top level
+by 57 to 150 ps, and dropping the top level's derate on the
+clock-to-output arcs moved setup at the outputs by 15 to 21 ps. The
+results of run F2 are listed below in ps, as the difference of the
+shifted top-level slack and the flat one.
+
+=====  ===========  ================  ================
+Check  Group        Inputs (ps)       Outputs (ps)
+=====  ===========  ================  ================
+Setup  fill         +0.3              -3.5
+Setup  vectors      -3.1              -3.6
+Setup  results      -0.1              -1.7
+Setup  scan         -6.1              -2.4
+Hold   fill         +2.4              +1.1
+Hold   vectors      +0.8              +1.0
+Hold   results      +0.2              +0.1
+Hold   scan         +0.4              -0.2
+=====  ===========  ================  ================
+
+The neighbours' registers were taken at 260.1 ps after the ``clk`` pin
+at SS and 133.9 ps at FF, the arrival at the reference registers.
+
+``rst_n`` is not compared, because its bound is a maximum delay that
+ignores clock latency (section 4). The TT model is held to the first
+part of the check only.
+
+9 SRAM timing
+=============
+
+The SRAMs (fakeram_256x128 and fakeram_256x64) have a typical-only
+timing view, which the constraints derate by 10% at every corner, twice
+the cell derate. Every figure of sections 3 and 8 and every model arc
+whose path passes through an SRAM is therefore an estimate. The fakeram
+pins need about 50 ps of hold at every corner, which the block meets
+with its own hold buffers, so nothing of it reaches the top level.

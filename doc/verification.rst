@@ -97,8 +97,8 @@ maximum latency over those blocks and fails if either differs from L.
 =========
 
 The sign-off command's bench, coverage and mutant checks were run in
-the whole sign-off run F1 at commit dbbfc70. The figures are listed
-below.
+the whole sign-off run F2 at commit 50fac53, with the same figures as
+in run F1. The figures are listed below.
 
 ==========================  =============  ==========================
 Figure                      Result         Bound
@@ -129,25 +129,48 @@ the specification can see them.
   aligned pass before the SAD unit reads them. Every port was equal to
   the unmutated design in 30 runs.
 
+Both survivors were also run against the random-start reset runs of
+section 6, on copies of the RTL with the mutant applied, over seeds 1
+to 400. Neither was caught. In the ``occ_classify`` mutant,
+``core_reset`` and ``start`` were high together at an edge in 12 of
+seeds 1 to 200, always at edge 1 or 2, from the power-up value of
+``core_reset`` before R + 3. The reset that follows clears the sums, and
+the specification defines no output there, so the tie to the power-up
+state is confirmed and no port test can see it. In the ``occ_hfilter``
+mutant, ``first_pass`` takes 01 at every reset edge of the core whatever
+the start state. A further testbench, run by hand and not kept, filled
+the windows, applied a second minimum reset and sent a block at F + 3
+with no barrier, so that the block read the SRAM contents kept through
+reset (result at F + 70). Over seeds 1 to 100 the unmutated design and
+both mutants passed, because the extra samples are rewritten by the
+block's own pass before the SAD unit reads them.
+
 5 Own checks
 ============
 
 The checks below cover what the sign-off command does not measure.
-Each has a fault target that builds a bad input and fails unless the
-check fails on it, and each was seen to fail there. The results are
-from the layout of run F1 (commit dbbfc70).
+``make signoff`` runs them after the command. Each has a fault target
+that builds a bad input and fails unless the check fails on it, and
+each was seen to fail there. The results are from the layout of run
+F2 (commit 50fac53).
 
 ==================  ===========================================  =========================================
-Check               Result on run F1                             Bad input that made it fail
+Check               Result on run F2                             Bad input that made it fail
 ==================  ===========================================  =========================================
 check-floorplan     40 items pass                                fill_data[5] and fill_data[6] swapped
 check-reset-x       No unknown control output in 200 cycles      RTL with the reset of res_valid removed
                     after the minimum reset, on the RTL and on
                     the routed netlist
+check-reset-start   16 runs from random start states pass        RTL with the port reset of vec_ready
+                    (section 6)                                  removed
 check-scan          16 chains, 9,704 flip-flops, every pattern   scan_in[3] and scan_in[4] swapped
                     out after the chain's length
 check-fanout        Worst register drives 32 leaf loads          40 loads added to one register
-check-vt            SLVT is 3.1% of 34,480 cells                 Every LVT cell renamed to SLVT
+check-vt            SLVT is 3.4% of 34,742 cells                 Every LVT cell renamed to SLVT
+check-clock-slew    Every clock pin within 60 ps at SS, TT and   The tree buffer with the most loads
+                    FF in func and shift, worst 47.3 ps at SS    downsized to BUFx2 (162.5 ps)
+check-views         55 items pass (section 8 of the              vec_valid moved 2 um north in the LEF,
+                    integration notes)                           its hold arc dropped from the FF model
 ==================  ===========================================  =========================================
 
 The reset-state check judges ``fill_ready``, ``vec_ready`` and
@@ -155,9 +178,126 @@ The reset-state check judges ``fill_ready``, ``vec_ready`` and
 they carry datapath registers without reset, and they are covered by
 the scan shift check.
 
-The equivalence proof of the routed netlist with the project's own
-prover is open: it ends with no answer, with 445 registers unpaired,
-the copies made by the placement stage and their originals. The
-stitched netlist before cloning is proved equal to the RTL in CI, and
-the sign-off command's equivalence and RTL checks pass on the routed
-netlist.
+The clock slew check reads the final layout with the parasitics that
+the sign-off command extracted, one corner's libraries in each
+session, and reports the slew at the root, the tree buffers, the clock
+gates, the SRAM clock drivers and every register and SRAM clock pin.
+On the layout of run F1 it failed at four SRAM driver inputs (87.4 ps
+at SS), which led to the repeaters described in the F2 run record.
+
+The netlists of the layout are proved equal to the RTL with the
+project's own equivalence checker, in reset mode with ``rst_n`` low for
+four cycles and ``scan_en`` held low. The stitched netlist pairs its
+registers one to one with the RTL. The placed netlist, which CI proves,
+and the routed one, which ``make signoff`` proves, hold 345 copies of
+123 registers, and are proved in two steps. A merged netlist, with
+every copy folded into its source, is proved equal to the RTL, and the
+layout netlist is proved against the merged one with the copies mapped
+to their sources. Both steps end with exit code 0 (run F2: about 35 s
+for the placed netlist). The claim holds provided each copy powers up
+in the state of its source, because 220 copies of clock-gated
+registers without reset keep their own power-up value through the
+reset (run record E1). The fault target turns one AND gate of the
+placed netlist into an OR, and the first step then ends with exit code
+1 (not equivalent).
+
+6 Reset from a random start state
+=================================
+
+The testbench ``tests/reset_start_tb.sv`` was written from the interface
+specification, sections 1 and 2. Each run starts the design from a
+random two-state value of every register and SRAM word, drawn from the
+run's seed. The seed also draws a lead of 0 to 3 cycles. With a lead
+of 0, ``rst_n`` is low from time zero, and otherwise it starts high so
+that the design runs from its random state first. ``rst_n`` is then low
+at exactly three rising edges (R, R + 1, R + 2) and rises before
+F = R + 3.
+
+The traffic is the first five blocks of the ``classify`` case, 250 fill
+beats and 9 packets. ``fill_valid`` and ``vec_valid`` rise after R + 2 and
+wait through the rest of the reset, and ``res_ready`` is high from the
+start, so each port can transfer at the first edge that the
+specification allows. The checks of each run are listed below.
+
+=====================================  ======================================
+Check                                  Edges
+=====================================  ======================================
+fill_ready, vec_ready, res_valid low   R + 3 to F + 2
+No unknown control output              R + 3 to the end of the run
+First fill beat and first packet       both taken at F + 3
+Every result equal to the reference    in order, no extra result within 200
+                                       cycles of the last
+=====================================  ======================================
+
+``make check-reset-start`` runs seeds 1 to 8 on the RTL and on the
+routed netlist, with the kit's cell models, in about 35 s. All 16 runs
+passed on run F2. Every run took its first fill beat and first packet
+at F + 3 and delivered its first result at F + 320. The fault target
+removes the port reset of ``vec_ready`` in a copy of the vector FIFO,
+and all eight RTL runs failed with ``vec_ready`` high at R + 3. Two more
+faults were run by hand on seeds 1 to 8. Ports that open one cycle
+early failed all eight runs. The reset of ``res_valid`` removed failed
+only seed 7, because ``res_ready`` is held high and the buffer drains,
+so that fault is left to the four-state check.
+
+The design's own assertions are switched off in these runs, because
+the random state trips the ``lanes_aligned`` assertion of the SAD unit
+in the cycles before the reset reaches the core. The unknown-output
+check cannot fail while the design runs in two states, so unknown
+outputs after reset rest on the four-state check of section 5.
+
+7 Gates of the placement flow
+=============================
+
+The flow through placement (``make place``), which CI runs, stops on
+four kinds of fault in the stage where each arises. The checks are
+listed below. None of them changes the layout: with them in place,
+every stage from floorplan to place wrote DEF files byte for byte equal
+to those written without them.
+
+==================  ==================  ==============================================
+Fault               Stages              Check
+==================  ==================  ==============================================
+Unconstrained       place               Every endpoint is constrained, every register
+endpoint                                clocked, and no combinational loop remains.
+Constraint that     every stage that    Each object query written in a constraint
+matches nothing     reads constraints   file must match at least one object, unless
+                                        it carries -quiet. The floorplan stage also
+                                        reads the shift constraints once.
+Illegal macro       floorplan           Every SRAM lies inside the core in its
+                                        planned orientation, with each signal pin
+                                        on an M4 track. Its west edge is on the
+                                        site grid or against a neighbour. Two SRAMs
+                                        abut only back to back, away from their
+                                        pins, and otherwise keep out of each
+                                        other's halo.
+Unconnected supply  grid, place         Every power pin is on VDD and every ground
+                                        pin on VSS. The grid connectivity check
+                                        runs on both nets once every cell is placed.
+==================  ==================  ==============================================
+
+``make flow-faults``, which CI also runs, starts one stage from the
+saved output of the stage before it, in a scratch folder, and passes
+only when the stage ends with an error and its log holds the expected
+message. Each run takes under two seconds. The bad inputs and the
+messages seen are listed below.
+
+=================  ===========================================  ============================================
+Target             Bad input                                    Message that stopped the stage
+=================  ===========================================  ============================================
+flow-fault-sdc     Functional constraints with fill_ready       ``func.sdc line 52: get_ports fill_redy
+                   misspelt, pins stage                         matches nothing``
+flow-fault-sdc     Shift constraints with rst_n misspelt,       ``shift.sdc line 63, 66: get_ports rst
+                   floorplan stage                              matches nothing``
+flow-fault-macro   Core 24.57 um lower, window SRAMs 0.336 um   ``u_vec_fifo.u_sram.u_ram reaches into
+                   above the vector SRAM                        u_lane2.u_sram_even.u_ram or its halo``
+flow-fault-macro   Lane channel of 14.00 um, no whole number    ``u_lane0.u_sram_odd.u_ram has its west
+                   of sites                                     edge at 43.538 um, off the site grid``
+flow-fault-supply  Ground rule of the grid stage without the    ``u_vec_fifo.u_sram.u_ram/VSS is on no
+                   vector SRAM                                  net, not on VSS``
+=================  ===========================================  ============================================
+
+The orientation and M4 track rules of the SRAM check were seen to fail
+once each by hand on a copy of the floorplan stage, and have no fault
+target. The supply check at the end of placement is the same check as
+in the grid stage and was not run on a bad input of its own.

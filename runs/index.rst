@@ -22,6 +22,12 @@ B1     Fixed-metal check before    trial flow    n/a       n/a     n/a       n/a
        routing (failed)
 B2     Detailed route, ECO         trial flow    +53.7     0       +6.1 FF   0         0      42,022
 F1     Sign-off PASS               dbbfc70       +33.8     0       +8.7 FF   0         0      34,480
+E1     Proof of the layout         bef6997       n/a       n/a     n/a       n/a       n/a    n/a
+       netlists, 20 attempts
+F2     Sign-off PASS, clean        50fac53          +64.1     0       +8.6 FF   0         0      34,742
+       checkout, SRAM clock
+       repeaters
+R1     Release bars                50fac53          as F2     as F2   as F2     as F2     as F2  as F2
 =====  ==========================  ============  ========  ======  ========  ========  =====  ===========
 
 The records are:
@@ -31,6 +37,11 @@ The records are:
 * ``b1-b2-back-end-trial.rst``: the first clock tree and route, and the
   floorplan faults that stopped it.
 * ``f1-signoff.rst``: the routed block and the whole sign-off run.
+* ``e1-equivalence.rst``: why the register copies of the layout netlists
+  do not pair with the RTL, and the two-step proof.
+* ``f2-signoff.rst``: the closing sign-off run from a clean checkout,
+  with the clock slew repair, the worst paths and the hold buffers.
+* ``r1-release.rst``: the sign-off command's release bars on run F2.
 
-``signoff.csv`` holds the main figures of run F1, written by the sign-off
-command, against which later runs are compared.
+``signoff.csv`` holds the main figures of the layout of run F2, written
+by the sign-off command, against which later runs are compared.

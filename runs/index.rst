@@ -24,10 +24,11 @@ B2     Detailed route, ECO         trial flow    +53.7     0       +6.1 FF   0  
 F1     Sign-off PASS               dbbfc70       +33.8     0       +8.7 FF   0         0      34,480
 E1     Proof of the layout         bef6997       n/a       n/a     n/a       n/a       n/a    n/a
        netlists, 20 attempts
-F2     Sign-off PASS, clean        50fac53          +64.1     0       +8.6 FF   0         0      34,742
+F2     Sign-off PASS, clean        50fac53       +64.1     0       +8.6 FF   0         0      34,742
        checkout, SRAM clock
        repeaters
-R1     Release bars                50fac53          as F2     as F2   as F2     as F2     as F2  as F2
+R1     Release bars, SIGNOFF       50fac53       +64.1     0       +8.6 FF   0         0      34,742
+       PASS
 =====  ==========================  ============  ========  ======  ========  ========  =====  ===========
 
 The records are:

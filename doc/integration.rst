@@ -175,8 +175,9 @@ Share of the 3% limit used       37%                  the top level's grid may
                                                       drop 1.88% (13.2 mV) more
 ===============================  ===================  ==========================
 
-The SRAM power rests on 3.5 mW for each window SRAM and 2 mW for the
-vector SRAM, taken as their share of the workload.
+The SRAM power is an estimate, made by the sign-off command from the
+SRAMs' Liberty views and the locked figures of 3.5 mW for each window
+SRAM and 2 mW for the vector SRAM.
 
 7 Keep-out
 ==========

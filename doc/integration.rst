@@ -49,8 +49,8 @@ the layout and to the block's own timing (section 8).
 2 Pins
 ======
 
-The stream pins stand on the south edge on M5 at a pitch of 0.48 um,
-bus bits LSB first from west to east. The clock, reset and scan inputs
+The stream pins stand on the south edge on M5, 0.48 um apart but for
+the first two, bus bits LSB first from west to east. The clock, reset and scan inputs
 stand on the west edge and the scan outputs on the east edge, on M4 at
 a pitch of 1.92 um. The table below gives each interface with the
 centre of its first and last pin, measured from the die's south-west
@@ -70,9 +70,9 @@ Results    south       M5     res_valid, res_ready,     x = 162.444  x = 212.364
 Control    west        M4     clk, rst_n, scan_en       y = 52.908   y = 49.068
 Scan in    west        M4     scan_in[0] to [15]        y = 47.148   y = 18.348
 Scan out   east        M4     scan_out[0] to [15]       y = 50.028   y = 21.228
-Supplies   over block  M9     VDD and VSS straps,       VDD at       VSS 6 um
-                              1.6 um wide, 12 um pitch  x = 11.16    east of each
-                                                                     VDD strap
+Supplies   over block  M9     VSS and VDD straps        VSS at       VDD at
+                              alternating, 1.6 um       x = 5.16     x = 203.16
+                              wide, 6 um apart
 =========  ==========  =====  ========================  ===========  ===========
 
 3 Clock
@@ -162,8 +162,9 @@ Chain N runs from ``scan_in[N]`` to ``scan_out[N]``.
 =======
 
 The supply pins are the M9 straps of VDD and VSS, which run north to
-south over the whole block. The top level connects to them from above
-with straps on the same pitch. The figures below are at the workload's
+south over the whole block. M9 is the kit's top layer, so the top level
+joins them with its own M9 straps laid over them on the same pitch, or
+feeds them from its bumps. The figures below are at the workload's
 activity (one block every 64 cycles) at 0.70 V.
 
 ===============================  ===================  ==========================
@@ -184,7 +185,7 @@ SRAM and 2 mW for the vector SRAM.
 
 The abstract obstructs every layer from M1 to M9 over the whole die,
 apart from the pins, so the top level routes around the block and
-reaches the M9 supply straps only from above. The block's cells keep
+reaches the supply straps only on M9 itself (section 6). The block's cells keep
 2.16 um (eight rows) from the die edge on every side. The top level
 must leave a placement keep-out of the same 2.16 um around the die, so
 that its cells and taps do not crowd the pins' access and the rows on

@@ -201,6 +201,27 @@ module reset_start_tb;
   end
 
   // ================================================================
+  // Design assertions
+  // ================================================================
+
+`ifdef RTL_ASSERTIONS
+  int assert_edge = 0;
+
+  // The assertions stay off until core_reset is high at a falling edge
+  // after R + 2, because the random state trips them in the cycles
+  // before the reset reaches the core. A high core_reset before then
+  // is part of the random state and does not count.
+  initial begin
+    $assertoff(0, dut);
+    do
+      @(negedge clk);
+    while (edge_count < reset_edge + 2 || dut.core_reset !== 1'b1);
+    $asserton(0, dut);
+    assert_edge = edge_count + 1;
+  end
+`endif
+
+  // ================================================================
   // Traffic and checks at every falling edge
   // ================================================================
 
@@ -223,6 +244,7 @@ module reset_start_tb;
   logic   seen_vec_ready;
   logic   seen_res_valid;
   logic [103:0] seen_res_data;
+  string  assert_note = "";
 
   initial begin
     if (!$value$plusargs("case=%s", case_name))
@@ -323,10 +345,20 @@ module reset_start_tb;
       fail($sformatf("first fill beat at F+%0d and first packet at F+%0d, both must be at F+%0d",
                      first_fill - release_edge, first_vec - release_edge, OPEN_EDGES));
 
+`ifdef RTL_ASSERTIONS
+    if (assert_edge == 0 || assert_edge > release_edge + OPEN_EDGES)
+      fail($sformatf("design assertions not on by F+%0d", OPEN_EDGES));
+    if (assert_edge > 0)
+      assert_note = $sformatf(", design assertions from R+%0d", assert_edge - reset_edge);
+    else
+      assert_note = ", design assertions off";
+`endif
+
     finish_run($sformatf({"seed %0d, lead %0d, case %s, first fill and packet at F+%0d and F+%0d, ",
-                          "%0d of %0d results from F+%0d, %0d taken before the reset"},
+                          "%0d of %0d results from F+%0d, %0d taken before the reset%s"},
                          seed, lead, case_name, first_fill - release_edge, first_vec - release_edge,
-                         results_done, results.size(), first_result - release_edge, early_results));
+                         results_done, results.size(), first_result - release_edge, early_results,
+                         assert_note));
   end
 
 endmodule

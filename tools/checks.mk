@@ -14,6 +14,7 @@ RESET_NETLIST ?=
 SCAN_DEF      ?= $(LAYOUT_DEF)
 
 .PHONY: check-reset-x check-reset-x-fault check-reset-start check-reset-start-fault
+.PHONY: check-reset-start-assert-fault
 .PHONY: check-scan check-scan-fault
 
 # ------------------------------------------------------------------
@@ -47,15 +48,18 @@ RESET_START_NETLIST ?= $(LAYOUT_DEF:.def=.v)
 RESET_START_SEEDS   ?= 1 2 3 4 5 6 7 8
 RESET_START_DIR     := $(CHECKS)/reset_start
 
-# The design's own assertions are dropped because the random state
-# trips them in the cycles before the reset reaches the core.
-start_sim = $(POPPY_SIM) --top reset_start_tb --two-state=random:$(1) --two-state-module $(TOP) \
-	--two-state-no-assert $(SRAM_MODELS) $(CELL_MODELS) $(2) tests/reset_start_tb.sv +seed=$(1)
+# The testbench holds the design's assertions off until the reset has
+# reached the core, and the define gives it the core_reset of the RTL.
+# The netlist carries no assertions and has no such name.
+START_RTL_OPTIONS := -DRTL_ASSERTIONS
 
-# $(call start_runs,LABEL,DESIGN_FILES,OUT_DIR): one run a seed, counted in runs and fails
+start_sim = $(POPPY_SIM) --top reset_start_tb --two-state=random:$(1) --two-state-module $(TOP) \
+	$(3) $(SRAM_MODELS) $(CELL_MODELS) $(2) tests/reset_start_tb.sv +seed=$(1)
+
+# $(call start_runs,LABEL,DESIGN_FILES,OUT_DIR,OPTIONS): one run a seed, counted in runs and fails
 start_runs = for seed in $(RESET_START_SEEDS); do \
 	  log=$(3)/$(1)_$$seed.log; runs=$$((runs + 1)); \
-	  $(call start_sim,$$seed,$(2)) > $$log 2>&1; status=$$?; \
+	  $(call start_sim,$$seed,$(2),$(4)) > $$log 2>&1; status=$$?; \
 	  if test $$status -eq 0 && grep -q '^reset-start: PASS' $$log; then \
 	    echo "$(1) $$(grep '^reset-start: PASS' $$log)"; \
 	  else \
@@ -65,10 +69,11 @@ start_runs = for seed in $(RESET_START_SEEDS); do \
 	  fi; \
 	done
 
+# $(call start_verdict,LEAST_RUNS,CHECK)
 start_verdict = if test $$runs -ge $(1) && test $$fails -eq 0; then \
-	  echo "check-reset-start: PASS, $$runs runs from random start states"; \
+	  echo "$(2): PASS, $$runs runs from random start states"; \
 	else \
-	  echo "check-reset-start: FAIL, $$fails of $$runs runs not passed"; exit 1; \
+	  echo "$(2): FAIL, $$fails of $$runs runs not passed"; exit 1; \
 	fi
 
 start_inputs = test $(words $(RESET_START_SEEDS)) -ge 8 \
@@ -80,9 +85,9 @@ check-reset-start: $(CELL_MODELS)
 	@test -f $(RESET_START_NETLIST) || { echo "check-reset-start: no netlist at $(RESET_START_NETLIST)"; exit 1; }
 	@rm -rf $(RESET_START_DIR) && mkdir -p $(RESET_START_DIR)
 	@( runs=0; fails=0; \
-	  $(call start_runs,rtl,$(RTL_FILES),$(RESET_START_DIR)); \
+	  $(call start_runs,rtl,$(RTL_FILES),$(RESET_START_DIR),$(START_RTL_OPTIONS)); \
 	  $(call start_runs,netlist,$(RESET_START_NETLIST),$(RESET_START_DIR)); \
-	  $(call start_verdict,16) ) > $(RESET_START_DIR)/check.log 2>&1; \
+	  $(call start_verdict,16,check-reset-start) ) > $(RESET_START_DIR)/check.log 2>&1; \
 	$(call check_pass,check-reset-start,$(RESET_START_DIR)/check.log)
 
 # vec_ready of a copy of the vector FIFO loses its port reset.
@@ -94,9 +99,40 @@ check-reset-start-fault: $(CELL_MODELS)
 	@sed "s/vec_ready <= 1'b0;/vec_ready <= ~\&skid_valid_next;/" rtl/occ_vec_fifo.sv > $(START_FAULT_FILE)
 	@! cmp -s rtl/occ_vec_fifo.sv $(START_FAULT_FILE) || { echo "check-reset-start-fault: fault not placed"; exit 1; }
 	@( runs=0; fails=0; \
-	  $(call start_runs,rtl,$(patsubst rtl/occ_vec_fifo.sv,$(START_FAULT_FILE),$(RTL_FILES)),$(CHECKS)/reset_start_fault); \
-	  $(call start_verdict,8) ) > $(CHECKS)/reset_start_fault/check.log 2>&1; \
+	  $(call start_runs,rtl,$(patsubst rtl/occ_vec_fifo.sv,$(START_FAULT_FILE),$(RTL_FILES)),$(CHECKS)/reset_start_fault,$(START_RTL_OPTIONS)); \
+	  $(call start_verdict,8,check-reset-start) ) > $(CHECKS)/reset_start_fault/check.log 2>&1; \
 	$(call check_caught,check-reset-start,$(CHECKS)/reset_start_fault/check.log)
+
+# A copy of the top gives the future SAD unit a row number one ahead of
+# lane 3. Only lanes_aligned reads that row, so the testbench's own
+# checks still pass, and each run must fail on that assertion and on no
+# other error.
+START_ASSERT_DIR   := $(CHECKS)/reset_start_assert_fault
+START_ASSERT_FILE  := $(START_ASSERT_DIR)/kalonji_occ.sv
+START_ASSERT_SCOPE := dut.u_sad_future.lanes_aligned
+
+check-reset-start-assert-fault: $(CELL_MODELS)
+	@$(start_inputs)
+	@rm -rf $(START_ASSERT_DIR) && mkdir -p $(START_ASSERT_DIR)
+	@sed "s/\.later_row      (sample_row\[3\]),/.later_row      (sample_row[3] + 3'd1),/" \
+	  rtl/kalonji_occ.sv > $(START_ASSERT_FILE)
+	@! cmp -s rtl/kalonji_occ.sv $(START_ASSERT_FILE) || { echo "check-reset-start-assert-fault: fault not placed"; exit 1; }
+	@( runs=0; fails=0; \
+	  $(call start_runs,rtl,$(patsubst rtl/kalonji_occ.sv,$(START_ASSERT_FILE),$(RTL_FILES)),$(START_ASSERT_DIR),$(START_RTL_OPTIONS)); \
+	  $(call start_verdict,8,check-reset-start-assert) ) > $(START_ASSERT_DIR)/check.log 2>&1; \
+	$(call check_caught,check-reset-start-assert,$(START_ASSERT_DIR)/check.log)
+	@for seed in $(RESET_START_SEEDS); do \
+	  log=$(START_ASSERT_DIR)/rtl_$$seed.log; \
+	  errors=$$(grep -c '^ERROR' $$log); \
+	  caught=$$(grep -A 1 '^ERROR: .*\[ProcAssertFail\]' $$log | grep -c 'Scope: .*\.$(START_ASSERT_SCOPE)$$'); \
+	  if grep -q '^reset-start: PASS' $$log && test $$caught -gt 0 && test $$caught -eq $$errors; then \
+	    echo "check-reset-start-assert-fault: seed $$seed failed on $(START_ASSERT_SCOPE) alone, $$caught times"; \
+	  else \
+	    echo "check-reset-start-assert-fault: seed $$seed did not fail on $(START_ASSERT_SCOPE) alone, log in $$log"; \
+	    exit 1; \
+	  fi; \
+	done
+	@grep -m 1 -A 1 '^ERROR: .*\[ProcAssertFail\]' $(START_ASSERT_DIR)/rtl_$(firstword $(RESET_START_SEEDS)).log
 
 # ------------------------------------------------------------------
 # Scan shift

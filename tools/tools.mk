@@ -102,3 +102,22 @@ equiv-place-fault: $(BUILD)/$(TOP)/place/place.odb
 	else \
 	  echo "equiv-place-fault: exit code $$status on the changed gate, not 1"; exit 1; \
 	fi
+
+# ------------------------------------------------------------------
+# Proofs of the functional ECO
+# ------------------------------------------------------------------
+
+PROOF_LIBS = $(foreach group,AO INVBUF OA SIMPLE,$(foreach vt,LVT SLVT,\
+               $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz))) \
+             $(foreach vt,LVT SLVT,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+             $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# $(call run_netlist_proof,GOLDEN,CANDIDATE,OUT_DIR,NAME): register by
+# register, in functional mode; the exit status is the checker's
+run_netlist_proof = eqcheck $(1) $(2) --top $(TOP) $(foreach lib,$(PROOF_LIBS),--lib $(lib)) --paired \
+    --clock clk --const scan_en=0 --threads 4 --wall 600 --report $(3)/$(4).json --log $(3)/$(4).detail.log \
+    > $(3)/$(4).log 2>&1
+
+# $(call differing_registers,OUT_DIR,NAME,FILE): the registers of a
+# proof that ended with exit status 1 (not equivalent)
+differing_registers = $(PYTHON) tools/differing_registers.py $(1)/$(2).json $(3)

@@ -44,9 +44,11 @@ check [expr {abs($ratio - 1.4) <= 0.02}] [format "core %.2f x %.2f um, aspect ra
 
 set cell_area 0.0
 set macros {}
+# Fill cells of a routed layout take no part in the utilization.
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} { lappend macros $inst }
+    if {[$master isFiller]} continue
     set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set utilization [expr {100.0 * $cell_area / ($core_width * $core_height)}]
@@ -163,16 +165,28 @@ foreach bterm [$block getBTerms] {
     set layer [lindex [pin_shape [$bterm getName]] 0]
     if {$layer ni $allowed} { lappend high [$bterm getName] }
 }
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-    foreach shape [[$net getWire] getShapes] {
-        set layer [[$shape getTechLayer] getName]
-        if {[string match M* $layer] && $layer ni $allowed} {
-            lappend high [$net getName]
-            break
+# Wire layers are read from the DEF's NETS section, since the database
+# gives no list of a wire's shapes. Each ROUTED or NEW word is followed
+# by the layer of its segment.
+set channel [open $def_file]
+set inside 0
+set wired 0
+set net_name ""
+while {[gets $channel line] >= 0} {
+    if {[regexp {^NETS } $line]} { set inside 1; continue }
+    if {[regexp {^END NETS} $line]} break
+    if {!$inside} continue
+    if {[regexp {^\s*- (\S+)} $line -> name]} { set net_name $name }
+    foreach {word layer} [regexp -all -inline {(?:ROUTED|NEW) (\S+)} $line] {
+        incr wired
+        if {[string match M* $layer] && $layer ni $allowed && $net_name ni $high} {
+            lappend high $net_name
         }
     }
 }
+close $channel
+puts "signal wire segments read from the DEF: $wired"
+
 check [expr {[llength $high] == 0}] "signal pins and wires on M1 to M7 only [lrange $high 0 4]"
 
 # ------------------------------------------------------------------

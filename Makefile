@@ -26,6 +26,7 @@ function-ci:
 -include tools/tools.mk
 -include flow/flow.mk
 -include flow/back.mk
+-include flow/eco.mk
 
 # Own checks and reports
 -include scripts/checks.mk
@@ -46,7 +47,7 @@ ci:
 own-checks:
 	$(MAKE) check-floorplan check-floorplan-fault
 	$(MAKE) check-reset-x check-reset-x-fault
-	$(MAKE) check-reset-start check-reset-start-fault
+	$(MAKE) check-reset-start check-reset-start-fault check-reset-start-assert-fault
 	$(MAKE) check-scan check-scan-fault
 	$(MAKE) check-fanout check-fanout-fault
 	$(MAKE) check-vt check-vt-fault
@@ -54,8 +55,10 @@ own-checks:
 	$(MAKE) check-views check-views-fault
 	$(MAKE) equiv-place-fault
 
+# Release 1.0 from its frozen sources, then release 1.1 as an ECO on it
 signoff: final gds views
 	signoff run $(CONFIG) -j 8 --out $(BUILD)/signoff/$(TOP)
 	$(MAKE) equiv-routed
 	$(MAKE) own-checks
 	$(MAKE) reports
+	$(MAKE) eco-all

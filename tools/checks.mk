@@ -158,3 +158,47 @@ check-scan-fault: $(CELL_MODELS)
 	  || { cat $(CHECKS)/scan_fault/fault.log; exit 1; }
 	@$(call scan_run,$(CHECKS)/scan_fault/fault.def,$(CHECKS)/scan_fault); \
 	$(call check_caught,check-scan,$(CHECKS)/scan_fault/check.log)
+
+# ------------------------------------------------------------------
+# Bench runs across releases 1.0 and 1.1
+# ------------------------------------------------------------------
+
+CROSS_DIR    := $(CHECKS)/cross
+CROSS_SIM     = $(POPPY_SIM) --top kalonji_occ_tb rtl/occ_pkg.sv
+CROSS_MODELS  = $(wildcard tb/models/*.sv) $(CELL_MODELS)
+
+# The runs whose cases hold a tie: the 1.0 cases that the 1.1 model
+# writes differently, and the 1.1 run that also reads the tie case.
+CROSS_TIE_RUNS := classify
+
+.PHONY: eco-cross
+
+eco-cross: eco-src $(CELL_MODELS)
+	@changed=$$(for file in tests/cases/*.txt; do cmp -s $$file $(ECO_SRC)/$$file || basename $$file .txt; done); \
+	echo "eco-cross: 1.0 cases written differently by the 1.1 model: $$changed"; \
+	test "$$changed" = "$(CROSS_TIE_RUNS)" || { echo "eco-cross: FAIL, the runs named for ties are $(CROSS_TIE_RUNS)"; exit 1; }
+	@rm -rf $(CROSS_DIR) && mkdir -p $(CROSS_DIR)
+	@$(PYTHON) scripts/cross_bench.py --label eco-cross-1.1-bench --design $(ECO_SRC)/design.json \
+	  --netlist $(FLOW_BUILD)/final/final.v --models $(CROSS_MODELS) --fail $(CROSS_TIE_RUNS) \
+	  --out $(CROSS_DIR)/bench11_on_layout10 -- $(CROSS_SIM) | tee $(CROSS_DIR)/bench11_on_layout10.txt; \
+	test $${PIPESTATUS[0]} -eq 0
+	@$(PYTHON) scripts/cross_bench.py --label eco-cross-1.0-bench --design design.json \
+	  --netlist $(ECO_BUILD)/final/final.v --models $(CROSS_MODELS) --fail $(CROSS_TIE_RUNS) \
+	  --out $(CROSS_DIR)/bench10_on_layout11 -- $(CROSS_SIM) | tee $(CROSS_DIR)/bench10_on_layout11.txt; \
+	test $${PIPESTATUS[0]} -eq 0
+
+# The 1.1 bench on the ECO netlist, with its classify run named as one
+# that must fail: the check must refuse the passing run.
+.PHONY: eco-cross-fault
+
+eco-cross-fault: eco-src $(CELL_MODELS)
+	@mkdir -p $(CROSS_DIR)
+	@if $(PYTHON) scripts/cross_bench.py --label eco-cross-fault --design $(ECO_SRC)/design.json \
+	  --netlist $(ECO_BUILD)/final/final.v --models $(CROSS_MODELS) --fail $(CROSS_TIE_RUNS) \
+	  --out $(CROSS_DIR)/fault -- $(CROSS_SIM) > $(CROSS_DIR)/fault.txt 2>&1; then \
+	  echo "eco-cross-fault: the check passed a run that was named to fail"; exit 1; \
+	elif grep '^eco-cross-fault: FAIL' $(CROSS_DIR)/fault.txt && grep -q 'classify.*does not fail on a result' $(CROSS_DIR)/fault.txt; then \
+	  echo "eco-cross-fault: the check failed on the bad input, as it must"; \
+	else \
+	  tail -3 $(CROSS_DIR)/fault.txt; echo "eco-cross-fault: the check did not fail as expected"; exit 1; \
+	fi

@@ -113,10 +113,11 @@ PROOF_LIBS = $(foreach group,AO INVBUF OA SIMPLE,$(foreach vt,LVT SLVT,\
              $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 
 # $(call run_netlist_proof,GOLDEN,CANDIDATE,OUT_DIR,NAME): register by
-# register, in functional mode; the exit status is the checker's
-run_netlist_proof = eqcheck $(1) $(2) --top $(TOP) $(foreach lib,$(PROOF_LIBS),--lib $(lib)) --paired \
-    --clock clk --const scan_en=0 --threads 4 --wall 600 --report $(3)/$(4).json --log $(3)/$(4).detail.log \
-    > $(3)/$(4).log 2>&1
+# register, in functional mode; the exit status is the checker's. The
+# checker refuses paths through links, so every path is resolved.
+run_netlist_proof = eqcheck $$(realpath $(1)) $$(realpath $(2)) --top $(TOP) $(foreach lib,$(PROOF_LIBS),--lib $(lib)) \
+    --paired --clock clk --const scan_en=0 --threads 4 --wall 600 --report $$(realpath $(3))/$(4).json \
+    --log $$(realpath $(3))/$(4).detail.log > $(3)/$(4).log 2>&1
 
 # $(call differing_registers,OUT_DIR,NAME,FILE): the registers of a
 # proof that ended with exit status 1 (not equivalent)

@@ -242,18 +242,24 @@ For each vector, with S_k the 6x6 samples of frame n+k, ::
 over the 36 samples, each at most 9180 and 14 bits wide. The label is
 decided by the first row of the table below whose condition holds, with
 the differences taken as signed values of 15 bits so that no sum wraps.
-With MARGIN 0 and P_bg = F_bg both middle rows hold, and the label is
-01.
+Equal past and future background errors give no evidence of which side
+is occluded, so such a block in range is labelled normal at any MARGIN.
 
 ======  ===========  ============================================================
 Label   Name         Condition
 ======  ===========  ============================================================
 11      range        The block is out of range (section 5.2)
 00      normal       C_fg <= CENTER_MAX or C_bg <= CENTER_MAX
-01      covered      P_bg <= MATCH_MAX and F_bg - P_bg >= MARGIN
-10      uncovered    F_bg <= MATCH_MAX and P_bg - F_bg >= MARGIN
+01      covered      P_bg <= MATCH_MAX and F_bg - P_bg >= MARGIN and F_bg > P_bg
+10      uncovered    F_bg <= MATCH_MAX and P_bg - F_bg >= MARGIN and P_bg > F_bg
 00      normal       otherwise
 ======  ===========  ============================================================
+
+The table states the rule of release 1.1. Release 1.0 has neither
+F_bg > P_bg nor P_bg > F_bg in its rows, so with MARGIN 0 and
+P_bg = F_bg both middle rows hold there, and a block that no centre
+error makes normal is labelled 01. With MARGIN 1 or more the two
+releases give the same label to every block.
 
 5.6 Result
 ----------

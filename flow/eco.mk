@@ -114,6 +114,7 @@ eco-views: $(foreach corner,$(VIEW_CORNERS),$(ECO_BUILD)/views/$(TOP)_$(corner).
 # ------------------------------------------------------------------
 
 eco-function: eco-src
+	cd $(ECO_SRC) && $(PYTHON) model/test_model.py && $(PYTHON) model/gen_cases.py --check
 	signoff run $(ECO_CONFIG) --only lock,design,bench --out $(ECO_ROOT)/signoff/function -j 8
 
 eco-signoff: eco-src eco-synth eco-layout eco-gds eco-views
@@ -172,5 +173,5 @@ eco-reports:
 eco-all: eco-signoff
 	$(MAKE) eco-equiv-routed
 	$(MAKE) eco-checks
-	$(MAKE) eco-cross
+	$(MAKE) eco-cross eco-cross-fault
 	$(MAKE) eco-reports

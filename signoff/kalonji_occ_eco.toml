@@ -16,7 +16,7 @@ gds   = "build/eco/kalonji_occ/final/final.gds"
 # ------------------------------------------------------------------
 
 [frozen]
-start  = "build/kalonji_occ/final/final.odb"
+start  = "build/kalonji_occ/final/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 reason = "the old cones of covered_match and uncovered_match drive nothing after the ECO and are removed"
 except = [

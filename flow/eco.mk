@@ -141,7 +141,8 @@ eco-check-floorplan:
 # DEF, which the layer part of the check must refuse.
 eco-check-floorplan-fault:
 	@mkdir -p $(ECO_ROOT)/checks/floorplan_fault
-	@sed '0,/+ ROUTED M4 /s//+ ROUTED M8 /' $(ECO_BUILD)/final/final.def > $(ECO_ROOT)/checks/floorplan_fault/final.def
+	@awk '/^NETS / { inside = 1 } inside && !done && sub(/ROUTED M4 /, "ROUTED M8 ") { done = 1 } { print }' \
+	  $(ECO_BUILD)/final/final.def > $(ECO_ROOT)/checks/floorplan_fault/final.def
 	@! cmp -s $(ECO_BUILD)/final/final.def $(ECO_ROOT)/checks/floorplan_fault/final.def || { echo "eco-check-floorplan-fault: fault not placed"; exit 1; }
 	@if CHECK_DEF=$(ECO_ROOT)/checks/floorplan_fault/final.def $(layout_tcl) scripts/check_floorplan.tcl \
 	  > $(ECO_ROOT)/checks/floorplan_fault/check.log 2>&1; then \

@@ -17,3 +17,21 @@ kalonji_occ,setup_slack_ns,0.064148
 kalonji_occ,synth_cells,28105
 kalonji_occ,timed_endpoints,41585
 kalonji_occ,wire_length_um,269345
+kalonji_occ-eco,bench_block_cycles,64
+kalonji_occ-eco,bench_latency_max_cycles,13
+kalonji_occ-eco,bench_latency_min_cycles,13
+kalonji_occ-eco,blocks_per_us,16.5695
+kalonji_occ-eco,cell_area_um2,5962.75
+kalonji_occ-eco,core_area_um2,31875.5
+kalonji_occ-eco,die_area_um2,33458.5
+kalonji_occ-eco,excepted_endpoints,4
+kalonji_occ-eco,exceptions,6
+kalonji_occ-eco,hold_slack_ns,0.00861
+kalonji_occ-eco,latency_spread_cycles,0
+kalonji_occ-eco,max_delays_ns,10.943
+kalonji_occ-eco,period_ns,0.943
+kalonji_occ-eco,power_mw,70.5709
+kalonji_occ-eco,setup_slack_ns,0.064148
+kalonji_occ-eco,synth_cells,28082
+kalonji_occ-eco,timed_endpoints,41585
+kalonji_occ-eco,wire_length_um,269723

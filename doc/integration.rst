@@ -266,3 +266,41 @@ the cell derate. Every figure of sections 3 and 8 and every model arc
 whose path passes through an SRAM is therefore an estimate. The fakeram
 pins need about 50 ps of hold at every corner, which the block meets
 with its own hold buffers, so nothing of it reaches the top level.
+
+10 Release 1.1
+==============
+
+Release 1.1 labels a block normal when MARGIN is 0 and P_bg equals
+F_bg, where release 1.0 labels it covered (Kalonji-OCC interface,
+section 5.5). With MARGIN 1 or more the labels are the same. Ports,
+result format, registers, latency and throughput do not change.
+
+The change was made as an ECO on the release 1.0 layout (Kalonji-OCC
+runs, run E2). It keeps the pins, the outline, the clock tree and the
+placement of every cell, and the LEF abstract is equal byte for byte to
+release 1.0's, so the top level keeps its floorplan, pin access and
+clock balance. The views that change are listed below, with where
+``make signoff`` writes them.
+
+======================================  ===============================================
+File under build/eco/kalonji_occ        Change from release 1.0
+======================================  ===============================================
+final/final.v                           104 cells removed and 144 added in the label
+                                        comparisons of ``u_classify``
+final/final.gds                         The same cells and wires in a region of about
+                                        11 x 6 um, 372 nets routed again
+views/kalonji_occ_{ss,tt,ff}.lib        Arc values within 1.84 ps of release 1.0's
+                                        (``res_ready`` at SS), area +4.0 um2
+views/kalonji_occ_{ss,tt,ff}.spef       Extracted again from the new layout
+views/kalonji_occ_{func,shift}.sdc      Written again, same constraints
+======================================  ===============================================
+
+The clock arrival at the block's registers (240.8 ps at SS, 145.5 ps at
+FF), the power (70.6 mW) and the static IR drop (1.12%) are those of
+release 1.0 to within 0.01 ps, 0.01 mW and 0.01%.
+
+The block has no spare cells. Release 1.1 places its new cells in sites
+that the old cones and the fill left free, so it changes the base
+layers as well as the metal. A change that must keep the base layers,
+such as one after the top level's tape-out, has no cell in place to
+take it with metal changes alone, and would need new base layers too.

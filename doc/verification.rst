@@ -240,11 +240,20 @@ early failed all eight runs. The reset of ``res_valid`` removed failed
 only seed 7, because ``res_ready`` is held high and the buffer drains,
 so that fault is left to the four-state check.
 
-The design's own assertions are switched off in these runs, because
-the random state trips the ``lanes_aligned`` assertion of the SAD unit
-in the cycles before the reset reaches the core. The unknown-output
-check cannot fail while the design runs in two states, so unknown
-outputs after reset rest on the four-state check of section 5.
+The design's own assertions are held off at the start of each RTL run,
+because the random state trips the ``lanes_aligned`` assertion of the
+SAD unit in the cycles before the reset reaches the core. The testbench
+switches them on at the first falling edge after R + 2 at which
+``core_reset`` is high, so that they watch every cycle of traffic after
+the reset, and fails the run if they are not on by F + 3. A high
+``core_reset`` before then comes from the random state and does not
+count. The routed netlist holds no assertions. The fault target
+``check-reset-start-assert-fault`` gives the future SAD unit, in a copy
+of the top, a row number one ahead of lane 3, which only that assertion
+reads. All eight seeds failed on ``lanes_aligned`` and on nothing else,
+from about edge 286. The unknown-output check cannot fail while the
+design runs in two states, so unknown outputs after reset rest on the
+four-state check of section 5.
 
 7 Gates of the placement flow
 =============================
@@ -301,3 +310,113 @@ The orientation and M4 track rules of the SRAM check were seen to fail
 once each by hand on a copy of the floorplan stage, and have no fault
 target. The supply check at the end of placement is the same check as
 in the grid stage and was not run on a bad input of its own.
+
+8 Release 1.1
+=============
+
+Release 1.1 changes the label rule at equal background errors
+(Kalonji-OCC interface, section 5.5). Its RTL, reference model,
+testbench and cases stand as one patch in ``eco/``, which make applies
+to a copy under ``build/eco/src``. The release 1.0 sources are not
+edited, and ``make signoff`` signs off both releases. The figures of
+this section come from run E2 (Kalonji-OCC runs, run E2).
+
+8.1 Model, cases and testbench
+------------------------------
+
+The patched model's self-test holds 149 values, among them the rule at
+the tie: MARGIN 0 with P_bg = F_bg gives 00 with and without a centre
+match, MARGIN 1 with P_bg = F_bg gives 00, and F_bg = P_bg + 1 or
+P_bg = F_bg + 1 at MARGIN 0 and 1 gives 01 or 10 where the MATCH_MAX
+terms hold. It fails on one corrupted value as in release 1.0.
+
+A new case, ``tie``, holds 32 blocks whose errors were aimed at exact
+values by changing the samples that each block reads. They are listed
+below by kind. Five of them, the ties at MARGIN 0 without a centre
+match, take 01 under the release 1.0 rule.
+
+======  ==============  =========================================  ======================
+MARGIN  Kind            (P_bg, F_bg)                               Label (1.0 rule)
+======  ==============  =========================================  ======================
+0       tie             (0, 0), (279, 279), (491, 491), (704,      00 (01)
+                        704), (720, 720)
+0       tie, centre     (0, 0), (704, 704), (717, 717)             00 (00)
+        match
+0       covered         (0, 1), (28, 29), (542, 543), (719, 720)   01 (01)
+0       uncovered       (1, 0), (202, 201), (465, 464), (720, 719) 10 (10)
+1       tie             (0, 0), (349, 349), (668, 668), (681,      00 (00)
+                        681), (720, 720)
+1       tie, centre     (0, 0), (657, 657), (668, 668)             00 (00)
+        match
+1       covered         (0, 1), (73, 74), (659, 660), (719, 720)   01 (01)
+1       uncovered       (1, 0), (321, 320), (435, 434), (720, 719) 10 (10)
+======  ==============  =========================================  ======================
+
+The patched model writes every release 1.0 case again unchanged except
+``classify``. Its blocks 9 and 11 have MARGIN 0, P_bg = F_bg = 9180 and
+no centre match, and take 01 under the release 1.0 rule. Blocks 10 and
+12 are ties too but are normal under both rules, by a centre match and
+by MATCH_MAX. The patch changes two steps of the generator, so that
+block 9 now tests the new rule and the CENTER_MAX limit at 9180 is
+tested by other errors. The testbench reads its cases from the folder
+given by ``+cases``, and its classify run loads ``classify`` and then
+``tie``. It still has twelve runs.
+
+8.2 Each bench on the other release
+-----------------------------------
+
+``make eco-cross`` runs every run of each release's bench on the other
+release's routed netlist, with the kit's cell models and no delays. A
+run must fail on a result exactly when its cases hold a tie, and pass
+otherwise. The results are listed below.
+
+===========================  ===========================  ==============================================
+Bench                        Netlist                      Result
+===========================  ===========================  ==============================================
+Release 1.1                  Release 1.0 routed           classify fails at 6 results, all ties without
+                                                          a centre match at MARGIN 0: ``classify``
+                                                          block 9, ``tie`` blocks 0, 10, 12, 13 and 14,
+                                                          each labelled 01 where 00 is expected. The
+                                                          other 11 runs pass.
+Release 1.0                  Release 1.1 routed           classify fails at results 9 and 11, labelled 00
+                                                          where 01 is expected. The other 11 runs pass.
+===========================  ===========================  ==============================================
+
+Only the ``classify`` case of release 1.0 holds a tie that changes its
+label. The check also holds the list of release 1.0 cases that the
+patched model writes differently to the runs named for ties, and its
+fault target names a passing run as one that must fail, which the check
+refused.
+
+8.3 Sign-off and own checks
+---------------------------
+
+The ECO configuration ran the patched bench's twelve runs on the RTL,
+both netlists and in gate simulation, with line and branch coverage of
+100%, 28 of 30 mutants and 20 of 20 control mutants caught. The survivors
+are those of section 4. The command's draw of mutants holds none in the
+new terms, so the configuration lists two faults that each drop one of
+them from the patched RTL, and the bench failed on both.
+
+The routed netlist of the ECO was proved equal to the patched RTL in
+the two steps of section 5, each with exit code 0. Every own check that
+``make signoff`` runs on release 1.0 passed on the ECO layout, with the
+results below. The floorplan check reads the routed layout here, since
+the ECO has no placement of its own, and its layer part was seen to fail
+on a copy with one signal wire segment moved to M8.
+
+==================  =============================================================
+Check               Result on the ECO layout
+==================  =============================================================
+floorplan           Every item passes, utilization 56.5% without fill, 587,618
+                    signal wire segments on M1 to M7
+LEF                 Equal byte for byte to release 1.0's
+check-reset-x       No unknown control output after the minimum reset
+check-reset-start   16 runs pass, the 8 RTL runs with the design's assertions on
+                    from R + 3
+check-scan          16 chains, 9,704 flip-flops
+check-fanout        Worst register ``u_lane0.read_shift[12]`` with 32 leaf loads
+check-vt            SLVT is 3.4% of 34,782 cells
+check-clock-slew    Every clock pin within 60 ps in all six corner and mode runs
+check-views         Every item passes
+==================  =============================================================

@@ -29,6 +29,8 @@ F2     Sign-off PASS, clean        50fac53       +64.1     0       +8.6 FF   0  
        repeaters
 R1     Release bars, SIGNOFF       50fac53       +64.1     0       +8.6 FF   0         0      34,742
        PASS
+E2     Release 1.1 ECO on F2's     89d786a       +64.1     0       +8.6 FF   0         0      34,782
+       layout, SIGNOFF PASS
 =====  ==========================  ============  ========  ======  ========  ========  =====  ===========
 
 The records are:
@@ -43,6 +45,9 @@ The records are:
 * ``f2-signoff.rst``: the closing sign-off run from a clean checkout,
   with the clock slew repair, the worst paths and the hold buffers.
 * ``r1-release.rst``: the sign-off command's release bars on run F2.
+* ``e2-eco.rst``: release 1.1 as a functional ECO on the layout of
+  release 1.0, with the cone comparison and the ECO's targets.
 
-``signoff.csv`` holds the main figures of the layout of run F2, written
-by the sign-off command, against which later runs are compared.
+``signoff.csv`` holds the main figures of the layout of run F2 and, under
+the name ``kalonji_occ-eco``, of the release 1.1 layout of run E2,
+written by the sign-off command, against which later runs are compared.

@@ -335,22 +335,22 @@ values by changing the samples that each block reads. They are listed
 below by kind. Five of them, the ties at MARGIN 0 without a centre
 match, take 01 under the release 1.0 rule.
 
-======  ==============  =========================================  ======================
-MARGIN  Kind            (P_bg, F_bg)                               Label (1.0 rule)
-======  ==============  =========================================  ======================
-0       tie             (0, 0), (279, 279), (491, 491), (704,      00 (01)
+======  ==============  ============================================  ================
+MARGIN  Kind            (P_bg, F_bg)                                  Label (1.0 rule)
+======  ==============  ============================================  ================
+0       tie             (0, 0), (279, 279), (491, 491), (704,         00 (01)
                         704), (720, 720)
-0       tie, centre     (0, 0), (704, 704), (717, 717)             00 (00)
+0       tie, centre     (0, 0), (704, 704), (717, 717)                00 (00)
         match
-0       covered         (0, 1), (28, 29), (542, 543), (719, 720)   01 (01)
-0       uncovered       (1, 0), (202, 201), (465, 464), (720, 719) 10 (10)
-1       tie             (0, 0), (349, 349), (668, 668), (681,      00 (00)
+0       covered         (0, 1), (28, 29), (542, 543), (719, 720)      01 (01)
+0       uncovered       (1, 0), (202, 201), (465, 464), (720, 719)    10 (10)
+1       tie             (0, 0), (349, 349), (668, 668), (681,         00 (00)
                         681), (720, 720)
-1       tie, centre     (0, 0), (657, 657), (668, 668)             00 (00)
+1       tie, centre     (0, 0), (657, 657), (668, 668)                00 (00)
         match
-1       covered         (0, 1), (73, 74), (659, 660), (719, 720)   01 (01)
-1       uncovered       (1, 0), (321, 320), (435, 434), (720, 719) 10 (10)
-======  ==============  =========================================  ======================
+1       covered         (0, 1), (73, 74), (659, 660), (719, 720)      01 (01)
+1       uncovered       (1, 0), (321, 320), (435, 434), (720, 719)    10 (10)
+======  ==============  ============================================  ================
 
 The patched model writes every release 1.0 case again unchanged except
 ``classify``. Its blocks 9 and 11 have MARGIN 0, P_bg = F_bg = 9180 and

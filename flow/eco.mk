@@ -21,7 +21,7 @@ ECO_RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open
 ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_ROOT) RTL_FILES="$(ECO_RTL_FILES)"
 
 .PHONY: eco-src eco-synth eco-cones eco-layout eco-gds eco-views eco-signoff eco-equiv-routed
-.PHONY: eco-checks eco-check-floorplan eco-check-lef eco-cross eco-reports eco-function eco-all
+.PHONY: eco-checks eco-check-floorplan eco-check-lef eco-cross eco-reports eco-function eco-all eco-picture
 
 # ------------------------------------------------------------------
 # Patched copy of the sources
@@ -170,6 +170,10 @@ eco-checks: eco-src
 
 eco-reports:
 	$(ECO_MAKE) reports
+
+# The release 1.1 layout for the README
+eco-picture: $(ECO_BUILD)/final/final.def
+	PICTURE_DEF=$(ECO_BUILD)/final/final.def QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/layout_picture.tcl
 
 eco-all: eco-signoff
 	$(MAKE) eco-equiv-routed

@@ -152,7 +152,9 @@ The checks below cover what the sign-off command does not measure.
 ``make signoff`` runs them after the command. Each has a fault target
 that builds a bad input and fails unless the check fails on it, and
 each was seen to fail there. The results are from the layout of run
-F2 (commit 50fac53).
+F2 (commit 50fac53), and run F3 gave the same results at commit
+1554981, with the floorplan check reading the placed layout and the
+assertion fault of section 6 added.
 
 ==================  ===========================================  =========================================
 Check               Result on run F2                             Bad input that made it fail
@@ -319,7 +321,8 @@ Release 1.1 changes the label rule at equal background errors
 testbench and cases stand as one patch in ``eco/``, which make applies
 to a copy under ``build/eco/src``. The release 1.0 sources are not
 edited, and ``make signoff`` signs off both releases. The figures of
-this section come from run E2 (Kalonji-OCC runs, run E2).
+this section come from run E2 (Kalonji-OCC runs, run E2), and run F3
+repeated them from a clean checkout at commit 1554981.
 
 8.1 Model, cases and testbench
 ------------------------------

@@ -31,6 +31,11 @@ R1     Release bars, SIGNOFF       50fac53       +64.1     0       +8.6 FF   0  
        PASS
 E2     Release 1.1 ECO on F2's     89d786a       +64.1     0       +8.6 FF   0         0      34,782
        layout, SIGNOFF PASS
+F3     Both releases, clean        1554981       +64.1     0       +8.6 FF   0         0      34,742 /
+       checkout, SIGNOFF PASS                                                                 34,782
+       twice
+R2     Release bars on 1.1,        1554981       +64.1     0       +8.6 FF   0         0      34,782
+       SIGNOFF PASS
 =====  ==========================  ============  ========  ======  ========  ========  =====  ===========
 
 The records are:
@@ -47,6 +52,10 @@ The records are:
 * ``r1-release.rst``: the sign-off command's release bars on run F2.
 * ``e2-eco.rst``: release 1.1 as a functional ECO on the layout of
   release 1.0, with the cone comparison and the ECO's targets.
+* ``f3-signoff.rst``: both releases signed off by one ``make signoff``
+  from a clean checkout.
+* ``r2-release.rst``: the sign-off command's release bars on the
+  release 1.1 layout of run F3.
 
 ``signoff.csv`` holds the main figures of the layout of run F2 and, under
 the name ``kalonji_occ-eco``, of the release 1.1 layout of run E2,

@@ -2,18 +2,8 @@
 # ==================================================================
 # eco_cones.py   Fan-in cones of changed registers, old and new
 # ==================================================================
-"""Compares the fan-in cones of the changed registers in two synthesized
-netlists and writes the patch that the layout ECO applies.
-
-    eco_cones.py --old OLD.v --new NEW.v --lef FILE... --registers FILE --out DIR
-
-The registers file lists one instance name a line. It is written from
-the proof of the new netlist against the old one, whose differing
-points are exactly those registers. DIR receives cones.txt (the
-comparison), patch.tcl (the cells and connections for the layout) and
-patched.v (the old netlist with the new cones in place, for a proof
-against the new netlist ahead of any layout work).
-"""
+"""Fan-in cones of the changed registers and the patch that the layout
+ECO applies."""
 
 import argparse
 import collections

@@ -3,17 +3,7 @@
 # cross_bench.py   One release's bench runs on a netlist
 # ==================================================================
 """Runs every bench run of a design.json on a gate-level netlist and
-holds the outcome to the expected one: the runs named by --fail must end
-in BENCH FAIL with a wrong result, every other run in BENCH PASS.
-
-    cross_bench.py --design D.json --netlist N.v --models M.v... --fail classify \\
-        --out DIR --label NAME -- SIMULATOR COMMAND AND FILES...
-
-The simulator command with the design's package comes after --. The
-bench files, the SRAM and cell models, the netlist and each run's
-plusargs follow it, in that order, since the SRAM models read the
-bench's package.
-"""
+holds each outcome to the expected one."""
 
 import argparse
 import json
@@ -37,6 +27,8 @@ def main():
     parser.add_argument("simulator", nargs=argparse.REMAINDER)
     args = parser.parse_args()
 
+    # The simulator command and the design's package follow "--". The
+    # bench files come next, since the SRAM models read the bench's package.
     simulator = args.simulator[1:] if args.simulator[:1] == ["--"] else args.simulator
     if not simulator:
         sys.exit(f"{args.label}: FAIL, no simulator command given")

@@ -399,7 +399,12 @@ both netlists and in gate simulation, with line and branch coverage of
 100%, 28 of 30 mutants and 20 of 20 control mutants caught. The survivors
 are those of section 4. The command's draw of mutants holds none in the
 new terms, so the configuration lists two faults that each drop one of
-them from the patched RTL, and the bench failed on both.
+them from the patched RTL, and the bench failed on both. Other draws
+(``--seed`` 2 to 14, mutants alone) all passed the bars. Two of them
+held a mutant in the new term of the uncovered row, bit 0 of
+``bg_sum`` stuck at 1 in ``past_bg > future_bg`` (seed 9) and the whole
+term stuck at 0 (seed 13), and both were caught. No draw held the
+covered row's term or a term stuck at 1, which the faults stand for.
 
 The routed netlist of the ECO was proved equal to the patched RTL in
 the two steps of section 5, each with exit code 0. Every own check that

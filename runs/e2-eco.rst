@@ -134,8 +134,12 @@ pins, pin order, outline or clock tree, and no placement change beyond
 the 104 removed cells listed under its exceptions. Its bench ran the
 patched runs, with coverage at 100% of lines and branches, 28 of 30
 mutants and 20 of 20 control mutants caught (the two survivors of
-release 1.0). Both faults, each dropping one new term from the patched
-RTL, failed the bench.
+release 1.0). The draw held no mutant in the new terms, so both faults,
+each dropping one new term from the patched RTL, stand for one, and
+both failed the bench. Draws at seeds 2 to 14 were run afterwards with
+mutants alone (about 1.5 minutes each). All passed the bars, and seeds
+9 and 13 drew mutants of the uncovered row's new term, which were
+caught.
 
 .. code-block:: text
 

@@ -3,7 +3,9 @@
 # ==================================================================
 
 source flow/setup.tcl
-load_stage place
+
+# Release 1.2 places its spare cells between placement and the tree.
+load_stage [expr {$variant eq "lp" ? "spares" : "place"}]
 
 # ------------------------------------------------------------------
 # Corners
@@ -19,6 +21,7 @@ foreach corner {TT FF} {
         read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
     }
     read_liberty [glob $lib_dir/asap7sc7p5t_INVBUF_RVT_${corner}_nldm_*.lib.gz]
+    read_rvt $corner
 }
 foreach corner {SS TT FF} {
     define_scene [string tolower $corner] -liberty [lmap lib [get_libs "*_${corner}_* fakeram*"] {get_name $lib}]
@@ -55,7 +58,11 @@ foreach inst [$block getInsts] {
 
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
                    BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx24_ASAP7_75t_L
+set tree_options {}
+if {$variant eq "lp" && [info exists ::env(LP_MAX_SKEW)]} {
+    lappend tree_options -max_skew $::env(LP_MAX_SKEW)
+}
+clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx24_ASAP7_75t_L {*}$tree_options
 
 file mkdir $build_dir/cts
 report_cts -out_file $build_dir/cts/tree.txt
@@ -138,6 +145,30 @@ if {![llength $leaves]} {
 # FF. A feed one level higher saved 210 hold buffers but cost 20 ps of
 # setup.
 set feed_levels 3
+
+# Release 1.2 feeds each lane from the free-clock buffer whose output,
+# plus about 0.6 ps a micron of repeated wire to the SRAMs, gives the
+# earliest edge at the SRAM clock pins. The SRAMs then clock well ahead
+# of the registers that write them, which meets their 50 ps hold time
+# without buffers. Their paths keep over 450 ps of setup slack both ways,
+# since read data comes 218 ps after the edge.
+proc early_feed {x y} {
+    estimate_parasitics -placement
+    set best ""
+    foreach inst [$::block getInsts] {
+        if {![string match clkbuf_* [$inst getName]] || ![on_free_clock $inst]} continue
+        lassign [centre $inst] inst_x inst_y
+        set distance [expr {(abs($inst_x - $x) + abs($inst_y - $y)) / double($::dbu)}]
+        set arrival [get_property [get_pins [$inst getName]/Y] arrival_max_rise]
+        set cost [expr {$arrival + 0.6 * $distance}]
+        if {$best eq "" || $cost < $best_cost} {
+            set best $inst
+            set best_cost $cost
+        }
+    }
+    puts [format "cts: feed %s, %.1f ps expected at the SRAM drivers" [$best getName] $best_cost]
+    [$best findITerm Y] getNet
+}
 set driver_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 
 # SRAMs of one lane share a feed
@@ -174,11 +205,17 @@ dict for {key members} $groups {
     }
 
     set feed [[$nearest findITerm A] getNet]
+    if {$variant eq "lp"} {
+        set feed [early_feed $middle_x $middle_y]
+        set feed_levels 0
+    }
     for {set level 0} {$level < $feed_levels} {incr level} {
         foreach iterm [$feed getITerms] {
             if {[$iterm isOutputSignal]} { set parent [$iterm getInst] }
         }
-        set feed [[$parent findITerm A] getNet]
+        set above [[$parent findITerm A] getNet]
+        if {[llength [$above getBTerms]]} break
+        set feed $above
     }
     foreach iterm [$feed getITerms] {
         if {[$iterm isOutputSignal]} { set source [$iterm getInst] }
@@ -246,6 +283,16 @@ foreach entry $drivers {
 }
 
 # ------------------------------------------------------------------
+# Release 1.2 scan order
+# ------------------------------------------------------------------
+
+if {$variant eq "lp"} {
+    source flow/lp_clock.tcl
+    reorder_chains 16 {*}[reset_synchronizer] $build_dir/cts/chains.txt
+    global_connect
+}
+
+# ------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------
 
@@ -262,7 +309,9 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin 10 -max_buffer_percent 40
+if {$variant ne "lp" || ([info exists ::env(LP_CTS_HOLD)] && $::env(LP_CTS_HOLD))} {
+    repair_timing -hold -hold_margin 10 -max_buffer_percent 40
+}
 detailed_placement
 check_placement
 

@@ -12,6 +12,12 @@ final = os.path.join(os.environ["FLOW_BUILD"], "final")
 lef_dir = os.path.join(platform, "lef")
 gds_dir = os.path.join(platform, "gds")
 
+# Only release 1.2 (FLOW_VARIANT=lp) places RVT cells, so only its run
+# reads their views.
+flavours = ["L", "SL"]
+if os.environ.get("FLOW_VARIANT") == "lp":
+    flavours.append("R")
+
 # ------------------------------------------------------------------
 # Reader
 # ------------------------------------------------------------------
@@ -22,16 +28,10 @@ gds_dir = os.path.join(platform, "gds")
 tech = db.Technology()
 tech.load(os.path.join(platform, "KLayout", "asap7.lyt"))
 options = tech.load_layout_options
-options.lefdef_config.lef_files = [
-    os.path.join(lef_dir, name)
-    for name in (
-        "asap7_tech_1x_201209.lef",
-        "asap7sc7p5t_28_L_1x_220121a.lef",
-        "asap7sc7p5t_28_SL_1x_220121a.lef",
-        "fakeram_256x128.lef",
-        "fakeram_256x64.lef",
-    )
-]
+lef_names = (["asap7_tech_1x_201209.lef"]
+             + [f"asap7sc7p5t_28_{flavour}_1x_220121a.lef" for flavour in flavours]
+             + ["fakeram_256x128.lef", "fakeram_256x64.lef"])
+options.lefdef_config.lef_files = [os.path.join(lef_dir, name) for name in lef_names]
 
 layout = db.Layout()
 layout.read(os.path.join(final, "final.def"), options)
@@ -46,7 +46,7 @@ top = layout.top_cell()
 # LEF pins and outline, a black box to the decks.
 placed = {layout.cell(index).name for index in top.each_child_cell()}
 filled = set()
-for name in ("asap7sc7p5t_28_L_220121a.gds", "asap7sc7p5t_28_SL_220121a.gds"):
+for name in (f"asap7sc7p5t_28_{flavour}_220121a.gds" for flavour in flavours):
     library = db.Layout()
     library.read(os.path.join(gds_dir, name))
     for source in library.each_cell():

@@ -18,6 +18,7 @@ foreach corner {TT FF} {
         read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
     }
     read_liberty [glob $lib_dir/asap7sc7p5t_INVBUF_RVT_${corner}_nldm_*.lib.gz]
+    read_rvt $corner
 }
 foreach corner {SS TT FF} {
     define_scene [string tolower $corner] -liberty [lmap lib [get_libs "*_${corner}_* fakeram*"] {get_name $lib}]
@@ -59,7 +60,49 @@ report_tns -min
 global_route -start_incremental
 repair_timing -setup
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin 10 -max_buffer_percent 40
+set hold_margin 10
+if {$variant eq "lp" && [info exists ::env(LP_HOLD_MARGIN)]} {
+    set hold_margin $::env(LP_HOLD_MARGIN)
+}
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
+
+# Release 1.2 gives the setup slack left on the global routes back for
+# power: RVT cells and the small drive strengths are freed for the
+# recovery alone, and slack is held 20 ps above zero, since sign-off's
+# extraction read 10 to 35 ps better setup than these estimates.
+if {$variant eq "lp"} {
+    set recovery_cells {*_ASAP7_75t_R *x1p*_ASAP7* *xp*_ASAP7*}
+    if {[info exists ::env(LP_RECOVERY_CELLS)]} {
+        set recovery_cells $::env(LP_RECOVERY_CELLS)
+    }
+    set recovery_margin [expr {[info exists ::env(LP_RECOVERY_MARGIN)] ? $::env(LP_RECOVERY_MARGIN) : 20}]
+    unset_dont_use $recovery_cells
+    set_dont_use {DFFHQx4* DFFL* DHL* DLL* ICG* HB1xp67*}
+    repair_timing -recover_power 100 -setup_margin $recovery_margin -skip_remap
+
+    # The recovery leaves the registers alone. A register whose paths in
+    # and out keep the margin twice over takes the RVT twin, whose clock
+    # pin draws about 6% less energy an edge.
+    set flop_limit [expr {2 * $recovery_margin}]
+    set swapped 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![regexp {^(SDFHx\d)_ASAP7_75t_L$} [[$inst getMaster] getName] -> size]} continue
+        set slack 1e9
+        foreach pin {D SI QN} {
+            set value [get_property [get_pins [$inst getName]/$pin] slack_max]
+            if {$value ne "" && $value ne "INF"} {
+                set slack [expr {min($slack, $value)}]
+            }
+        }
+        if {$slack > $flop_limit} {
+            $inst swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_R]
+            incr swapped
+        }
+    }
+    puts "route: $swapped registers to RVT"
+    repair_timing -setup -setup_margin $recovery_margin -skip_remap
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/route/congestion_repair.rpt
 

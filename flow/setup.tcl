@@ -26,6 +26,22 @@ foreach vt {LVT SLVT} {
     read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
 }
 read_liberty [glob $lib_dir/asap7sc7p5t_INVBUF_RVT_SS_nldm_*.lib.gz]
+
+# Release 1.2 (FLOW_VARIANT=lp) lays the same function out anew with the
+# power recovery. It also reads the other RVT views, which its recovery
+# after global routing may use. Release 1.0 reads none of them, so its
+# build does not change.
+set variant [expr {[info exists ::env(FLOW_VARIANT)] ? $::env(FLOW_VARIANT) : "base"}]
+set rvt_groups [expr {$variant eq "lp" ? {AO OA SIMPLE SEQ} : {}}]
+if {[llength $rvt_groups]} {
+    read_lef $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef
+}
+proc read_rvt {corner} {
+    foreach group $::rvt_groups {
+        read_liberty [lindex [lsort [glob $::lib_dir/asap7sc7p5t_${group}_RVT_${corner}_nldm_*.lib*]] 0]
+    }
+}
+read_rvt SS
 read_liberty $lib_dir/fakeram_256x128.lib
 read_liberty $lib_dir/fakeram_256x64.lib
 
@@ -36,6 +52,9 @@ read_liberty $lib_dir/fakeram_256x64.lib
 # RVT is present only for the port driver of the constraints.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R DFFHQx4* DFFL* DHL* DLL* ICG*}
 set hold_cells     {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+if {$variant eq "lp"} {
+    set hold_cells [lmap cell [expr {[info exists ::env(LP_HOLD_CELLS)] ? $::env(LP_HOLD_CELLS) : {HB2xp67 HB3xp67 HB4xp67}}] {set cell ${cell}_ASAP7_75t_L}]
+}
 
 # ------------------------------------------------------------------
 # Constraints

@@ -8,6 +8,7 @@ set upper        [string toupper $corner]
 set platform_dir $::env(PLATFORM_DIR)
 set build_dir    $::env(FLOW_BUILD)
 set lib_dir      $platform_dir/lib/NLDM
+set variant      [expr {[info exists ::env(FLOW_VARIANT)] ? $::env(FLOW_VARIANT) : "base"}]
 
 set_thread_count 4
 
@@ -21,6 +22,9 @@ file mkdir $views
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 read_lef $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef
 read_lef $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+if {$variant eq "lp"} {
+    read_lef $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef
+}
 read_lef $platform_dir/lef/fakeram_256x128.lef
 read_lef $platform_dir/lef/fakeram_256x64.lef
 
@@ -32,7 +36,10 @@ read_lef $platform_dir/lef/fakeram_256x64.lef
 # loads SS, is not sourced here. The first library read sets the
 # model's units and the last one its nominal voltage and temperature.
 # The SRAM views (ns, pF, typical) therefore go between the flavours.
-foreach vt {LVT SLVT} {
+# Only release 1.2 (FLOW_VARIANT=lp) places RVT cells, so only its run
+# reads their views, ahead of SLVT.
+set flavours [expr {$variant eq "lp" ? {LVT RVT SLVT} : {LVT SLVT}}]
+foreach vt $flavours {
     foreach group {AO INVBUF OA SIMPLE} {
         read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${upper}_nldm_*.lib.gz]] 0]
     }

@@ -27,11 +27,13 @@ function-ci:
 -include flow/flow.mk
 -include flow/back.mk
 -include flow/eco.mk
+-include flow/lp.mk
 
 # Own checks and reports
 -include scripts/checks.mk
 -include scripts/views.mk
 -include scripts/reports.mk
+-include scripts/recovery.mk
 -include tools/checks.mk
 
 # ------------------------------------------------------------------

@@ -13,6 +13,9 @@ load_stage route
 # Plain fillers only, since decap cells added after routing can break
 # spacing to the wires. Each gap takes the Vt of its neighbours.
 set fillers {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+if {$variant eq "lp"} {
+    lappend fillers FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+}
 filler_placement $fillers
 global_connect
 

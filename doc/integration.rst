@@ -176,6 +176,12 @@ Share of the 3% limit used       37%                  the top level's grid may
                                                       drop 1.88% (13.2 mV) more
 ===============================  ===================  ==========================
 
+The 70.6 mW hold three parts: 30.0 mW of SRAM power that the
+specification states for the analysis (3.5 mW for each window SRAM and
+2.0 mW for the vector SRAM), 27.1 mW that the SRAMs' timing view charges
+to their clock pins at every edge, and 13.5 mW of standard cells at the
+workload. The static IR analysis draws the whole 70.6 mW.
+
 The SRAM power is an estimate, made by the sign-off command from the
 SRAMs' Liberty views and the locked figures of 3.5 mW for each window
 SRAM and 2 mW for the vector SRAM.

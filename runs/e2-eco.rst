@@ -174,5 +174,6 @@ caught.
 
 The ECO's timing repair was not needed and is not in the stage: a new
 net that broke a slew, capacitance or hold limit would show only at
-sign-off. The layout picture of release 1.0 stands for 1.1, since the
-new cells fill about 11 x 6 um of the die.
+sign-off. The new cells fill about 11 x 6 um of the die, so the layout
+picture of release 1.1 in the README (``make eco-picture``) differs from
+release 1.0's only there.

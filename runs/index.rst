@@ -36,6 +36,9 @@ F3     Both releases, clean        1554981       +64.1     0       +8.6 FF   0  
        twice
 R2     Release bars on 1.1,        1554981       +64.1     0       +8.6 FF   0         0      34,782
        SIGNOFF PASS
+L1a    Release 1.2 first layout,   74760ec       +44.0     0       +9.1 FF   0         n/a    n/a
+       slack, power and
+       placement only (open)
 =====  ==========================  ============  ========  ======  ========  ========  =====  ===========
 
 The records are:

@@ -36,9 +36,12 @@ F3     Both releases, clean        1554981       +64.1     0       +8.6 FF   0  
        twice
 R2     Release bars on 1.1,        1554981       +64.1     0       +8.6 FF   0         0      34,782
        SIGNOFF PASS
-L1a    Release 1.2 first layout,   74760ec       +44.0     0       +9.1 FF   0         n/a    n/a
+L1a    Release 1.2 first layout,   uncommitted   +44.0     0       +9.1 FF   0         n/a    n/a
        slack, power and
-       placement only (open)
+       placement only, before
+       the recovery stage (open)
+L1b    Release 1.2 with power      a82059b       +45.0     0       +8.4 FF   0         n/a    33,375
+       recovery, partial (open)
 =====  ==========================  ============  ========  ======  ========  ========  =====  ===========
 
 The records are:

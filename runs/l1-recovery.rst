@@ -10,10 +10,14 @@ Release 1.2 is release 1.1's function laid out anew by the project's
 stage scripts under ``FLOW_VARIANT=lp`` (``make lp-final``, build folder
 ``build/lp``), with release 1.0's outline, pins and abstract. Its
 targets stand in ``signoff/kalonji_occ_lp.toml``. This record covers the
-first session of the work, at commits 74760ec to the commit that adds
-it. The release is not signed off: the standard-cell power target is
-missed, the hold-buffer bound is missed by 6%, and the whole sign-off
-run, the proofs and the own checks have not been run on the 1.2 layout.
+first session of the work. Run L1a used the stage scripts of commit
+74760ec without the recovery block in the route stage; run L1b used
+commit a82059b. The release is not signed off: the standard-cell power target is
+missed (13.25 mW against 12.4), the hold-buffer bound is missed (2,630
+against 2,200), and the whole sign-off run, the proofs and the own
+checks have not been run on the 1.2 layout. Hold-buffer counts in this
+record come from the global-route or final DEF by the rule of the
+project's report, not from the report itself.
 
 1 Baseline
 ==========
@@ -120,7 +124,28 @@ power recovery with 20 ps of setup margin (logic kept as mapped), and
 swaps every register whose paths keep twice that margin to its RVT
 twin. On the global routes this gave 11,617 RVT cells with 9,564 RVT
 registers, SLVT at 2,624 cells, setup +33.8 ps and 2,630 hold buffers.
-Its sign-off figures are in section 5 where they were measured.
+The routed layout went through the same partial sign-off (scratch run
+L1b, at commit a82059b):
+
+===========================  ===============  =============  =============  ========
+Figure                       Release 1.1      L1a            L1b            Target
+===========================  ===============  =============  =============  ========
+Standard-cell power          13.50 mW         13.53 mW       13.25 mW       12.4
+Registers                    6.66 mW          6.68 mW        6.38 mW
+Clock tree and gates         3.01 mW          3.02 mW        3.00 mW
+Other logic                  3.18 mW          3.45 mW        3.45 mW
+Hold buffers                 0.64 mW          0.39 mW        0.43 mW
+Cell area                    5,962.8 um2      5,840.2 um2    5,867.0 um2    5,962
+Setup at SS                  +64.1 ps         +44.0 ps       +45.0 ps       +25
+Hold at FF                   +8.6 ps          +9.1 ps        +8.4 ps        +5
+Hold buffers                 4,438            2,329          2,630          2,200
+===========================  ===============  =============  =============  ========
+
+The RVT registers saved 0.30 mW, as the Liberty energies foretold. The
+standard-cell power stays 0.85 mW above its target. The largest lead
+left is the 0.27 mW more that other logic draws than in release 1.1,
+whose cause was not found, then the clock tree (3.0 mW, untouched so
+far) and the 1,383 register-to-register hold buffers of L1b.
 
 5 What failed or went unchecked
 ===============================

@@ -69,6 +69,16 @@ close $source
 close $copy
 
 read_db $build_dir/final/final.odb
+
+# RVT cells timed without their views would give a model that is too
+# fast, and no error, so such a run stops here.
+if {$variant ne "lp"} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match *_ASAP7_75t_R [[$inst getMaster] getName]]} {
+            error "views: [$inst getName] is an RVT cell, whose views only FLOW_VARIANT=lp reads"
+        }
+    }
+}
 read_sdc $views/model.sdc
 source $platform_dir/setRC.tcl
 define_scene $corner -liberty [lmap lib [get_libs *] {get_name $lib}]

@@ -106,17 +106,18 @@ foreach path [list $def_file $spef_file $sdc_file] {
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 read_lef $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef
 read_lef $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+read_lef $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef
 read_lef $platform_dir/lef/fakeram_256x128.lef
 read_lef $platform_dir/lef/fakeram_256x64.lef
 
-# The SRAM views are typical only and stand in at every corner.
-foreach vt {LVT SLVT} {
+# The SRAM views are typical only and stand in at every corner. RVT
+# gives the port drivers of the constraints and the cells of release 1.2.
+foreach vt {LVT SLVT RVT} {
     foreach group {AO INVBUF OA SIMPLE} {
         read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib.gz]] 0]
     }
     read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
 }
-read_liberty [glob $lib_dir/asap7sc7p5t_INVBUF_RVT_${corner}_nldm_*.lib.gz]
 read_liberty $lib_dir/fakeram_256x128.lib
 read_liberty $lib_dir/fakeram_256x64.lib
 

@@ -149,10 +149,16 @@ if {[llength $reset_registers] != 3} {
 # Judgement
 # ------------------------------------------------------------------
 
+# Spare flops (spare_*) are judged like any register. Their output
+# drives nothing until a metal change takes one into use.
 set results {}
 set reset_results {}
+set spares 0
 foreach inst [$block getInsts] {
     if {![is_register $inst]} continue
+    if {[string match spare_* [$inst getName]]} {
+        incr spares
+    }
     set loads 0
     foreach net [output_nets $inst] {
         incr loads [leaf_loads $net]
@@ -189,4 +195,5 @@ if {$over > 0} {
     puts "check-fanout: FAIL, $over of [llength $results] registers drive more than $load_limit leaf loads, worst [lindex $worst 0] with [lindex $worst 1]"
     exit 1
 }
-puts "check-fanout: PASS, [llength $results] registers, worst [lindex $worst 0] with [lindex $worst 1] leaf loads"
+set spare_text [expr {$spares ? " ($spares spare)" : ""}]
+puts "check-fanout: PASS, [llength $results] registers$spare_text, worst [lindex $worst 0] with [lindex $worst 1] leaf loads"

@@ -18,7 +18,7 @@ proc check {ok text} {
 }
 
 foreach lef {asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef
-             fakeram_256x128.lef fakeram_256x64.lef} {
+             asap7sc7p5t_28_R_1x_220121a.lef fakeram_256x128.lef fakeram_256x64.lef} {
     read_lef $platform_dir/lef/$lef
 }
 if {![file exists $def_file]} {
@@ -222,12 +222,22 @@ proc reaches_port {net port} {
     return 0
 }
 
+# Spare flops (spare_*) have their scan input tied low and belong to no
+# chain, so they are counted apart.
 set flop_count 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} { incr flop_count }
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {[string match spare_* [$inst getName]]} {
+        incr spare_flops
+    } else {
+        incr flop_count
+    }
 }
+set all_flops [expr {$flop_count + $spare_flops}]
 set stitched 0
 set complete 0
+set spares_on_chains 0
 for {set chain 0} {$chain < 16} {incr chain} {
     set bterm [$block findBTerm "scan_in\[$chain\]"]
     if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} continue
@@ -235,16 +245,20 @@ for {set chain 0} {$chain < 16} {incr chain} {
     set length 0
     while {[set flop [next_scan_input $net]] ne ""} {
         incr length
+        if {[string match spare_* [$flop getName]]} { incr spares_on_chains }
         set net [[$flop findITerm QN] getNet]
-        if {$length > $flop_count} break
+        if {$length > $all_flops} break
     }
-    if {$length > 0 && $length <= $flop_count && [reaches_port $net "scan_out\[$chain\]"]} {
+    if {$length > 0 && $length <= $all_flops && [reaches_port $net "scan_out\[$chain\]"]} {
         incr complete
         incr stitched $length
     }
 }
 check [expr {$complete == 16}] "$complete of 16 scan chains run from scan_in to scan_out"
 check [expr {$stitched == $flop_count}] "$stitched of $flop_count scan flops on the chains"
+if {$spare_flops} {
+    check [expr {$spares_on_chains == 0}] "$spare_flops spare flops left out, $spares_on_chains of them on the chains"
+}
 
 if {$failures} {
     puts "check_floorplan: $failures failures in $def_file"

@@ -69,11 +69,13 @@ check-vt:
 	@timeout $(CHECK_TIMEOUT) $(PYTHON) scripts/check_vt.py $(VT_DEF) > $(CHECKS)/vt/check.log 2>&1; \
 	$(call check_pass,check-vt,$(CHECKS)/vt/check.log)
 
-# Every LVT cell of a copy is renamed to its SLVT twin.
+# Every LVT and RVT cell of a copy is renamed to its SLVT twin. RVT is
+# taken too, because a layout with much RVT would keep the SLVT share
+# of the copy under the limit.
 check-vt-fault:
 	@rm -rf $(CHECKS)/vt_fault && mkdir -p $(CHECKS)/vt_fault
 	@test -f $(VT_DEF) || { echo "check-vt-fault: no layout at $(VT_DEF)"; exit 1; }
-	@sed -E '/^COMPONENTS/,/^END COMPONENTS/ s/^( *- [^ ]+ [^ ]+)_ASAP7_75t_L /\1_ASAP7_75t_SL /' \
+	@sed -E '/^COMPONENTS/,/^END COMPONENTS/ s/^( *- [^ ]+ [^ ]+)_ASAP7_75t_(L|R) /\1_ASAP7_75t_SL /' \
 	  $(VT_DEF) > $(CHECKS)/vt_fault/fault.def
 	@timeout $(CHECK_TIMEOUT) $(PYTHON) scripts/check_vt.py $(CHECKS)/vt_fault/fault.def \
 	  > $(CHECKS)/vt_fault/check.log 2>&1; \
@@ -117,9 +119,10 @@ check-clock-slew-fault:
 # The kit ships RVT models only. LVT and SLVT copies are made by name,
 # which is enough for zero-delay simulation because the logic of the
 # three flavours is the same. The UDPs inside are guarded by defines,
-# so both copies can be read in one run.
+# so all three can be read in one run. The RVT file is the kit's own,
+# joined into one.
 KIT_MODELS  := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
-CELL_MODELS := $(CHECKS)/cells/asap7_L.v $(CHECKS)/cells/asap7_SL.v
+CELL_MODELS := $(CHECKS)/cells/asap7_L.v $(CHECKS)/cells/asap7_SL.v $(CHECKS)/cells/asap7_R.v
 
 $(CHECKS)/cells/asap7_%.v: $(KIT_MODELS)
 	@test -n "$(KIT_MODELS)" || { echo "no cell models under $(PLATFORM_DIR)/verilog/stdcell"; exit 1; }

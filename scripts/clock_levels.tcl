@@ -61,12 +61,21 @@ read_spef $spef_file
 set ::clock_tree_built 1
 read_sdc $sdc_file
 
-# A net with a driver and no load has no parasitics. Any other driver
-# left bare means that the SPEF belongs to another layout.
+# A net with a driver and no load has no parasitics, and neither has an
+# output on no net, such as that of a spare cell. Any other driver left
+# bare means that the SPEF belongs to another layout.
 set dangling 0
 foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND} && [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
         incr dangling
+    }
+}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isFiller]} continue
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] eq "NULL"} {
+            incr dangling
+        }
     }
 }
 sta::with_output_to_variable annotation { report_parasitic_annotation }
@@ -74,7 +83,7 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> bare]} {
     fail "no annotation summary from the timer"
 }
 if {$bare > $dangling} {
-    fail "$bare drivers without parasitics against $dangling nets without loads"
+    fail "$bare drivers without parasitics against $dangling drivers without loads"
 }
 
 # ------------------------------------------------------------------

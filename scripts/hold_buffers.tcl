@@ -24,6 +24,7 @@ foreach lef {
     asap7_tech_1x_201209.lef
     asap7sc7p5t_28_L_1x_220121a.lef
     asap7sc7p5t_28_SL_1x_220121a.lef
+    asap7sc7p5t_28_R_1x_220121a.lef
     fakeram_256x128.lef
     fakeram_256x64.lef
 } {
@@ -36,13 +37,14 @@ set block [ord::get_db_block]
 # ignores after one warning each.
 suppress_message STA 1212
 
-foreach vt {LVT SLVT} {
+# RVT gives the port drivers of the constraints and the cells of
+# release 1.2.
+foreach vt {LVT SLVT RVT} {
     foreach group {AO INVBUF OA SIMPLE} {
         read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_FF_nldm_*.lib.gz]] 0]
     }
     read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_FF_nldm_220123.lib
 }
-read_liberty [glob $lib_dir/asap7sc7p5t_INVBUF_RVT_FF_nldm_*.lib.gz]
 read_liberty $lib_dir/fakeram_256x128.lib
 read_liberty $lib_dir/fakeram_256x64.lib
 read_spef $spef_file

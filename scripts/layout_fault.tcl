@@ -44,11 +44,14 @@ switch $fault {
         puts "fault: scan_in\[3\] and scan_in\[4\] swapped"
     }
     fanout {
-        # 40 extra gate loads on the first pipeline register by name
+        # 40 extra gate loads on the first pipeline register by name.
+        # Spare flops come first in that order and are passed over.
         set registers {}
         foreach inst [$block getInsts] {
-            if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]] && ![string match *reset* [$inst getName]]} {
-                lappend registers [$inst getName]
+            set name [$inst getName]
+            if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]] && ![string match *reset* $name]
+                && ![string match spare_* $name]} {
+                lappend registers $name
             }
         }
         set register [$block findInst [lindex [lsort $registers] 0]]

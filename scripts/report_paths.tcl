@@ -35,6 +35,7 @@ foreach lef {
     asap7_tech_1x_201209.lef
     asap7sc7p5t_28_L_1x_220121a.lef
     asap7sc7p5t_28_SL_1x_220121a.lef
+    asap7sc7p5t_28_R_1x_220121a.lef
     fakeram_256x128.lef
     fakeram_256x64.lef
 } {
@@ -78,14 +79,14 @@ file mkdir $work_dir
 suppress_message STA 1212
 
 # One corner per session. The SRAMs have a typical view only, which
-# stands in at every corner.
-foreach vt {LVT SLVT} {
+# stands in at every corner. RVT gives the port drivers of the
+# constraints and the cells of release 1.2.
+foreach vt {LVT SLVT RVT} {
     foreach group {AO INVBUF OA SIMPLE} {
         read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib.gz]] 0]
     }
     read_liberty [sequential_view $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib]
 }
-read_liberty [glob $lib_dir/asap7sc7p5t_INVBUF_RVT_${corner}_nldm_*.lib.gz]
 read_liberty $lib_dir/fakeram_256x128.lib
 read_liberty $lib_dir/fakeram_256x64.lib
 
@@ -98,12 +99,21 @@ read_sdc $sdc_file
 set sta_recovery_removal_checks_enabled 1
 set sta_gated_clock_checks_enabled 1
 
-# A net with a driver and no load has no parasitics. Any other driver
-# left bare means that the SPEF belongs to another layout.
+# A net with a driver and no load has no parasitics, and neither has an
+# output on no net, such as that of a spare cell. Any other driver left
+# bare means that the SPEF belongs to another layout.
 set dangling 0
 foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ni {POWER GROUND} && [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
         incr dangling
+    }
+}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isFiller]} continue
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] eq "NULL"} {
+            incr dangling
+        }
     }
 }
 with_output_to_variable annotation { report_parasitic_annotation }
@@ -111,7 +121,7 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> bare]} {
     error "report-paths: no annotation summary from the timer"
 }
 if {$bare > $dangling} {
-    puts "report-paths: FAIL, $bare drivers without parasitics against $dangling nets without loads"
+    puts "report-paths: FAIL, $bare drivers without parasitics against $dangling drivers without loads"
     exit 1
 }
 

@@ -42,9 +42,16 @@ proc is_register {master} {
     return 0
 }
 
+# Spare flops (spare_*) have their scan input tied low and belong to no
+# chain, so they are counted apart. A spare found on a chain is still
+# written to the trace, where the comparison fails it.
 set register_count 0
+set spares [dict create]
 foreach inst [$block getInsts] {
-    if {[is_register [$inst getMaster]]} {
+    if {![is_register [$inst getMaster]]} continue
+    if {[string match spare_* [$inst getName]]} {
+        dict set spares [$inst getName] 1
+    } else {
         incr register_count
     }
 }
@@ -89,6 +96,9 @@ proc scan_targets {net inverters} {
 
 set report [open $out_dir/chains.txt w]
 puts $report "netlist registers $register_count"
+if {[dict size $spares]} {
+    puts $report "spare flops [dict size $spares]"
+}
 set longest [expr {($register_count + 15) / 16}]
 
 for {set chain 0} {$chain < 16} {incr chain} {
@@ -98,6 +108,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
     }
     set net [$bterm getNet]
     set flops 0
+    set spare_flops 0
     set inverters 0
     set end none
     set visited [dict create]
@@ -119,6 +130,9 @@ for {set chain 0} {$chain < 16} {incr chain} {
         }
         dict set visited [$target getName] 1
         incr flops
+        if {[dict exists $spares [$target getName]]} {
+            incr spare_flops
+        }
         set output [$target findITerm QN]
         if {$output eq "NULL"} {
             error "scan: [$target getName] is on chain $chain but has no QN"
@@ -126,6 +140,9 @@ for {set chain 0} {$chain < 16} {incr chain} {
         set net [$output getNet]
     }
     puts $report "chain $chain flops $flops inverters $inverters end $end"
+    if {$spare_flops} {
+        puts $report "chain $chain spares $spare_flops"
+    }
     set longest [expr {max($longest, $flops)}]
 }
 

@@ -9,6 +9,8 @@ import sys
 CHAINS = 16
 
 TRACE_REGISTERS = re.compile(r"netlist registers (\d+)$")
+TRACE_SPARES = re.compile(r"spare flops (\d+)$")
+TRACE_CHAIN_SPARES = re.compile(r"chain (\d+) spares (\d+)$")
 TRACE_CHAIN = re.compile(r"chain (\d+) flops (\d+) inverters (\d+) end (\S+)$")
 TRACE_CLASH = re.compile(r"clash (\S+)$")
 SHIFT_CHAIN = re.compile(r"scan chain (\d+) (?:length (\d+) inverted ([01])|broken)$")
@@ -22,7 +24,9 @@ def stop(text):
 
 def read_trace(path):
     registers = None
+    spares = 0
     chains = {}
+    spares_on_chains = 0
     clashes = []
     try:
         lines = open(path).read().splitlines()
@@ -31,6 +35,10 @@ def read_trace(path):
     for line in lines:
         if match := TRACE_REGISTERS.match(line):
             registers = int(match[1])
+        elif match := TRACE_SPARES.match(line):
+            spares = int(match[1])
+        elif match := TRACE_CHAIN_SPARES.match(line):
+            spares_on_chains += int(match[2])
         elif match := TRACE_CHAIN.match(line):
             chain, flops, inverters, end = int(match[1]), int(match[2]), int(match[3]), match[4]
             chains[chain] = (flops, inverters, end)
@@ -40,7 +48,7 @@ def read_trace(path):
             stop(f"unparsed trace line in {path}: {line!r}")
     if registers is None or sorted(chains) != list(range(CHAINS)):
         stop(f"{path} lacks the register count or a chain")
-    return registers, chains, clashes
+    return registers, spares, spares_on_chains, chains, clashes
 
 
 def read_shift(path):
@@ -74,7 +82,7 @@ def read_shift(path):
 def main():
     if len(sys.argv) != 3:
         stop("usage: scan_compare.py CHAINS_TXT SIMULATION_LOG")
-    registers, chains, clashes = read_trace(sys.argv[1])
+    registers, spares, spares_on_chains, chains, clashes = read_trace(sys.argv[1])
     shifted = read_shift(sys.argv[2])
 
     faults = []
@@ -96,10 +104,16 @@ def main():
         length, inverted = shifted[chain] or ("-", "-")
         print(f"{chain:>5}  {flops:>7}  {length:>7}  {inverted:>8}  {result}")
 
-    in_chains = sum(flops for flops, _, _ in chains.values())
+    # Spare flops are kept out of both counts. One on a chain means its
+    # scan input is no longer tied, which is a fault of its own.
+    in_chains = sum(flops for flops, _, _ in chains.values()) - spares_on_chains
     print(f"registers in chains {in_chains}, in the netlist {registers}")
     if in_chains != registers:
         faults.append(f"{registers - in_chains} registers outside the chains")
+    if spares:
+        print(f"spare flops left out {spares}, {spares_on_chains} of them on the chains")
+    if spares_on_chains:
+        faults.append(f"{spares_on_chains} spare flops on the chains")
     if clashes:
         print(f"nets named like a port but not on it: {' '.join(clashes)}")
         faults.append(f"{len(clashes)} nets share a port's name")
@@ -107,7 +121,8 @@ def main():
     if faults:
         print(f"check-scan: FAIL, {'; '.join(faults)}")
         sys.exit(1)
-    print(f"check-scan: PASS, {CHAINS} chains, {registers} registers")
+    left_out = f", {spares} spare flops left out" if spares else ""
+    print(f"check-scan: PASS, {CHAINS} chains, {registers} registers{left_out}")
 
 
 if __name__ == "__main__":

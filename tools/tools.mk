@@ -40,12 +40,15 @@ run_reference = gatesyn ref --top $(TOP) --lib $(PLATFORM_DIR)/lib/NLDM/asap7sc7
 EQUIV_DIR = $(realpath $(BUILD))/$(TOP)/$(1)
 EQUIV_JOB = sed -e 's|@LIB_DIR@|$(PLATFORM_DIR)/lib/NLDM|g' -e 's|@MODE@|reset|' tools/$(1).yaml > $(2)
 
-# $(call equiv_inputs,NAME,NETLIST,FILE): reference, stages and the netlist
+# $(call equiv_inputs,NAME,NETLIST,FILE): reference, stages and the netlist.
+# Spare cells are not in the RTL and drive nothing, so they are taken
+# out of the proof's copy once none of their outputs is found in use.
 define equiv_inputs
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
 	$(call run_reference,$(EQUIV_DIR)/in)
 	cp -r $(BUILD)/$(TOP)/synth/stages $(EQUIV_DIR)/in/stages
 	$(PYTHON) tools/strip_port.py $(2) scan_out $(EQUIV_DIR)/in/$(3)
+	$(PYTHON) tools/drop_spares.py $(EQUIV_DIR)/in/$(3) $(EQUIV_DIR)/in/$(3) $(PROOF_LIBS)
 endef
 
 # $(call run_equiv,NAME,NETLIST): proves NETLIST against the RTL
@@ -110,6 +113,8 @@ equiv-place-fault: $(BUILD)/$(TOP)/place/place.odb
 PROOF_LIBS = $(foreach group,AO INVBUF OA SIMPLE,$(foreach vt,LVT SLVT,\
                $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz))) \
              $(foreach vt,LVT SLVT,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+             $(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_RVT_SS_nldm_*.lib.gz)) \
+             $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
              $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 
 # $(call run_netlist_proof,GOLDEN,CANDIDATE,OUT_DIR,NAME): register by

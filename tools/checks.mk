@@ -202,3 +202,30 @@ eco-cross-fault: eco-src $(CELL_MODELS)
 	else \
 	  tail -3 $(CROSS_DIR)/fault.txt; echo "eco-cross-fault: the check did not fail as expected"; exit 1; \
 	fi
+
+# ------------------------------------------------------------------
+# Port activity of the workload test, for release 1.2
+# ------------------------------------------------------------------
+
+# The patched bench of release 1.1 runs its workload test on the
+# patched RTL, with flow/port_dump.sv as a second top that writes the
+# ports as a VCD. The power recovery of release 1.2 (flow/route.tcl)
+# replays it through the netlist. A run without the bench's PASS line
+# or without a VCD stops the target.
+LP_POWER_TEST := $(LP_ROOT)/power/ports.vcd
+
+$(LP_ROOT)/power/inputs.sha: $(ECO_ROOT)/src.sha flow/port_dump.sv $(CHECKS)/cells/asap7_L.v FORCE
+	$(content_stamp)
+
+$(LP_POWER_TEST): $(LP_ROOT)/power/inputs.sha $(ECO_SRC)/design.json
+	rm -f $@
+	cd $(@D) && $(POPPY_SIM) --top kalonji_occ_tb --top port_dump -v $(abspath $(CHECKS)/cells/asap7_L.v) \
+	  $(abspath $(ECO_RTL_FILES) $(ECO_SRC)/tb/occ_tb_pkg.sv $(wildcard $(ECO_SRC)/tb/models/*.sv) \
+	             $(ECO_SRC)/tb/kalonji_occ_tb.sv flow/port_dump.sv) \
+	  +test=workload +cases=$(abspath $(ECO_SRC)/tests/cases)/ > sim.log 2>&1 \
+	  || { echo "power test: the workload run failed, log in $(@D)/sim.log"; exit 1; }
+	@grep -q '^BENCH PASS' $(@D)/sim.log || { echo "power test: no BENCH PASS in $(@D)/sim.log"; exit 1; }
+	@test -s $@ || { echo "power test: no VCD at $@"; exit 1; }
+
+lp-power-test: $(LP_POWER_TEST)
+.PHONY: lp-power-test

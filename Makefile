@@ -8,7 +8,7 @@ BUILD      := build
 CONFIG     := signoff/$(TOP).toml
 PYTHON     ?= python3
 
-.PHONY: all model cases bench function-ci early-ci ci signoff own-checks
+.PHONY: all model cases bench function-ci early-ci ci signoff releases-10-11 own-checks
 
 all: bench
 
@@ -58,9 +58,25 @@ own-checks:
 	$(MAKE) equiv-place-fault
 
 # Release 1.0 from its frozen sources, then release 1.1 as an ECO on it
-signoff: final gds views
+releases-10-11: final gds views
 	signoff run $(CONFIG) -j 8 --out $(BUILD)/signoff/$(TOP)
 	$(MAKE) equiv-routed
 	$(MAKE) own-checks
 	$(MAKE) reports
 	$(MAKE) eco-all
+
+# Releases 1.0 and 1.1 form one chain, since the ECO of 1.1 starts from
+# 1.0's routed database. Release 1.2 is laid out from a synthesis of its
+# own and runs beside that chain, with its log in build/lp-all.log. The
+# inputs that both chains read are made first, and release 1.2's LEF is
+# compared with 1.0's once both are done. Each sign-off run takes 8
+# threads on the first chain and 7 on the second.
+signoff:
+	$(MAKE) eco-src $(CELL_MODELS)
+	@$(MAKE) --no-print-directory lp-all > $(BUILD)/lp-all.log 2>&1 & lp=$$!; \
+	$(MAKE) releases-10-11; main=$$?; \
+	wait $$lp; lp_status=$$?; \
+	echo "release 1.2: exit status $$lp_status, last lines of $(BUILD)/lp-all.log:"; \
+	tail -n 30 $(BUILD)/lp-all.log; \
+	test $$main -eq 0 && test $$lp_status -eq 0
+	$(MAKE) lp-check-lef

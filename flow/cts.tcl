@@ -58,11 +58,7 @@ foreach inst [$block getInsts] {
 
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
                    BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-set tree_options {}
-if {$variant eq "lp" && [info exists ::env(LP_MAX_SKEW)]} {
-    lappend tree_options -max_skew $::env(LP_MAX_SKEW)
-}
-clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx24_ASAP7_75t_L {*}$tree_options
+clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx24_ASAP7_75t_L
 
 file mkdir $build_dir/cts
 report_cts -out_file $build_dir/cts/tree.txt
@@ -309,7 +305,7 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup
 unset_dont_use $hold_cells
-if {$variant ne "lp" || ([info exists ::env(LP_CTS_HOLD)] && $::env(LP_CTS_HOLD))} {
+if {$variant ne "lp"} {
     repair_timing -hold -hold_margin 10 -max_buffer_percent 40
 }
 detailed_placement

@@ -11,7 +11,7 @@ LP_ROOT    := $(BUILD)/lp
 LP_BUILD   := $(LP_ROOT)/$(TOP)
 LP_CONFIG  := signoff/$(TOP)_lp.toml
 LP_SIGNOFF := $(LP_ROOT)/signoff/$(TOP)
-LP_ENV     := FLOW_BUILD=$(LP_BUILD) FLOW_VARIANT=lp
+LP_ENV     := FLOW_BUILD=$(LP_BUILD) FLOW_VARIANT=lp POWER_TEST_VCD=$(LP_ROOT)/power/ports.vcd
 
 # Every own check of the layout, run on the release 1.2 build folder
 LP_MAKE = $(MAKE) --no-print-directory BUILD=$(LP_ROOT) RTL_FILES="$(ECO_RTL_FILES)"
@@ -28,7 +28,7 @@ lp_stitch_inputs    := $(LP_BUILD)/global/global.odb
 lp_place_inputs     := $(LP_BUILD)/stitch/stitch.odb
 lp_spares_inputs    := $(LP_BUILD)/place/place.odb
 lp_cts_inputs       := $(LP_BUILD)/spares/spares.odb flow/lp_clock.tcl
-lp_route_inputs     := $(LP_BUILD)/cts/cts.odb
+lp_route_inputs     := $(LP_BUILD)/cts/cts.odb $(LP_ROOT)/power/ports.vcd
 
 .PHONY: lp-synth lp-place lp-cts lp-route lp-final lp-gds lp-views lp-layout lp-signoff lp-early
 .PHONY: lp-equiv-routed lp-checks lp-check-floorplan lp-check-lef lp-reports lp-picture lp-all lp-ci
@@ -105,7 +105,7 @@ lp-early: eco-src lp-place
 	signoff run $(LP_CONFIG) --early $(LP_BUILD)/place/place.def --out $(LP_ROOT)/signoff/early -j 8
 
 lp-signoff: eco-src lp-synth lp-layout
-	signoff run $(LP_CONFIG) -j 8 --out $(LP_SIGNOFF)
+	signoff run $(LP_CONFIG) -j 7 --out $(LP_SIGNOFF)
 
 # The same two steps as for the other layouts, against the patched RTL
 lp-equiv-routed: eco-src
@@ -129,9 +129,10 @@ lp-check-floorplan:
 	test $$status -eq 0 && grep -q 'passes$$' $(LP_ROOT)/checks/floorplan/check.log \
 	  || { echo "lp-check-floorplan: not passed, log in $(LP_ROOT)/checks/floorplan/check.log"; exit 1; }
 
+# The LEF comparison needs release 1.0's views, and make signoff runs it
+# once both chains are done.
 lp-checks: eco-src
 	$(MAKE) lp-check-floorplan
-	$(MAKE) lp-check-lef
 	$(LP_MAKE) check-reset-x
 	$(LP_MAKE) check-reset-start
 	$(LP_MAKE) check-scan

@@ -1,5 +1,5 @@
 # ==================================================================
-# lp_clock.tcl   Scan order by clock leaf, early port leaves
+# lp_clock.tcl   Scan order by clock leaf
 # ==================================================================
 
 # Sourced by the clock tree stage of release 1.2, once the tree is

@@ -58,35 +58,47 @@ report_tns -min
 # Setup and hold are repaired on the routes' own parasitics. Cells that
 # move are routed again at the end of the incremental session.
 global_route -start_incremental
-repair_timing -setup
-unset_dont_use $hold_cells
-set hold_margin 10
-if {$variant eq "lp" && [info exists ::env(LP_HOLD_MARGIN)]} {
-    set hold_margin $::env(LP_HOLD_MARGIN)
-}
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
+if {$variant ne "lp"} {
+    repair_timing -setup
+    unset_dont_use $hold_cells
+    repair_timing -hold -hold_margin 10 -max_buffer_percent 40
+} else {
+    # Release 1.2 gives the setup slack beyond 20 ps back for power, and
+    # repairs hold once, last, on the cells that the recovery chose: hold
+    # repaired before the recovery had 300 more buffers at the end (run
+    # record of the recovery). Sign-off's extraction read 10 to 35 ps
+    # better setup than these estimates, so 20 ps kept in hand here left
+    # sign-off above its +25 ps target. Setup is first repaired to that
+    # margin, since a recovery that starts below it is taken back whole.
+    set recovery_margin 20
+    repair_timing -setup -setup_margin $recovery_margin
 
-# Release 1.2 gives the setup slack left on the global routes back for
-# power: RVT cells and the small drive strengths are freed for the
-# recovery alone, and slack is held 20 ps above zero, since sign-off's
-# extraction read 10 to 35 ps better setup than these estimates.
-if {$variant eq "lp"} {
-    set recovery_cells {*_ASAP7_75t_R *x1p*_ASAP7* *xp*_ASAP7*}
-    if {[info exists ::env(LP_RECOVERY_CELLS)]} {
-        set recovery_cells $::env(LP_RECOVERY_CELLS)
-    }
-    set recovery_margin [expr {[info exists ::env(LP_RECOVERY_MARGIN)] ? $::env(LP_RECOVERY_MARGIN) : 20}]
-    unset_dont_use $recovery_cells
+    # RVT cells and the small drive strengths are freed for the recovery
+    # alone; HB1xp67 stays out, as everywhere in this release.
+    unset_dont_use $hold_cells
+    unset_dont_use {*_ASAP7_75t_R *x1p*_ASAP7* *xp*_ASAP7*}
     set_dont_use {DFFHQx4* DFFL* DHL* DLL* ICG* HB1xp67*}
+
+    # Without a test of its own, the recovery prices area alone, and a
+    # change of threshold voltage saves none: it was taken back whole.
+    # The workload test's port activity, replayed through the netlist,
+    # prices power in every repair from here on.
+    if {![info exists ::env(POWER_TEST_VCD)] || ![file exists $::env(POWER_TEST_VCD)]} {
+        error "route: the recovery needs the workload's port activity in POWER_TEST_VCD (make lp-power-test)"
+    }
+    set_power_test -input_vcd $::env(POWER_TEST_VCD) -scope kalonji_occ_tb/dut
     repair_timing -recover_power 100 -setup_margin $recovery_margin -skip_remap
 
-    # The recovery leaves the registers alone. A register whose paths in
-    # and out keep the margin twice over takes the RVT twin, whose clock
-    # pin draws about 6% less energy an edge.
+    # The recovery leaves most registers as they are. A register whose
+    # paths in and out keep the margin twice over becomes the RVT SDFHx1,
+    # whose clock pin draws the least energy an edge. Spare registers
+    # stay as placed.
     set flop_limit [expr {2 * $recovery_margin}]
     set swapped 0
     foreach inst [[ord::get_db_block] getInsts] {
-        if {![regexp {^(SDFHx\d)_ASAP7_75t_L$} [[$inst getMaster] getName] -> size]} continue
+        set master [[$inst getMaster] getName]
+        if {![regexp {^SDFHx\d_ASAP7_75t_(L|R)$} $master] || $master eq "SDFHx1_ASAP7_75t_R"} continue
+        if {[string match spare_* [$inst getName]]} continue
         set slack 1e9
         foreach pin {D SI QN} {
             set value [get_property [get_pins [$inst getName]/$pin] slack_max]
@@ -95,13 +107,13 @@ if {$variant eq "lp"} {
             }
         }
         if {$slack > $flop_limit} {
-            $inst swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_R]
+            $inst swapMaster [[ord::get_db] findMaster SDFHx1_ASAP7_75t_R]
             incr swapped
         }
     }
-    puts "route: $swapped registers to RVT"
+    puts "route: $swapped registers to the RVT SDFHx1"
     repair_timing -setup -setup_margin $recovery_margin -skip_remap
-    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
+    repair_timing -hold -hold_margin 10 -max_buffer_percent 40
 }
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/route/congestion_repair.rpt

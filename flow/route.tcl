@@ -87,6 +87,23 @@ if {$variant ne "lp"} {
         error "route: the recovery needs the workload's port activity in POWER_TEST_VCD (make lp-power-test)"
     }
     set_power_test -input_vcd $::env(POWER_TEST_VCD) -scope kalonji_occ_tb/dut
+
+    # The cells that drive the output ports keep release 1.0's: left to
+    # the recovery, 106 of the 123 became HB2xp67 delay cells, and the
+    # views' output transitions at the largest load rose from 626 to
+    # 810 ps, which the top level would have to absorb.
+    set port_drivers {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} continue
+        foreach iterm [[$bterm getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                lappend port_drivers [$iterm getInst]
+            }
+        }
+    }
+    foreach inst $port_drivers {
+        $inst setDoNotTouch 1
+    }
     repair_timing -recover_power 100 -setup_margin $recovery_margin -skip_remap
 
     # The recovery leaves most registers as they are. A register whose
@@ -114,6 +131,9 @@ if {$variant ne "lp"} {
     puts "route: $swapped registers to the RVT SDFHx1"
     repair_timing -setup -setup_margin $recovery_margin -skip_remap
     repair_timing -hold -hold_margin 10 -max_buffer_percent 40
+    foreach inst $port_drivers {
+        $inst setDoNotTouch 0
+    }
 }
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/route/congestion_repair.rpt

@@ -35,3 +35,22 @@ kalonji_occ-eco,setup_slack_ns,0.064148
 kalonji_occ-eco,synth_cells,28082
 kalonji_occ-eco,timed_endpoints,41585
 kalonji_occ-eco,wire_length_um,269723
+kalonji_occ-lp,bench_block_cycles,64
+kalonji_occ-lp,bench_latency_max_cycles,13
+kalonji_occ-lp,bench_latency_min_cycles,13
+kalonji_occ-lp,blocks_per_us,16.5695
+kalonji_occ-lp,cell_area_um2,5732.61
+kalonji_occ-lp,cell_power_mw,12.7398
+kalonji_occ-lp,core_area_um2,31875.5
+kalonji_occ-lp,die_area_um2,33458.5
+kalonji_occ-lp,excepted_endpoints,4
+kalonji_occ-lp,exceptions,6
+kalonji_occ-lp,hold_slack_ns,0.00527
+kalonji_occ-lp,latency_spread_cycles,0
+kalonji_occ-lp,max_delays_ns,10.943
+kalonji_occ-lp,period_ns,0.943
+kalonji_occ-lp,power_mw,69.8048
+kalonji_occ-lp,setup_slack_ns,0.038
+kalonji_occ-lp,synth_cells,28082
+kalonji_occ-lp,timed_endpoints,41525
+kalonji_occ-lp,wire_length_um,268548

@@ -51,9 +51,9 @@ read_liberty $lib_dir/fakeram_256x64.lib
 
 # RVT is present only for the port driver of the constraints, and for
 # the recovery of release 1.2, which frees it on global routes. That
-# release leaves out HB1xp67: its hold repair placed about four of them
-# where one HB2xp67 to HB4xp67 served, and the count of hold buffers is
-# one of its targets.
+# release leaves out HB1xp67: on its first layout, hold repair placed
+# 4,561 buffers with it and 3,885 without it, and the count of hold
+# buffers is one of its targets.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R DFFHQx4* DFFL* DHL* DLL* ICG*}
 set hold_cells     {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 if {$variant eq "lp"} {

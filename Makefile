@@ -68,8 +68,9 @@ releases-10-11: final gds views
 # Releases 1.0 and 1.1 form one chain, since the ECO of 1.1 starts from
 # 1.0's routed database. Release 1.2 is laid out from a synthesis of its
 # own and runs beside that chain, with its log in build/lp-all.log. The
-# inputs that both chains read are made first, and release 1.2's LEF is
-# compared with 1.0's once both are done. Each sign-off run takes 8
+# inputs that both chains read are made first, and release 1.2's checks
+# that read release 1.0's results (LEF, hold-buffer report) run once
+# both are done. Each sign-off run takes 8
 # threads on the first chain and 7 on the second.
 signoff:
 	$(MAKE) eco-src $(CELL_MODELS)
@@ -79,4 +80,4 @@ signoff:
 	echo "release 1.2: exit status $$lp_status, last lines of $(BUILD)/lp-all.log:"; \
 	tail -n 30 $(BUILD)/lp-all.log; \
 	test $$main -eq 0 && test $$lp_status -eq 0
-	$(MAKE) lp-check-lef
+	$(MAKE) lp-after-1.0

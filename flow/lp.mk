@@ -31,7 +31,7 @@ lp_cts_inputs       := $(LP_BUILD)/spares/spares.odb flow/lp_clock.tcl
 lp_route_inputs     := $(LP_BUILD)/cts/cts.odb $(LP_ROOT)/power/ports.vcd
 
 .PHONY: lp-synth lp-place lp-cts lp-route lp-final lp-gds lp-views lp-layout lp-signoff lp-early
-.PHONY: lp-equiv-routed lp-checks lp-check-floorplan lp-check-lef lp-reports lp-picture lp-all lp-ci
+.PHONY: lp-after-1.0 lp-equiv-routed lp-checks lp-check-floorplan lp-check-lef lp-reports lp-picture lp-all lp-ci
 
 # ------------------------------------------------------------------
 # Synthesis of the patched sources
@@ -129,8 +129,9 @@ lp-check-floorplan:
 	test $$status -eq 0 && grep -q 'passes$$' $(LP_ROOT)/checks/floorplan/check.log \
 	  || { echo "lp-check-floorplan: not passed, log in $(LP_ROOT)/checks/floorplan/check.log"; exit 1; }
 
-# The LEF comparison needs release 1.0's views, and make signoff runs it
-# once both chains are done.
+# The LEF comparison and the hold-buffer bound's fault run, which reads
+# release 1.0's hold-buffer report, need release 1.0's results; make
+# signoff runs them (lp-after-1.0) once both chains are done.
 lp-checks: eco-src
 	$(MAKE) lp-check-floorplan
 	$(LP_MAKE) check-reset-x
@@ -141,7 +142,7 @@ lp-checks: eco-src
 	$(LP_MAKE) check-clock-slew
 	$(LP_MAKE) check-views
 	$(LP_MAKE) reports
-	$(LP_MAKE) check-hold-buffers check-hold-buffers-fault
+	$(LP_MAKE) check-hold-buffers
 	$(LP_MAKE) clock-levels power-breakdown
 
 lp-reports:
@@ -151,6 +152,10 @@ lp-reports:
 lp-picture: $(LP_BUILD)/final/final.def
 	PICTURE_DEF=$(LP_BUILD)/final/final.def PICTURE_OUT=doc/layout_lp.png QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init flow/layout_picture.tcl
+
+lp-after-1.0:
+	$(MAKE) lp-check-lef
+	$(LP_MAKE) check-hold-buffers-fault BASELINE_REPORTS=$(BUILD)/reports
 
 lp-all: lp-signoff
 	$(MAKE) lp-equiv-routed

@@ -99,6 +99,26 @@ write_timing_model -scene $corner -library_name kalonji_occ_$corner -cell_name k
 
 if {$corner eq "ss"} {
     write_abstract_lef -bloat_occupied_layers $views/kalonji_occ.lef
+
+    # Release 1.2 keeps release 1.0's abstract. Its RVT cells add the
+    # RVTN and RVTP implant layers, which the abstract would obstruct
+    # over the whole die like LVTN, LVTP, SLVTN and SLVTP. Those two
+    # obstructions are taken out: the implants lie under the block's
+    # cells, which keep 2.16 um from the die edge as in release 1.0, and
+    # the top level keeps the layers and blockages that it was built
+    # with. Any other difference is left for the LEF check to find.
+    if {$variant eq "lp"} {
+        set file [open $views/kalonji_occ.lef]
+        set text [read $file]
+        close $file
+        set removed [regsub -all {\n    LAYER RVT[NP] ;\n     RECT [^\n]*;} $text {} text]
+        if {$removed != 2} {
+            error "views: $removed RVT implant obstructions found in the abstract, 2 expected"
+        }
+        set file [open $views/kalonji_occ.lef w]
+        puts -nonewline $file $text
+        close $file
+    }
 }
 
 # ------------------------------------------------------------------

@@ -305,8 +305,114 @@ The clock arrival at the block's registers (240.8 ps at SS, 145.5 ps at
 FF), the power (70.6 mW) and the static IR drop (1.12%) are those of
 release 1.0 to within 0.01 ps, 0.01 mW and 0.01%.
 
-The block has no spare cells. Release 1.1 places its new cells in sites
-that the old cones and the fill left free, so it changes the base
-layers as well as the metal. A change that must keep the base layers,
+Release 1.1 has no spare cells (release 1.2 has, section 11.1). It
+places its new cells in sites that the old cones and the fill left
+free, so it changes the base layers as well as the metal. A change that must keep the base layers,
 such as one after the top level's tape-out, has no cell in place to
 take it with metal changes alone, and would need new base layers too.
+
+11 Release 1.2
+==============
+
+Release 1.2 is release 1.1's function, with the same ports, result
+format, registers, latency and throughput, laid out anew with a power
+and hold-buffer recovery and with spare cells for later metal-only
+changes (Kalonji-OCC specification, section 10; Kalonji-OCC runs, run
+F5). Its LEF abstract is equal byte for byte to release 1.0's (outline,
+pins, pin order, layers and blockages; ``make lp-check-lef``), so the
+top level keeps its floorplan and pin access. Everything else is new,
+and ``make signoff`` writes it under ``build/lp/kalonji_occ``:
+
+======================================  ===============================================
+File under build/lp/kalonji_occ         Change from release 1.1
+======================================  ===============================================
+final/final.v                           New netlist: 32,593 placed cells (28,082
+                                        synthesized), 66.6% RVT, 2.4% SLVT, 288
+                                        spare cells and their 32 tie cells
+final/final.gds                         New layout on the same outline and pins
+views/kalonji_occ_{ss,tt,ff}.lib        New arc values; the output ports keep drivers
+                                        of release 1.0's strength
+views/kalonji_occ_{ss,tt,ff}.spef       Extracted from the new layout
+views/kalonji_occ_{func,shift}.sdc      Written again, same constraints
+======================================  ===============================================
+
+The figures that the top level balances and budgets against change as
+below (run F5):
+
+===================================  ===============  ===============
+Figure                               Release 1.1      Release 1.2
+===================================  ===============  ===============
+Mean clock arrival, registers, SS    240.8 ps         262.3 ps
+Mean clock arrival, registers, FF    145.5 ps         162.1 ps
+Worst clock slew at TT               38.3 ps          32.3 ps
+Power at the workload                70.6 mW          69.8 mW
+Standard cells in it                 13.5 mW          12.7 mW
+Static IR drop inside the block      1.12% (7.8 mV)   1.06% (7.4 mV)
+===================================  ===============  ===============
+
+A top level balanced to release 1.1's clock arrival must take the
+block's later arrival (about 22 ps at SS and 17 ps at FF) from the new
+Liberty views. The power still holds 57.1 mW of SRAM power, as in
+section 6.
+
+The 16 scan chains run between the same ports as before, but they are
+stitched anew: each chain takes its registers after the clock tree leaf
+by leaf (``build/lp/kalonji_occ/cts/chains.txt``), and test patterns
+must be generated again from the new netlist. The chains hold 9,689
+registers, as traced from the routed layout by ``check-scan``; the 32
+spare flip-flops are on none of them.
+
+=====  ===========  ========  =====  ===========  ========
+Chain  Flip-flops   Inverted  Chain  Flip-flops   Inverted
+=====  ===========  ========  =====  ===========  ========
+0      584          no        8      619          yes
+1      585          yes       9      601          yes
+2      585          yes       10     619          yes
+3      585          yes       11     611          yes
+4      600          no        12     585          yes
+5      657          yes       13     592          no
+6      672          no        14     592          no
+7      603          yes       15     599          yes
+=====  ===========  ========  =====  ===========  ========
+
+11.1 Spare cells
+----------------
+
+The block holds 32 groups of spare cells for metal-only changes, every
+one named ``spare_NN_*`` with NN from 00 to 31. Each group holds:
+
+==========  ==========================  ======================================
+Name        Cell                        Use
+==========  ==========================  ======================================
+``ff``      SDFHx1_ASAP7_75t_L          scan flip-flop (QN only), on the free
+                                        clock
+``inv``     INVx2_ASAP7_75t_L           polarity
+``buf``     BUFx2_ASAP7_75t_L           drive, delay
+``nand``    NAND2x1_ASAP7_75t_L         two-input term
+``nor``     NOR2x1_ASAP7_75t_L          two-input term
+``aoi``     AOI22x1_ASAP7_75t_L         four-input AND-OR term
+``oai``     OAI22x1_ASAP7_75t_L         four-input OR-AND term
+``ao``      AO22x1_ASAP7_75t_L          four-input AND-OR term, true polarity
+``xor``     XOR2x1_ASAP7_75t_L          bit flip, compare
+``tie``     TIELOx1_ASAP7_75t_L         holds every input of the group low
+==========  ==========================  ======================================
+
+The groups stand on a regular grid over the logic band below the SRAM
+row, in 8 columns at x = 15.4, 41.8, 68.2, 94.6, 121.0, 147.4, 173.8
+and 200.2 um and 4 rows at y = 10.3, 26.4, 42.6 and 58.8 um in the die's
+coordinates; the column at 121.0 um stands at 111.8 um in the upper
+three rows, beside the vector SRAM. Each group starts at its grid point
+and runs east in one or two rows for about 6 um (tie cell first), as the final
+DEF places it; ``build/lp/kalonji_occ/spares/spares.txt`` lists the
+grid points.
+Their cells are fixed, kept from every repair, and LVT.
+
+The spare flip-flops are leaves of the clock tree on the ungated clock.
+Their D, SI and SE inputs are tied low, their QN outputs are unconnected,
+and they start no timed path. A metal-only change disconnects the pins
+it needs from the tie net and wires them on M2 to M7 with vias V1 to
+V7, the layers that the block's signals use. M1 holds the cells' pins
+and rails, and M8 and M9 the supply mesh; neither takes signal wires.
+A change that takes a spare flip-flop into use must keep it off the
+scan chains or stitch it in by metal, and timing of the changed paths
+must be checked again with the block's views.

@@ -312,3 +312,118 @@ The SRAM clock-to-output is 218 ps in its typical-only view, taken with
 a 10% derate at every corner. The read data are registered raw beside
 the macros, and the byte rotation takes the next stage. Every SRAM
 input comes from a register beside the macro.
+
+10 Release 1.2: power and hold-buffer recovery
+==============================================
+
+Release 1.2 is release 1.1's function, the patched sources, laid out
+anew by the project's stage scripts under ``FLOW_VARIANT=lp`` with
+release 1.0's outline, pins and abstract, so that its LEF equals 1.0's.
+Releases 1.0 and 1.1 read none of what changes under the variant. The
+measurements behind each choice below are in the run record of the
+recovery (runs L1 to L3).
+
+10.1 Targets
+------------
+
+Set in the sign-off configuration ``kalonji_occ-lp`` before the first
+run, with the release 1.1 figures of run F3:
+
+===========================  ============  ==========================
+Figure                       Target        Release 1.1 (F3)
+===========================  ============  ==========================
+Standard-cell power          <= 12.4 mW    13.50 mW
+Cell area, spares included   <= 5,962 um2  5,962 um2
+Setup at SS                  >= +25 ps     +64.1 ps
+Hold at FF                   >= +5 ps      +8.6 ps
+Hold buffers                 <= 2,200      4,438
+===========================  ============  ==========================
+
+The hold buffers are counted by the project's hold-buffer report and
+bounded by its own check (``make check-hold-buffers``).
+
+Skew between clock-gate levels: for registers that exchange data, the
+capture arrival less the launch arrival, as ``make clock-levels``
+reports it on the routed layout, has a mean within +-10 ps for every
+pair of levels, and every pair lies within +-30 ps at SS and within
++-20 ps at FF. A setup path that loses 30 ps to skew at SS would take
+the whole 25 ps target, and at FF a skew of 20 ps is the delay of one
+HB4 hold buffer.
+
+10.2 Changes
+------------
+
+* Hold buffers. Hold is repaired once, on the global routes, after the
+  power recovery, with HB2xp67 to HB4xp67. HB1xp67 is left out: on the first
+  layout of release 1.2, hold repair placed 4,561 buffers with it and
+  3,885 without it (run L1). Repaired before the recovery, hold took
+  300 more buffers (runs L1b and L2).
+* SRAM clocks. Each lane's SRAM feed is the free-clock buffer whose
+  arrival plus 0.6 ps a micron to the SRAM pins is the earliest, so that
+  the SRAMs clock ahead of the registers that write them and meet their
+  50 ps hold time by the clock. The SRAM paths keep over 450 ps of setup
+  both ways.
+* Scan. The chains are stitched again after the clock tree, each chain
+  keeping its registers but taking them leaf by leaf in the order of
+  the tree, so that a link seldom crosses two branches.
+* Power recovery. After setup repair to a 20 ps margin on the global
+  routes, RVT cells and the small drive strengths (xp33, xp5, xp67,
+  x1p) are freed and the timer's power recovery gives the setup slack
+  beyond 20 ps back. It is priced by the power of the workload test:
+  the ports of the patched bench's workload run, written as a VCD by
+  ``make lp-power-test``, are replayed through the netlist. Without that
+  test the recovery priced area alone and was taken back whole (runs
+  L1b and L2). Registers whose paths in and out keep 40 ps become the
+  RVT SDFHx1. The 20 ps margin comes from sign-off's extraction, which
+  read 10 to 35 ps better setup than the global-route estimate.
+* Port drivers. The cells that drive the output ports are held during
+  the recovery and its repairs, so that they keep release 1.0's
+  strength: left to the recovery, 106 of the 123 became HB2xp67 delay
+  cells, and the views' output transition at the largest load rose from
+  626 to 810 ps.
+* Fill. Release 1.2 also fills with RVT filler cells.
+
+Cells that stay on the don't-use list in release 1.2, and why:
+
+==========================  ==================================================
+Cells                       Reason
+==========================  ==================================================
+RVT clock buffers           A tree built of RVT buffers had 710 buffers and
+                            45 ps of skew against 566 and 22 ps, and 2,881
+                            hold buffers at global route (run L2 trials)
+DFFHQx4                     No scan twin; every register is a scan register
+DFFL, DHL, DLL              Latches and falling-edge registers: the design
+                            has none
+ICG                         The clock gates are instances of the RTL
+HB1xp67                     See hold buffers above
+==========================  ==================================================
+
+Tried and not kept (run L2 and L3 trials, judged at global route and by
+a partial sign-off): clock subtrees of the input-port registers moved one
+buffer up the tree (port buffers 679 to 320, but register-to-register
+buffers 795 to 1,444, since those registers launch into the lane
+buffers); the register leaf buffers swapped to RVT after the tree (2,502
+hold buffers); a lower recovery margin of 12 ps (no power gained, setup
++28.9 ps); the power test in placement as well (12.69 mW against 12.75,
+but 2,219 hold buffers); and the timer's option to spend slack beyond
+the target (2,416 hold buffers).
+
+10.3 Spare cells
+----------------
+
+32 groups of 9 spare cells, 288 in all, about 1% of the logic cells,
+are placed after placement and before the clock tree, fixed, and kept
+from every repair. Each group holds an SDFHx1 scan flip-flop, INVx2,
+BUFx2, NAND2x1, NOR2x1, AOI22x1, OAI22x1, AO22x1 and XOR2x1, all LVT,
+and a TIELOx1 that holds every input of the group low. The groups stand
+on a grid of 8 columns and 4 rows over the logic band below the SRAM
+row, at a pitch of about 26.4 um by 16.2 um; a grid point on the vector
+SRAM moves beside it. Every spare name begins with ``spare_``.
+
+The spare flip-flops are clocked by the free clock, as leaves of the
+tree, so that a metal-only change may take a register on any clock
+branch. Their data, scan input and scan enable are tied low: they hold
+a constant, start no timed path, belong to no scan chain, and their
+outputs are unconnected. The own checks count them apart (scan chains,
+fanout), and the proofs of the routed netlist drop them once none of
+their outputs is found in use.

@@ -428,3 +428,65 @@ check-vt            SLVT is 3.4% of 34,782 cells
 check-clock-slew    Every clock pin within 60 ps in all six corner and mode runs
 check-views         Every item passes
 ==================  =============================================================
+
+9 Release 1.2
+=============
+
+Release 1.2 has release 1.1's function and the patched sources, bench
+and cases, unchanged; only the layout is new. Its sign-off
+configuration (``kalonji_occ-lp``) ran the patched bench's twelve runs
+on the RTL, both netlists and in gate simulation, with line and branch
+coverage of 100%, 28 of 30 mutants and 20 of 20 control mutants caught,
+the same two survivors as in section 4 (run F5).
+
+The routed netlist was proved equal to the patched RTL in the two steps
+of section 5, each with exit code 0. Before both steps the 288 spare
+cells and their 32 tie cells are taken out of the proof's copy of the
+netlist, once their output pins, read from the Liberty files, are found
+to reach no cell, port or assignment outside the spares; a spare taken
+into use by a later change is thus proved, not dropped. The placement
+stage still makes register copies in release 1.2, so the condition on
+their power-up state (section 5) holds for this proof too.
+
+Every own check that ``make signoff`` runs on release 1.0 passed on the
+release 1.2 layout (run F5):
+
+==================  =============================================================
+Check               Result on the release 1.2 layout
+==================  =============================================================
+floorplan           Every item passes on the placed layout, the 32 spare
+                    flip-flops counted apart and on no chain
+LEF                 Equal byte for byte to release 1.0's
+check-reset-x       No unknown control output after the minimum reset
+check-reset-start   16 runs pass, the 8 RTL runs with the design's assertions on
+                    from R + 3
+check-scan          16 chains, 9,689 flip-flops, 32 spare flip-flops left out
+check-fanout        9,718 registers (32 spare), worst ``u_lane0.read_shift[0]``
+                    with 32 leaf loads
+check-vt            SLVT is 2.4% and RVT 66.6% of 32,593 cells
+check-clock-slew    Every clock pin within 60 ps in all six corner and mode runs
+check-views         Every item passes
+==================  =============================================================
+
+Three reports are new with release 1.2, each with a fault target that
+was seen to fail:
+
+* ``check-hold-buffers`` bounds the hold buffers of the project's report
+  at 2,200; release 1.2 has 1,771. It fails on a report cut short in its
+  count table, on release 1.0's report (4,438 buffers), and on release
+  1.2's report against a bound one below its total, and passes at the
+  total itself, so the bound is inclusive.
+* ``clock-levels`` gives the clock arrival and skew by clock-gate level,
+  the SRAM clocks against the registers that write them and the port
+  registers against the mean. It fails when a copy of the layout cuts a
+  clock gate's output, and names that gate.
+* ``power-breakdown`` splits the sign-off power table by group and by
+  unit. It fails on a copy of the table with one hold buffer's row cut
+  short.
+
+Two steps of the release 1.2 flow stop rather than check: the views
+stage stops unless it finds exactly the two RVT implant obstructions
+to take out of the abstract (its test was seen to stop on release
+1.0's abstract, which has none), and the port activity of the workload
+test stops unless the bench prints its PASS line and the VCD is
+written (not tried on a bad input).

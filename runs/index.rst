@@ -42,6 +42,22 @@ L1a    Release 1.2 first layout,   uncommitted   +44.0     0       +9.1 FF   0  
        the recovery stage (open)
 L1b    Release 1.2 with power      a82059b       +45.0     0       +8.4 FF   0         n/a    33,375
        recovery, partial (open)
+L2     Release 1.2, hold repair    uncommitted   +37.8     0       +6.4 FF   0         n/a    n/a
+       after the recovery,
+       partial (open)
+L3     Release 1.2, recovery       8fba888       +37.2     0       +7.1 FF   0         n/a    n/a
+       priced by the workload's
+       power, partial (open)
+F4     Three releases, clean       880d671       +64.1 /   0       +8.6 /    0         0      34,742 /
+       checkout; stopped: 1.2                    +38.0             +5.3 FF                    32,593
+       checks ran before 1.0's
+       results (failed)
+F5     Three releases, clean       8d4c5cd       +64.1 /   0       +8.6 /    0         0      34,742 /
+       checkout: PASS, PASS,                     +38.0             +5.3 FF                    34,782 /
+       OPEN on 1.2's power                                                                    32,593
+R3     Release bars on 1.2,        8d4c5cd       +38.0     0       +5.3 FF   0         0      32,593
+       SIGNOFF FAIL on its power
+       goal
 =====  ==========================  ============  ========  ======  ========  ========  =====  ===========
 
 The records are:
@@ -62,7 +78,15 @@ The records are:
   from a clean checkout.
 * ``r2-release.rst``: the sign-off command's release bars on the
   release 1.1 layout of run F3.
+* ``l1-recovery.rst``: runs L1 to L3 of the release 1.2 recovery, the
+  trials not kept, what limits the power, and the final figures.
+* ``f5-signoff.rst``: runs F4 and F5, the three releases signed off by
+  one ``make signoff`` from a clean checkout.
+* ``r3-release.rst``: the sign-off command's release bars on the
+  release 1.2 layout of run F5.
 
-``signoff.csv`` holds the main figures of the layout of run F2 and, under
-the name ``kalonji_occ-eco``, of the release 1.1 layout of run E2,
-written by the sign-off command, against which later runs are compared.
+``signoff.csv`` holds the main figures of the layout of run F2, under
+the name ``kalonji_occ-eco`` those of the release 1.1 layout of run E2,
+and under ``kalonji_occ-lp`` those of the release 1.2 layout at commit
+880d671 (the layout of runs F4 and F5), written by the sign-off command,
+against which later runs are compared.

@@ -1,22 +1,22 @@
 .. ==================================================================
-.. l1-recovery.rst   Run L1, power and hold-buffer recovery, first runs
+.. l1-recovery.rst   Runs L1 to L3, power and hold-buffer recovery
 .. ==================================================================
 
-====================================================
-Run L1: release 1.2 recovery, first layouts (open)
-====================================================
+==============================================================
+Runs L1 to L3: release 1.2, power and hold-buffer recovery
+==============================================================
 
 Release 1.2 is release 1.1's function laid out anew by the project's
 stage scripts under ``FLOW_VARIANT=lp`` (``make lp-final``, build folder
 ``build/lp``), with release 1.0's outline, pins and abstract. Its
-targets stand in ``signoff/kalonji_occ_lp.toml``. This record covers the
-first session of the work. Run L1a used the stage scripts of commit
-74760ec without the recovery block in the route stage; run L1b used
-commit a82059b. The release is not signed off: the standard-cell power target is
-missed (13.25 mW against 12.4), the hold-buffer bound is missed (2,630
-against 2,200), and the whole sign-off run, the proofs and the own
-checks have not been run on the 1.2 layout. Hold-buffer counts in this
-record come from the global-route or final DEF by the rule of the
+targets stand in ``signoff/kalonji_occ_lp.toml``. Run L1a used the stage
+scripts of commit 74760ec without the recovery block in the route
+stage; run L1b used commit a82059b; run L2 the hold repair after the
+recovery without a power test; run L3 commit 8fba888, the recovery
+priced by the workload's power. Each went through detailed routing and
+``signoff run --only slack,power,placement``. The sign-off of the
+release itself is run F5 (its own record). Hold-buffer counts of the
+trials come from the global-route or final DEF by the rule of the
 project's report, not from the report itself.
 
 1 Baseline
@@ -113,7 +113,11 @@ Hold buffers                 4,438            2,329          2,200
 
 The hold buffers fell by 2,109, which saved 0.25 mW, but other logic
 drew 0.27 mW more (switching 2.53 mW against 2.23), so the standard-cell
-power did not move. The cause of the rise was not found in this run.
+power did not move. Split by cell names, the rise lies in the
+synthesized logic (+0.13 mW of switching: the patched sources were
+synthesized and placed anew), in the port input cells (+0.09 mW, 350
+cells against 253) and in the cells of the later repairs, while the
+buffers of setup repair drew 0.16 mW less. It was not traced further.
 
 4 Power recovery
 ================
@@ -142,12 +146,99 @@ Hold buffers                 4,438            2,329          2,630          2,20
 ===========================  ===============  =============  =============  ========
 
 The RVT registers saved 0.30 mW, as the Liberty energies foretold. The
-standard-cell power stays 0.85 mW above its target. The largest lead
-left is the 0.27 mW more that other logic draws than in release 1.1,
-whose cause was not found, then the clock tree (3.0 mW, untouched so
-far) and the 1,383 register-to-register hold buffers of L1b.
+timer's recovery itself changed no cell: its table in the route log
+ends with the pass taken back, since it priced area alone and a change
+of Vt saves none. The Vt changes of L1b came from the register swap and
+the setup repair after it. The hold repair that followed the recovery
+left 2,630 hold buffers, against 2,329 in L1a.
 
-5 What failed or went unchecked
+5 Hold repair after the recovery, and the recovery priced by power
+==================================================================
+
+Run L2 moved the hold repair of the global routes behind the recovery,
+so that hold is repaired once on the cells that the recovery chose, and
+let every register with 40 ps in hand become the RVT SDFHx1 (smaller
+drives too). Run L3 then gave the recovery a power test: the ports of
+the patched bench's workload run, written as a VCD (``make
+lp-power-test``), which the timer replays through the netlist to price
+each repair by power. Setup is first repaired to the recovery's 20 ps
+margin, so that the recovery starts above it. In L3 the recovery
+changed 17,602 cells, the route log's table ends with +20.3 ps, and
+the global routes held 21,771 RVT cells.
+
+===========================  =============  =============  =============  ========
+Figure                       L1b            L2             L3             Target
+===========================  =============  =============  =============  ========
+Standard-cell power          13.25 mW       13.09 mW       12.75 mW       12.4
+Registers (sequential)       6.38 mW        6.35 mW        6.27 mW
+Clock tree and gates         3.00 mW        3.00 mW        2.99 mW
+Combinational                3.88 mW        3.74 mW        3.49 mW
+Cell area                    5,867.0 um2    5,783 um2      5,730.4 um2    5,962
+Setup at SS                  +45.0 ps       +37.8 ps       +37.2 ps       +25
+Hold at FF                   +8.4 ps        +6.4 ps        +7.1 ps        +5
+Hold buffers, global route   2,630          1,808          1,885          2,200
+===========================  =============  =============  =============  ========
+
+The groups are the sign-off power figures (clock, sequential and
+combinational, hold buffers among the combinational cells). By class,
+the hold buffers of L2 on the global routes were 795 register to
+register, 679 port, 222 SRAM and 112 scan. L3 is repeatable: the same
+commit in the project's build folder gave the same figures to the last
+digit.
+
+6 Trials not kept
+=================
+
+Each was judged at global route, and the last three also by the same
+partial sign-off.
+
+======================================================  =======  =============================================
+Trial                                                   Buffers  Result
+======================================================  =======  =============================================
+L2 with the clock tree built of RVT buffers             2,881    710 clock buffers, skew 45.1 ps against
+                                                                 566 and 22.1 ps
+L2 with the four clock gates of the input-port          1,902    port buffers 679 to 320, register to
+registers one buffer higher in the tree                          register 795 to 1,444: those registers
+                                                                 launch into the lane buffers
+The same for the vector FIFO's two gates alone          2,170    port 869, register to register 933
+L3 with the register leaf buffers swapped to RVT        2,502    hold slack +2.6 ps left on the global
+                                                                 routes
+L3 with a recovery margin of 12 ps                      1,880    12.75 mW, setup +28.9 ps, hold +5.3 ps
+L3 with the power test in placement as well             2,219    12.69 mW, setup +34.0 ps, hold +10.7 ps
+L3 with the timer's option to spend slack beyond its    2,416    skew 27.5 ps
+target, from placement on
+======================================================  =======  =============================================
+
+In a trial with the power test in placement, the setup repair before
+the recovery left 17.8 ps on the global routes, below the 20 ps margin,
+and the recovery was taken back whole. The route stage now repairs
+setup to the margin first.
+
+7 What limits the power
+=======================
+
+The standard-cell power of L3 is 12.75 mW, 0.35 mW above the target:
+6.27 mW in the 9,689 scan registers, 2.99 mW in the clock tree and its
+gates, and 3.49 mW in the other logic and the hold buffers. Two bounds
+were read on the L1b layout, with the sign-off's own activity, by
+changing cells in the timer and reading the power again:
+
+* every logic cell other than registers, clock gates and clock buffers
+  made RVT, timing aside: 0.27 mW less;
+* every register's D input held still: 0.87 mW less. The registers
+  whose D input moves most are the skid entries of ``u_fill_in`` (the
+  ``fill_data`` port), the lane input buffers behind them and the read
+  pairs of the four lanes, 62% of all D transitions, each moving two to
+  four times as often as its output while its clock gate is mostly
+  shut.
+
+9,405 of the 9,689 registers already sit behind a clock gate, and those
+gates are open 0% to 55% of the cycles. The remaining power thus lies
+in data that moves into closed registers and in the clock tree, which
+none of the trials above made cheaper. Holding those inputs still would need gating of the
+data in the RTL, which release 1.2 does not change.
+
+8 What failed or went unchecked
 ===============================
 
 * The first recovery layout stopped at the fill stage, because fill had
@@ -155,6 +246,62 @@ far) and the 1,383 register-to-register hold buffers of L1b.
 * A mass swap of registers by the slack read before the swap took the
   global-route setup slack to +10.6 ps, since swapped registers meet on
   one path. Setup repair with the 20 ps margin follows the swap.
-* Not run on the 1.2 layout: the whole sign-off run, the proofs of the
-  routed netlist, the own checks and the release bars. The own checks'
-  support for RVT cells and spare cells is not committed.
+* Left to the recovery, 106 of the 123 output port drivers became
+  HB2xp67 delay cells, and the views' output transitions at the largest
+  load rose from 626 to 810 ps. The route stage now holds those drivers
+  through the recovery and its repairs; with them held, the partial
+  sign-off read 12.74 mW, setup +38.0 ps, hold +5.3 ps and 1,771 hold
+  buffers.
+* The abstract of release 1.2 obstructed the RVT implant layers too, so
+  its LEF differed from release 1.0's; this was found only by the LEF
+  comparison at the end of run F4, and the views stage now takes those
+  two obstructions out.
+* Run F4 failed for an order of work: the hold-buffer bound's fault run
+  reads release 1.0's report, which the chain beside it had not yet
+  written (run record F4 and F5).
+
+9 Final figures
+===============
+
+Run F5, ``make signoff`` on a clean checkout with an empty build folder,
+gave these figures for release 1.2 (the layout of the last commit above,
+the same figures to the last digit as the partial sign-off):
+
+===========================  ===============  ============  ========  ======
+Figure                       Release 1.1      Release 1.2   Target    Met
+===========================  ===============  ============  ========  ======
+Standard-cell power          13.50 mW         12.74 mW      12.4      no
+Registers (sequential)       6.66 mW          6.27 mW
+Clock tree and gates         3.01 mW          2.99 mW
+Combinational                3.82 mW          3.48 mW
+Cell area                    5,962.8 um2      5,732.6 um2   5,962     yes
+Setup at SS                  +64.1 ps         +38.0 ps      +25       yes
+Hold at FF                   +8.6 ps          +5.3 ps       +5        yes
+Hold buffers                 4,438            1,771         2,200     yes
+Placed cells                 34,782           32,593
+===========================  ===============  ============  ========  ======
+
+Hold buffers by class (project report on the routed layout): SRAM
+inputs 222, scan 77, ports 760, register to register 712, against
+1,771, 461, 913 and 1,293 in release 1.1. The SRAMs now clock 33 to 137
+ps ahead of the registers that write them (FF and SS), and their inputs
+need one buffer each at most.
+
+Skew by clock-gate level on the routed layout (``make clock-levels``,
+capture less launch arrival of registers that exchange data):
+
+==========================  ========  ==================  ==================
+Level pair                  Pairs     SS min, mean, max   FF min, mean, max
+==========================  ========  ==================  ==================
+0-0                         2,626     -6.6, -0.1, +8.3    -6.3, -0.5, +7.8
+0-1                         4,108     -11.3, -1.9, +10.7  -7.1, +0.1, +13.4
+1-0                         493       -10.8, -1.0, +13.0  -9.1, -1.4, +8.7
+1-1, different gates        70,230    -17.7, -0.0, +15.1  -11.6, -0.5, +13.0
+1-1, same gate              2,085     -6.9, -0.0, +7.2    -5.4, -0.0, +5.7
+==========================  ========  ==================  ==================
+
+Every mean lies within the plan's +-10 ps, every pair within +-30 ps at
+SS and +-20 ps at FF, against -28.3 to +31.1 ps at SS on the release 1.0
+layout of run F3. The standard-cell power target stays open (section
+7); every other target is met.
+

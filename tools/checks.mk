@@ -229,3 +229,41 @@ $(LP_POWER_TEST): $(LP_ROOT)/power/inputs.sha $(ECO_SRC)/design.json
 
 lp-power-test: $(LP_POWER_TEST)
 .PHONY: lp-power-test
+
+# ------------------------------------------------------------------
+# Bench runs across releases 1.2 and 1.3
+# ------------------------------------------------------------------
+
+MO_CROSS_DIR := $(CHECKS)/mo_cross
+MO_CROSS_SIM  = $(POPPY_SIM) --top kalonji_occ_tb $(MO_SRC)/rtl/occ_pkg.sv
+
+# The release 1.3 runs whose cases write FORCE_NORMAL with bit 0 set.
+# No release 1.2 case does, so the 1.2 bench passes on 1.3's netlist.
+MO_FORCE_RUNS := config,range,reset,random
+
+.PHONY: mo-cross mo-cross-fault
+
+mo-cross: mo-src $(CELL_MODELS)
+	@rm -rf $(MO_CROSS_DIR) && mkdir -p $(MO_CROSS_DIR)
+	@$(PYTHON) scripts/cross_bench.py --label mo-cross-1.3-bench --design $(MO_SRC)/design.json \
+	  --netlist $(LP_BUILD)/final/final.v --models $(CROSS_MODELS) --fail $(MO_FORCE_RUNS) \
+	  --out $(MO_CROSS_DIR)/bench13_on_layout12 -- $(MO_CROSS_SIM) | tee $(MO_CROSS_DIR)/bench13_on_layout12.txt; \
+	test $${PIPESTATUS[0]} -eq 0
+	@$(PYTHON) scripts/cross_bench.py --label mo-cross-1.2-bench --design $(ECO_SRC)/design.json \
+	  --netlist $(MO_BUILD)/final/final.v --models $(CROSS_MODELS) \
+	  --out $(MO_CROSS_DIR)/bench12_on_layout13 -- $(CROSS_SIM) | tee $(MO_CROSS_DIR)/bench12_on_layout13.txt; \
+	test $${PIPESTATUS[0]} -eq 0
+
+# The 1.3 bench on 1.3's own netlist, with its FORCE_NORMAL runs named
+# as ones that must fail: the check must refuse the passing runs.
+mo-cross-fault: mo-src $(CELL_MODELS)
+	@mkdir -p $(MO_CROSS_DIR)
+	@if $(PYTHON) scripts/cross_bench.py --label mo-cross-fault --design $(MO_SRC)/design.json \
+	  --netlist $(MO_BUILD)/final/final.v --models $(CROSS_MODELS) --fail $(MO_FORCE_RUNS) \
+	  --out $(MO_CROSS_DIR)/fault -- $(MO_CROSS_SIM) > $(MO_CROSS_DIR)/fault.txt 2>&1; then \
+	  echo "mo-cross-fault: the check passed runs that were named to fail"; exit 1; \
+	elif grep '^mo-cross-fault: FAIL' $(MO_CROSS_DIR)/fault.txt && grep -q 'config.*does not fail on a result' $(MO_CROSS_DIR)/fault.txt; then \
+	  echo "mo-cross-fault: the check failed on the bad input, as it must"; \
+	else \
+	  tail -3 $(MO_CROSS_DIR)/fault.txt; echo "mo-cross-fault: the check did not fail as expected"; exit 1; \
+	fi

@@ -9,7 +9,9 @@ nothing, so the proofs against the RTL would find a register without a
 partner and gates without a cone. They are taken out of the proof's
 copy only after every output of every spare has been found to drive no
 cell, port or assign outside the spares. A spare that a metal change
-has taken into use therefore stops the proof instead of being hidden.
+has taken into use therefore stops the proof instead of being hidden,
+unless the change lists it (--in-use FILE, lines of "SPARE NAME"): it
+is then renamed to NAME, which no longer begins with spare_, and kept.
 """
 
 import gzip
@@ -109,11 +111,41 @@ def drop(text, libraries):
     return "".join(kept), len(spares), len(private)
 
 
+def rename(text, path):
+    """Spares in use take the names that the change gives them."""
+    count = 0
+    for line in Path(path).read_text().splitlines():
+        if not line.strip():
+            continue
+        spare, name = line.split()
+        if not spare.startswith(SPARE) or name.startswith(SPARE):
+            raise SystemExit(f"drop_spares: {path}: '{line}' must rename a spare_ cell to another name")
+        target = f"\\{name} " if re.search(r"[^\w]", name) else name
+        text, found = re.subn(r"^( *[A-Za-z_]\w*\s+)" + re.escape(spare) + r"(\s*\()",
+                              lambda match: match[1] + target + match[2], text, flags=re.M)
+        if found != 1:
+            raise SystemExit(f"drop_spares: {spare} is in the netlist {found} times, not once")
+        count += 1
+    if not count:
+        raise SystemExit(f"drop_spares: {path} lists no spare")
+    print(f"drop_spares: {count} spare cells in use renamed after {path}")
+    return text
+
+
 def main():
-    if len(sys.argv) < 3:
-        raise SystemExit("usage: drop_spares.py NETLIST OUTPUT [LIBERTY ...]")
-    source, target, libraries = sys.argv[1], sys.argv[2], sys.argv[3:]
-    text, cells, nets = drop(Path(source).read_text(), libraries)
+    arguments = sys.argv[1:]
+    in_use = None
+    if arguments[:1] == ["--in-use"]:
+        if len(arguments) < 2:
+            raise SystemExit("drop_spares: --in-use needs a file")
+        in_use, arguments = arguments[1], arguments[2:]
+    if len(arguments) < 2:
+        raise SystemExit("usage: drop_spares.py [--in-use FILE] NETLIST OUTPUT [LIBERTY ...]")
+    source, target, libraries = arguments[0], arguments[1], arguments[2:]
+    text = Path(source).read_text()
+    if in_use:
+        text = rename(text, in_use)
+    text, cells, nets = drop(text, libraries)
     Path(target).write_text(text)
     if cells:
         print(f"drop_spares: {cells} spare cells and {nets} nets of their own taken out, no output in use")

@@ -43,12 +43,14 @@ EQUIV_JOB = sed -e 's|@LIB_DIR@|$(PLATFORM_DIR)/lib/NLDM|g' -e 's|@MODE@|reset|'
 # $(call equiv_inputs,NAME,NETLIST,FILE): reference, stages and the netlist.
 # Spare cells are not in the RTL and drive nothing, so they are taken
 # out of the proof's copy once none of their outputs is found in use.
+# A metal-only change names the spares that it takes (SPARES_IN_USE).
 define equiv_inputs
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
 	$(call run_reference,$(EQUIV_DIR)/in)
 	cp -r $(BUILD)/$(TOP)/synth/stages $(EQUIV_DIR)/in/stages
 	$(PYTHON) tools/strip_port.py $(2) scan_out $(EQUIV_DIR)/in/$(3)
-	$(PYTHON) tools/drop_spares.py $(EQUIV_DIR)/in/$(3) $(EQUIV_DIR)/in/$(3) $(PROOF_LIBS)
+	$(PYTHON) tools/drop_spares.py $(if $(SPARES_IN_USE),--in-use $(SPARES_IN_USE)) \
+	  $(EQUIV_DIR)/in/$(3) $(EQUIV_DIR)/in/$(3) $(PROOF_LIBS)
 endef
 
 # $(call run_equiv,NAME,NETLIST): proves NETLIST against the RTL

@@ -28,6 +28,7 @@ function-ci:
 -include flow/back.mk
 -include flow/eco.mk
 -include flow/lp.mk
+-include flow/mo.mk
 
 # Own checks and reports
 -include scripts/checks.mk
@@ -67,17 +68,21 @@ releases-10-11: final gds views
 
 # Releases 1.0 and 1.1 form one chain, since the ECO of 1.1 starts from
 # 1.0's routed database. Release 1.2 is laid out from a synthesis of its
-# own and runs beside that chain, with its log in build/lp-all.log. The
-# inputs that both chains read are made first, and release 1.2's checks
-# that read release 1.0's results (LEF, hold-buffer report) run once
-# both are done. Each sign-off run takes 8
-# threads on the first chain and 7 on the second.
+# own and runs beside that chain, followed by release 1.3, the
+# metal-only ECO on 1.2's routed database; their logs are
+# build/lp-all.log and build/mo-all.log. The inputs that both chains
+# read are made first, and the checks of releases 1.2 and 1.3 that read
+# release 1.0's results (LEF, hold-buffer report) run once both chains
+# are done. Each sign-off run takes 8 threads on the first chain and 7
+# on the second.
 signoff:
-	$(MAKE) eco-src $(CELL_MODELS)
-	@$(MAKE) --no-print-directory lp-all > $(BUILD)/lp-all.log 2>&1 & lp=$$!; \
+	$(MAKE) eco-src mo-src $(CELL_MODELS)
+	@{ $(MAKE) --no-print-directory lp-all > $(BUILD)/lp-all.log 2>&1 && \
+	   $(MAKE) --no-print-directory mo-all > $(BUILD)/mo-all.log 2>&1; } & second=$$!; \
 	$(MAKE) releases-10-11; main=$$?; \
-	wait $$lp; lp_status=$$?; \
-	echo "release 1.2: exit status $$lp_status, last lines of $(BUILD)/lp-all.log:"; \
-	tail -n 30 $(BUILD)/lp-all.log; \
-	test $$main -eq 0 && test $$lp_status -eq 0
+	wait $$second; second_status=$$?; \
+	echo "releases 1.2 and 1.3: exit status $$second_status, last lines of $(BUILD)/lp-all.log and $(BUILD)/mo-all.log:"; \
+	tail -n 20 $(BUILD)/lp-all.log; tail -n 30 $(BUILD)/mo-all.log 2>/dev/null; \
+	test $$main -eq 0 && test $$second_status -eq 0
 	$(MAKE) lp-after-1.0
+	$(MAKE) mo-after-1.0

@@ -142,20 +142,29 @@ priority over its writes.
 ---------------------------
 
 A config packet writes the register that its index names, with the low
-bits of its value. Writes to indexes 4 to 63 are ignored. A config packet
+bits of its value. Writes to indexes 5 to 63 are ignored. A config packet
 takes effect for every block behind it in the stream and for no block
 ahead of it. The packet waits until every block ahead has delivered its
 result into the output buffer, so that each block sees one set of
-registers. The registers are listed below.
+registers. The core reset sets every register to its reset value. The
+registers are listed below.
 
-=====  ==========  =====  =======  ================================================
-Index  Register    Bits   Reset    Description
-=====  ==========  =====  =======  ================================================
-0      PHASE       4      8        Interpolation phase in sixteenths of a frame
-1      CENTER_MAX  14     360      Centre match error that makes a block normal
-2      MATCH_MAX   14     720      Largest past or future error of a match
-3      MARGIN      14     360      Smallest error difference for a label
-=====  ==========  =====  =======  ================================================
+=====  ============  =====  =======  ================================================
+Index  Register      Bits   Reset    Description
+=====  ============  =====  =======  ================================================
+0      PHASE         4      8        Interpolation phase in sixteenths of a frame
+1      CENTER_MAX    14     360      Centre match error that makes a block normal
+2      MATCH_MAX     14     720      Largest past or future error of a match
+3      MARGIN        14     360      Smallest error difference for a label
+4      FORCE_NORMAL  1      0        Labels every block in range normal while set
+                                     (value bit 0; release 1.3)
+=====  ============  =====  =======  ================================================
+
+FORCE_NORMAL lets the interpolator fall back to plain blending where the
+occlusion labels misbehave. It exists from release 1.3 on. Releases 1.0
+to 1.2 ignore writes to index 4, as they do those to indexes 5 to 63,
+so a stream that never writes index 4 gets the same results from every
+release.
 
 5 Function
 ==========
@@ -249,17 +258,30 @@ is occluded, so such a block in range is labelled normal at any MARGIN.
 Label   Name         Condition
 ======  ===========  ============================================================
 11      range        The block is out of range (section 5.2)
+00      normal       FORCE_NORMAL is 1 (release 1.3)
 00      normal       C_fg <= CENTER_MAX or C_bg <= CENTER_MAX
 01      covered      P_bg <= MATCH_MAX and F_bg - P_bg >= MARGIN and F_bg > P_bg
 10      uncovered    F_bg <= MATCH_MAX and P_bg - F_bg >= MARGIN and P_bg > F_bg
 00      normal       otherwise
 ======  ===========  ============================================================
 
-The table states the rule of release 1.1. Release 1.0 has neither
+The table states the rule of release 1.3. Release 1.0 has neither
 F_bg > P_bg nor P_bg > F_bg in its rows, so with MARGIN 0 and
 P_bg = F_bg both middle rows hold there, and a block that no centre
 error makes normal is labelled 01. With MARGIN 1 or more the two
-releases give the same label to every block.
+releases give the same label to every block. Releases 1.0 to 1.2 have
+no FORCE_NORMAL row. The errors and the block position in the result
+do not depend on FORCE_NORMAL. The rule of each release is listed
+below.
+
+=======  ==========================  =====================================
+Release  Tie of P_bg and F_bg        FORCE_NORMAL (index 4)
+=======  ==========================  =====================================
+1.0      01 at MARGIN 0              none, writes ignored
+1.1      00 at every MARGIN          none, writes ignored
+1.2      00 at every MARGIN          none, writes ignored
+1.3      00 at every MARGIN          register, reset 0
+=======  ==========================  =====================================
 
 5.6 Result
 ----------

@@ -1,0 +1,86 @@
+#!/usr/bin/env python3
+# ==================================================================
+# mo_splice.py   Metal-only ECO: routed nets into the ECO's DEF
+# ==================================================================
+
+import argparse
+import re
+import sys
+
+
+def net_entries(path):
+    """NETS section of a DEF: the lines before it, each net's text, the lines after it."""
+    with open(path) as handle:
+        lines = handle.readlines()
+    start = next((i for i, line in enumerate(lines) if re.match(r"NETS \d+ ;", line)), None)
+    end = next((i for i, line in enumerate(lines) if line.startswith("END NETS")), None)
+    if start is None or end is None:
+        sys.exit(f"mo_splice: {path} has no NETS section")
+
+    order = []
+    entries = {}
+    name = None
+    for line in lines[start + 1:end]:
+        match = re.match(r"\s*- (\S+)", line)
+        if match:
+            name = match.group(1)
+            order.append(name)
+            entries[name] = []
+        elif name is None:
+            sys.exit(f"mo_splice: {path}: text before the first net: {line.strip()}")
+        entries[name].append(line)
+    return lines[:start + 1], order, entries, lines[end:]
+
+
+def via_names(path):
+    with open(path) as handle:
+        text = handle.read()
+    match = re.search(r"^VIAS \d+ ;(.*?)^END VIAS", text, re.S | re.M)
+    return set(re.findall(r"^\s*- (\S+)", match.group(1), re.M)) if match else set()
+
+
+def used_vias(text):
+    return set(re.findall(r"\)\s+(\w+)\s*$", text, re.M))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--connected", required=True, help="ECO DEF with the changed nets unrouted")
+    parser.add_argument("--routed", required=True, help="scratch DEF with the changed nets routed")
+    parser.add_argument("--nets", required=True, help="changed nets, one a line")
+    parser.add_argument("--tech-vias", required=True, help="via names of the technology LEF, one a line")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    with open(args.nets) as handle:
+        changed = [line.strip() for line in handle if line.strip()]
+    with open(args.tech_vias) as handle:
+        known = {line.strip() for line in handle if line.strip()} | via_names(args.connected)
+
+    head, order, entries, tail = net_entries(args.connected)
+    _, _, routed, _ = net_entries(args.routed)
+
+    for name in changed:
+        if name not in entries:
+            sys.exit(f"mo_splice: {name} is not in {args.connected}")
+        if name not in routed:
+            sys.exit(f"mo_splice: {name} is not a regular net in {args.routed}")
+        if any("ROUTED" in line for line in entries[name]):
+            sys.exit(f"mo_splice: {name} still has wires in {args.connected}")
+        if not any("ROUTED" in line for line in routed[name]):
+            sys.exit(f"mo_splice: {name} has no wires in {args.routed}")
+        missing = used_vias("".join(routed[name])) - known
+        if missing:
+            sys.exit(f"mo_splice: {name} uses vias that the ECO's DEF lacks: {sorted(missing)}")
+        entries[name] = routed[name]
+
+    with open(args.out, "w") as handle:
+        handle.writelines(head)
+        for name in order:
+            handle.writelines(entries[name])
+        handle.writelines(tail)
+    print(f"mo_splice: {len(changed)} routed nets copied into {args.out}")
+
+
+if __name__ == "__main__":
+    main()

@@ -413,6 +413,11 @@ and they start no timed path. A metal-only change disconnects the pins
 it needs from the tie net and wires them on M2 to M7 with vias V1 to
 V7, the layers that the block's signals use. M1 holds the cells' pins
 and rails, and M8 and M9 the supply mesh; neither takes signal wires.
-A change that takes a spare flip-flop into use must keep it off the
-scan chains or stitch it in by metal, and timing of the changed paths
-must be checked again with the block's views.
+Each V1 via that joins a pin lands on the cell's own M1 pin shape. In
+release 1.3 the M1 mask does not change (section 12), but the frozen
+check of the sign-off command counts V1 vias as shapes on M1, and found
+32 such changes at the pins that the change joins or cuts, so M1 cannot
+be one of the layers that a metal-only change holds there. A change that takes a spare
+flip-flop into use must keep it off the scan chains or stitch it in by
+metal, and timing of the changed paths must be checked again with the
+block's views.

@@ -427,3 +427,132 @@ a constant, start no timed path, belong to no scan chain, and their
 outputs are unconnected. The own checks count them apart (scan chains,
 fanout), and the proofs of the routed netlist drop them once none of
 their outputs is found in use.
+
+11 Release 1.3: FORCE_NORMAL as a metal-only change
+===================================================
+
+Release 1.3 adds configuration register 4, FORCE_NORMAL (Kalonji-OCC
+interface, sections 4.1 and 5.5), to release 1.2's routed database. The
+change takes only release 1.2's spare cells into use: no cell is added,
+removed, moved or resized, the tie cells stay, and the base layers, the
+clock tree and the supply mesh on M8 and M9 keep their shapes. New
+wiring joins the spare cells on M2 to M7. The RTL change is the patch
+``eco/force_normal.patch`` on release 1.1's patched sources, applied by
+``make`` to a copy under ``build/mo/src``.
+
+11.1 Targets
+------------
+
+The targets were set in the sign-off configuration ``kalonji_occ-mo``
+before the first ECO run:
+
+=============================  ============  ==============================
+Figure                         Target        Reason
+=============================  ============  ==============================
+Cells added, removed, resized  0 each        Metal-only change
+and moved
+Nets rerouted                  <= 35         The nets whose connections the
+                                             ECO script changes
+Setup at SS                    >= +25 ps     Release 1.2's recovery margin
+Hold at FF                     >= +5 ps      Release 1.2's recovery margin
+=============================  ============  ==============================
+
+The 35 nets are the 16 new nets on the outputs of the spare cells in
+use, the 15 existing nets that the new gates read or whose label
+registers move to the new terms, and the tie nets of the 4 groups drawn
+on. The frozen table keeps ports, pins, pin order, outline, clock tree
+and base layers against release 1.2's final DEF, and the layers M8 and
+M9. M1 is not held there: the frozen check counts the V1 vias at the
+pins that the change joins or cuts as M1 shapes, although the M1 mask
+does not change (run record E3).
+
+11.2 Logic
+----------
+
+The register and the label's new term are, with s the register, ::
+
+    write    = config_write and (index = 4)
+    s'       = not core_reset and (write ? value[0] : s)
+    label'   = label and (not s or out_of_range)
+
+The second line holds the label's old next value wherever it is 11,
+since an out-of-range block is labelled 11 at any setting. Both label
+bits take the same term.
+
+The head of the vector FIFO gives the packet's fields from the QN
+outputs of its registers, so the decode reads those directly and needs
+true polarity only for the packet type's bit 62 and for bit 58 of the
+index. Bit 58 comes from an existing inverter on its QN, bit 62 from a
+NOR with the head's valid bit, and "no block in flight" from the
+existing NAND of the two count bits' QN outputs. The gates map onto the
+spare cells as listed below. An AOI22 with the two pins of each pair
+joined is a NOR2, an AOI22 or OAI22 with one pair tied low a NAND2,
+and an AO22 with the two pins of each pair joined an OR2; inputs not
+listed stay on the group's tie net.
+
+=====================  =====  ============  ==========================================
+Term                   Group  Cell          Inputs
+=====================  =====  ============  ==========================================
+index 63, 61 zero (n)  12     OAI22 (NAND)  QN of head bits 63 and 61
+index 57, 56 zero (n)  12     NAND2         QN of head bits 57 and 56
+index low              12     NOR2          the term above, blocks in flight
+config packet          12     AOI22 (NOR)   QN of head valid and of head bit 62
+index 60, 59 zero (n)  4      NAND2         QN of head bits 60 and 59
+index high             4      NOR2          terms 63, 61 and 60, 59
+index zero (n)         4      OAI22 (NAND)  index high, index low
+config 58 (n)          4      AOI22 (NAND)  config packet, head bit 58
+write (n)              4      AO22 (OR)     index zero (n), config 58 (n)
+write                  4      INV           write (n)
+next value             5      AOI22         write and QN of head bit 0, write (n)
+                                            and the register's QN
+register D             5      AO22 (AND)    not core_reset, next value
+FORCE_NORMAL           5      SDFHx1        D above; SI and SE stay tied low
+label bit 0            6      AO22          old D with the register's QN, old D
+                                            with out of range
+label bit 1 (n)        6      OAI22         register's QN or out of range, old D
+label bit 1            6      INV           label bit 1 (n)
+=====================  =====  ============  ==========================================
+
+The groups are chosen by distance to the signals that they join:
+groups 12 and 4 stand beside the FIFO head's registers (x 111 to 117
+um, y 13 to 22 um), group 5 between them and the label registers, and
+group 6 beside the label registers (x 164 um, y 5 um). The copy of the
+inverted core reset is the one whose nearest load is nearest to group
+5. The routed lengths are in run record E3: 215 um on the 16 new nets,
+the longest 30 um, and 404 um on the 19 existing nets that are routed
+again, against 222 um before. Every new path has hundreds of
+picoseconds of setup slack at SS.
+
+11.3 The register and scan
+--------------------------
+
+FORCE_NORMAL is release 1.2's spare flip-flop of group 5, which stands
+on the free clock, so the register needs no clock gate. It holds its
+value through an AOI22 mux and is cleared synchronously by the core
+reset, which lasts longer than one cycle. Its scan input and enable
+stay tied low, so it is on no chain and the chain table does not
+change. Scan therefore neither observes nor controls it: its cone
+(index decode, mux, reset term) and its two label terms are tested by
+the functional patterns of the bench only.
+
+11.4 Routing
+------------
+
+The router rips up and moves the regular nets near those it routes,
+fixed wires and dont_touch included. The ECO stage therefore routes in
+a scratch session from the DEF in which every net that the ECO leaves
+alone is made special, its wires special shapes that the router treats
+as fixed, and only the 35 changed nets are regular. Their new wires
+are then copied into the ECO's DEF by net name, so that every other net
+keeps its wires exactly. The stage refuses a cell that differs in
+master or place from the start, a spare that is not of the expected
+kind or is already in use, and an input that is not on its tie net.
+
+11.5 Spare cells left
+---------------------
+
+The change takes 16 of the 288 spare cells: in group 4 the NAND2,
+NOR2, AOI22, OAI22, AO22 and INV; in group 5 the flip-flop, AOI22 and
+AO22; in group 6 the AO22, OAI22 and INV; in group 12 the OAI22,
+NAND2, NOR2 and AOI22. The other 28 groups are whole, and the 272 cells
+left, with every tie cell, are free for later changes.

@@ -170,7 +170,7 @@ mo-after-1.0:
 # sign-off parasitics
 mo_paths = PLATFORM_DIR=$(PLATFORM_DIR) REPORT_DEF=$(1)/$(TOP)/final/final.def \
 	REPORT_SPEF=$(1)/signoff/$(TOP)/parasitics/$(2).spef REPORT_CORNER=$(2) $(3) \
-	REPORT_OUT=$(MO_ROOT)/paths/$(4)_$(2).txt \
+	REPORT_OUT=$(MO_ROOT)/paths/$(4)_$(2).txt REPORT_WORK=$(MO_ROOT)/paths/liberty_$(4)_$(2) \
 	timeout 1200 openroad -no_init -no_splash -exit -threads 4 scripts/mo_paths.tcl > $(MO_ROOT)/paths/$(4)_$(2).log 2>&1 \
 	|| { tail -3 $(MO_ROOT)/paths/$(4)_$(2).log; echo "mo-paths: FAIL on $(4) at $(2)"; exit 1; }
 
@@ -193,6 +193,18 @@ mo-masks: $(MO_BUILD)/final/final.gds
 	@$(PYTHON) scripts/mask_diff.py $(LP_BUILD)/final/final.gds $(MO_BUILD)/final/final.gds \
 	  --report $(MO_ROOT)/masks/masks_1.2_1.3.txt > $(MO_ROOT)/masks/masks.log 2>&1; status=$$?; \
 	cat $(MO_ROOT)/masks/masks.log; test $$status -eq 0
+
+# Release 1.0 against 1.1, a base-layer ECO, must fail on base layers.
+mo-masks-fault:
+	@mkdir -p $(MO_ROOT)/masks
+	@if $(PYTHON) scripts/mask_diff.py $(FLOW_BUILD)/final/final.gds $(ECO_BUILD)/final/final.gds \
+	  > $(MO_ROOT)/masks/fault.log 2>&1; then \
+	  echo "mo-masks-fault: the check passed releases 1.0 and 1.1"; exit 1; \
+	elif grep '^mask_diff: FAIL, base layers differ' $(MO_ROOT)/masks/fault.log; then \
+	  echo "mo-masks-fault: the check failed on the bad input, as it must"; \
+	else \
+	  tail -3 $(MO_ROOT)/masks/fault.log; echo "mo-masks-fault: the check failed for another reason"; exit 1; \
+	fi
 
 # ------------------------------------------------------------------
 # Pictures

@@ -43,6 +43,24 @@ def used_vias(text):
     return set(re.findall(r"\)\s+(\w+)\s*$", text, re.M))
 
 
+def wire_lengths(entry):
+    """Length of a net's wires per layer in DEF units, and its vias."""
+    lengths = {}
+    vias = 0
+    for statement in re.split(r"\b(?:ROUTED|NEW)\s+", "".join(entry))[1:]:
+        layer = statement.split()[0]
+        body = re.sub(r"RECT\s*\([^)]*\)", "", statement)
+        points = []
+        last = (0, 0)
+        for x, y in re.findall(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)", body):
+            last = (last[0] if x == "*" else int(x), last[1] if y == "*" else int(y))
+            points.append(last)
+        for (x0, y0), (x1, y1) in zip(points, points[1:]):
+            lengths[layer] = lengths.get(layer, 0) + abs(x1 - x0) + abs(y1 - y0)
+        vias += len(re.findall(r"\)\s+VIA\w*", body))
+    return lengths, vias
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--connected", required=True, help="ECO DEF with the changed nets unrouted")
@@ -73,6 +91,14 @@ def main():
         if missing:
             sys.exit(f"mo_splice: {name} uses vias that the ECO's DEF lacks: {sorted(missing)}")
         entries[name] = routed[name]
+
+    units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", "".join(head), re.M).group(1))
+    with open(args.out.replace(".def", "_wires.txt"), "w") as handle:
+        handle.write(f"{'net':34} {'length_um':>9} {'vias':>4}  length by layer, um\n")
+        for name in changed:
+            lengths, vias = wire_lengths(routed[name])
+            layers = " ".join(f"{layer} {value / units:.1f}" for layer, value in sorted(lengths.items()))
+            handle.write(f"{name:34} {sum(lengths.values()) / units:9.1f} {vias:4d}  {layers}\n")
 
     with open(args.out, "w") as handle:
         handle.writelines(head)

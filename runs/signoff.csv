@@ -54,3 +54,21 @@ kalonji_occ-lp,setup_slack_ns,0.038
 kalonji_occ-lp,synth_cells,28082
 kalonji_occ-lp,timed_endpoints,41525
 kalonji_occ-lp,wire_length_um,268548
+kalonji_occ-mo,bench_block_cycles,64
+kalonji_occ-mo,bench_latency_max_cycles,13
+kalonji_occ-mo,bench_latency_min_cycles,13
+kalonji_occ-mo,blocks_per_us,16.5695
+kalonji_occ-mo,cell_area_um2,5732.61
+kalonji_occ-mo,core_area_um2,31875.5
+kalonji_occ-mo,die_area_um2,33458.5
+kalonji_occ-mo,excepted_endpoints,4
+kalonji_occ-mo,exceptions,6
+kalonji_occ-mo,hold_slack_ns,0.005321
+kalonji_occ-mo,latency_spread_cycles,0
+kalonji_occ-mo,max_delays_ns,10.943
+kalonji_occ-mo,period_ns,0.943
+kalonji_occ-mo,power_mw,69.8063
+kalonji_occ-mo,setup_slack_ns,0.038
+kalonji_occ-mo,synth_cells,28220
+kalonji_occ-mo,timed_endpoints,41527
+kalonji_occ-mo,wire_length_um,268945

@@ -8,6 +8,7 @@ set def_file     $::env(REPORT_DEF)
 set spef_file    $::env(REPORT_SPEF)
 set corner       $::env(REPORT_CORNER)
 set out_file     $::env(REPORT_OUT)
+set work_dir     $::env(REPORT_WORK)
 set in_use_file  [expr {[info exists ::env(REPORT_IN_USE)] ? $::env(REPORT_IN_USE) : ""}]
 set sdc_file     constraints/func.sdc
 
@@ -34,12 +35,43 @@ foreach lef {
 }
 read_def $def_file
 
+# The timer passes no rising edge through an ICG whose SE is held at 1,
+# which leaves every gated register untimed in mode shift. The sign-off
+# command drops the condition of the gate's first falling CLK to GCLK
+# arc, and so does this copy of the view, so that both time the same
+# registers.
+proc sequential_view {file} {
+    set copy $::work_dir/[file tail $file]
+    set in  [open $file]
+    set out [open $copy w]
+    set dropped 0
+    set previous ""
+    while {[gets $in line] >= 0} {
+        if {[string match {*timing_type : combinational_fall;*} $previous]
+            && [string match {*when : "(ENA) + (!ENA \* SE)";*} $line]} {
+            incr dropped
+            set previous $line
+            continue
+        }
+        puts $out $line
+        set previous $line
+    }
+    close $in
+    close $out
+    if {!$dropped} {
+        error "mo-paths: no clock gate arc condition found in $file"
+    }
+    return $copy
+}
+
+file mkdir $work_dir
+
 suppress_message STA 1212
 foreach vt {LVT SLVT RVT} {
     foreach group {AO INVBUF OA SIMPLE} {
         read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib.gz]] 0]
     }
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+    read_liberty [sequential_view $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib]
 }
 read_liberty $lib_dir/fakeram_256x128.lib
 read_liberty $lib_dir/fakeram_256x64.lib
@@ -47,6 +79,10 @@ read_spef $spef_file
 
 set ::clock_tree_built 1
 read_sdc $sdc_file
+
+# Checks that the sign-off command times as well
+set sta_recovery_removal_checks_enabled 1
+set sta_gated_clock_checks_enabled 1
 
 # ------------------------------------------------------------------
 # Paths
@@ -72,12 +108,12 @@ set label0 {u_classify.label[0]$_DFF_P_}
 set label1 {u_classify.label[1]$_DFF_P_}
 
 proc worst {args} {
-    set paths [find_timing_paths -path_delay $::min_max -group_path_count 1 {*}$args]
+    set paths [find_timing_paths -path_delay $::min_max -group_path_count 1 -sort_by_slack {*}$args]
     if {![llength $paths]} {
         error "mo-paths: the timer found no path $args"
     }
-    set path [lindex $paths 0]
-    list [format %.1f [expr {[$path slack] * 1e12}]] \
+    set path [lindex [lsort -real -index 0 [lmap path $paths {list [$path slack] $path}]] 0 1]
+    list [format %.2f [expr {[$path slack] * 1e12}]] \
          [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]
 }
 

@@ -17,7 +17,9 @@ gds   = "build/mo/kalonji_occ/final/final.gds"
 
 # Only release 1.2's spare cells are taken into use, by wiring on M2 to
 # M7 with vias V1 to V7. Cells, fill, base layers, clock tree and the
-# supply mesh on M8 and M9 stay as they are.
+# supply mesh on M8 and M9 stay as they are. M1 is not listed: this
+# check counts the V1 vias at each pin joined or cut as M1 shapes (32
+# in release 1.3), although the M1 mask does not change.
 [frozen]
 start  = "build/lp/kalonji_occ/final/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]

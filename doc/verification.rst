@@ -490,3 +490,99 @@ to take out of the abstract (its test was seen to stop on release
 1.0's abstract, which has none), and the port activity of the workload
 test stops unless the bench prints its PASS line and the VCD is
 written (not tried on a bad input).
+
+10 Release 1.3
+==============
+
+10.1 Model, cases and testbench
+-------------------------------
+
+Release 1.3 adds FORCE_NORMAL (Kalonji-OCC interface, sections 4.1 and
+5.5). The patch ``eco/force_normal.patch`` changes the reference model,
+its self-test, the generator and the cases of release 1.1's patched
+sources; the bench is release 1.1's, unchanged, and its twelve runs
+read the regenerated cases. The self-test gains the classify and tie
+tables with FORCE_NORMAL set, a check that a forced result differs from
+the unforced one in its label alone, a sequence of writes to indexes 4,
+5, 12, 20, 36, 60 and 63, and a stream that sets and clears the
+register in both barrier orders (192 checks; a run with one corrupted
+expected value fails on exactly one). The stimulus sits in four cases:
+
+==========  ==========================================================================
+Case        FORCE_NORMAL stimulus
+==========  ==========================================================================
+config      Set and cleared twice between blocks, with covered, uncovered and normal
+            blocks ahead of and behind each packet (blocks 23 to 40); out-of-range
+            blocks while it is set (27, 35); index 4 with bit 0 clear and the other
+            value bits set (0xfffe); writes to indexes 5, 63, 12, 20, 36 and 60 with
+            0xfffe while it is set (42 to 47) and to 12, 20, 36 and 60 with bit 0 set
+            while it is clear (48 to 51)
+reset       Set after a covered and an uncovered block, then the bench's timed core
+            reset in mid-stream; the bench replays the stream from the start, so
+            blocks 0 and 1 fail unless the reset cleared the register, and the first
+            access after the reset completes at F + 3
+range       The range case's boundary blocks sent again while it is set: 11 when out
+            of range, 00 otherwise (blocks 35 to 50)
+random      The generator's random config writes, with three sets of FORCE_NORMAL
+            each cleared within two blocks; labels 19, 10, 7 and 4 of 00, 01, 10 and
+            11, and the generator refuses a draw that forces fewer than two labels
+==========  ==========================================================================
+
+No case of release 1.1 writes index 4 with bit 0 set; its only write
+to index 4 (``config``, packet 9) carries 0x0008. The ``tie`` case also
+writes FORCE_NORMAL 0 ahead of its first barrier.
+
+The bench passes its twelve runs on the patched RTL with line and branch
+coverage of 100% (353 lines, 114 branches). Two listed faults on the
+patched RTL are each caught by the bench: the label reading
+FORCE_NORMAL nowhere (config block 25 labelled 10 where 00 is expected)
+and index 4 decoded from its low three bits, so that index 12 writes it
+too (config block 44 labelled 01 where 00 is expected). Seven further
+faults were tried on a copy while the cases were written, and each made
+the bench fail: no reset of the register (caught by the reset run
+alone), a write that does not wait for the blocks ahead, FORCE_NORMAL
+above the range row, the index decoded from bits 5 to 1, 3 to 0 or 4
+to 0, and the value taken from bit 1.
+
+10.2 Each bench on the other release
+------------------------------------
+
+``make mo-cross`` runs every run of each release's bench on the other
+release's routed netlist. The runs whose cases write FORCE_NORMAL with
+bit 0 set must fail on a result, and every other run must pass:
+
+===========  ===========  ===================================================================
+Bench        Netlist      Result
+===========  ===========  ===================================================================
+1.3          1.2 routed   config (10 results), reset (6), range (4) and random (3) fail,
+                          each on a block labelled 01 or 10 where FORCE_NORMAL makes it 00;
+                          the other 8 runs pass
+1.2          1.3 routed   All 12 runs pass
+===========  ===========  ===================================================================
+
+The fault target ``mo-cross-fault`` names the four runs as failing on
+release 1.3's own netlist, where they pass, and the check refused it.
+
+10.3 Sign-off, proofs and own checks
+------------------------------------
+
+The sign-off configuration ``kalonji_occ-mo`` ran the bench on the RTL,
+both netlists and in gate simulation, coverage, mutants and the two
+faults (run E3). The mutants gave 28 of 30 and 20 of 20 control mutants
+caught, with the same two survivors as in section 4; the draw holds no
+mutant in the FORCE_NORMAL terms, for which the two faults of section
+10.1 stand in. The
+routed netlist was proved equal to the patched RTL in the two steps of
+section 5, each with exit code 0. Before both steps the spare cells in
+use are renamed by the ECO's rule (the flip-flop to the RTL's register
+``u_sched.force_normal``, the gates and the tie cells of their groups
+to ``used_`` names) and the unused ones are taken out as in section 9.
+Every own check of section 9 passed on the release 1.3 layout, with the
+same results as release 1.2 except where the ECO shows: the spare
+flip-flop in use is counted with the 32 spares, on no chain.
+
+``scripts/mask_diff.py`` lists the GDS layers that differ between two
+releases and fails on any layer below V1. It was seen to fail on
+releases 1.0 and 1.1, and also, on copies of release 1.2, on one added
+Active shape, one Gate shape changed inside a cell, and an unknown
+layer; it passed a copy with one M3 shape moved, listing M3 alone.

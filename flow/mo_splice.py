@@ -61,6 +61,21 @@ def wire_lengths(entry):
     return lengths, vias
 
 
+def supply_pins_last(head):
+    """PINS section with the supply pins after the signal pins."""
+    text = "".join(head)
+    match = re.search(r"^PINS \d+ ;\n(.*?)^END PINS\n", text, re.S | re.M)
+    if not match:
+        sys.exit("mo_splice: no PINS section")
+    entries = re.split(r"(?m)^(?=\s*- )", match.group(1))
+    supply = [entry for entry in entries if re.search(r"\+ USE (POWER|GROUND)", entry)]
+    if len(supply) != 2:
+        sys.exit(f"mo_splice: {len(supply)} supply pins, 2 expected")
+    signal = [entry for entry in entries if entry not in supply]
+    text = text[:match.start(1)] + "".join(signal + supply) + text[match.end(1):]
+    return text.splitlines(keepends=True)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--connected", required=True, help="ECO DEF with the changed nets unrouted")
@@ -76,6 +91,12 @@ def main():
         known = {line.strip() for line in handle if line.strip()} | via_names(args.connected)
 
     head, order, entries, tail = net_entries(args.connected)
+
+    # The flow's database holds the supply pins after the signal pins,
+    # and the abstract lists its pins in that order, while the DEF
+    # writer puts them first. Read back as written, the abstract would
+    # no longer be release 1.0's.
+    head = supply_pins_last(head)
     _, _, routed, _ = net_entries(args.routed)
 
     for name in changed:

@@ -421,3 +421,77 @@ be one of the layers that a metal-only change holds there. A change that takes a
 flip-flop into use must keep it off the scan chains or stitch it in by
 metal, and timing of the changed paths must be checked again with the
 block's views.
+
+12 Release 1.3
+==============
+
+Release 1.3 is release 1.2 with configuration register 4, FORCE_NORMAL
+(Kalonji-OCC interface, section 4.1), made as a metal-only change on
+release 1.2's routed database (Kalonji-OCC specification, section 11;
+Kalonji-OCC runs, run E3). Ports, result format, latency and throughput
+are those of release 1.2, and a stream that never writes index 4 gets
+the same results. The LEF abstract is equal byte for byte to release
+1.0's (``make mo-check-lef``), so the top level keeps its floorplan and
+pin access. ``make signoff`` writes the rest under
+``build/mo/kalonji_occ``:
+
+======================================  ===============================================
+File under build/mo/kalonji_occ         Change from release 1.2
+======================================  ===============================================
+final/final.v                           16 spare cells in use; same cells, names and
+                                        places
+final/final.gds                         New wiring on M2 to M6 and vias V1 to V5
+views/kalonji_occ_{ss,tt,ff}.lib        Arc values within 10.4 ps at SS, 6.7 ps at TT
+                                        and 4.3 ps at FF of release 1.2's
+views/kalonji_occ_{ss,tt,ff}.spef       Extracted from the new layout
+views/kalonji_occ_{func,shift}.sdc      Written again, same constraints
+======================================  ===============================================
+
+The largest change of an arc is the setup of ``vec_data[63]`` at SS,
+10.4 ps more, since the net behind its input buffer runs beside new
+wires and gains 1.7 fF; the register behind it keeps 224 ps of setup
+slack inside the block. The clock tree is unchanged, and the mean clock
+arrival of the registers, the clock slew, the power at the workload
+(69.8 mW) and the static IR drop (1.06%) are those of release 1.2.
+
+12.1 Masks
+----------
+
+Ten masks change, all at or above V1; the comparison of the two GDS
+files (``make mo-masks``, run E3) lists them:
+
+======  =====================  ======  =====================
+Mask    GDS layer              Mask    GDS layer
+======  =====================  ======  =====================
+V1      21/0                   M2      20/0
+V2      25/0                   M3      30/0
+V3      35/0                   M4      40/0
+V4      45/0                   M5      50/0
+V5      55/0                   M6      60/0
+======  =====================  ======  =====================
+
+Every other layer keeps its shapes: the wells, fins, active, gate and
+gate cut, implants and Vt layers, local interconnect (LIG, LISD), V0,
+M1, V6 to V8, M7 to M9 and the pin and label layers.
+
+12.2 The register and test
+--------------------------
+
+FORCE_NORMAL is the spare flip-flop ``spare_05_ff`` on the free clock.
+It is cleared by the core reset and written by config packets at index
+4, like the other registers. Its scan input and enable stay tied low,
+so it is on none of the 16 chains, the chain table of section 11 holds
+unchanged, and test patterns of release 1.2 apply as they are. Scan
+neither sets nor observes the register, and the stuck-at faults of its
+decode and of the label's new terms are covered by functional patterns
+only.
+
+12.3 Spare cells left
+---------------------
+
+272 spare cells remain: 28 whole groups, and in groups 4, 5, 6 and 12
+the cells that release 1.3 left (Kalonji-OCC specification, section
+11.5). Every group keeps its tie cell, and every spare flip-flop but
+that of group 5 is free. The release 1.3 netlist names the spares as
+before; the proofs rename those in use as listed in
+``build/mo/kalonji_occ/eco/in_use.txt``.

@@ -479,6 +479,17 @@ The second line holds the label's old next value wherever it is 11,
 since an out-of-range block is labelled 11 at any setting. Both label
 bits take the same term.
 
+Synthesis of the patched RTL (``build/mo/kalonji_occ/synth``) gives the
+register's next state in 12 cells, some shared with the other
+registers' decode, as an AO21 of a write-or-reset term
+with two AND terms, and folds FORCE_NORMAL into the label's centre-match
+term, an AND2 ahead of the existing AO21 and AO32 of the label bits. A
+metal-only change cannot rebuild those existing cells, so the terms are
+mapped anew onto the spare types, reading the layout's existing nets,
+and the label's new term follows the old next value instead of entering
+it. The proofs of the routed netlist (Kalonji-OCC verification, section
+10.3) show the result equal to the patched RTL.
+
 The head of the vector FIFO gives the packet's fields from the QN
 outputs of its registers, so the decode reads those directly and needs
 true polarity only for the packet type's bit 62 and for bit 58 of the

@@ -58,6 +58,15 @@ F5     Three releases, clean       8d4c5cd       +64.1 /   0       +8.6 /    0  
 R3     Release bars on 1.2,        8d4c5cd       +38.0     0       +5.3 FF   0         0      32,593
        SIGNOFF FAIL on its power
        goal
+E3     Release 1.3 metal-only      c4e9f09       +38.0     0       +5.3 FF   0         0      32,593
+       ECO on F5's 1.2 layout,
+       SIGNOFF PASS
+F7     Four releases, clean        38a1fde       +64.1 /   0       +8.6 /    0         0      34,742 /
+       checkout: PASS, PASS,                     +38.0             +5.3 FF                    34,782 /
+       OPEN on 1.2's power, PASS                                                              32,593 /
+                                                                                              32,593
+R4     Release bars on 1.3,        38a1fde       +38.0     0       +5.3 FF   0         0      32,593
+       SIGNOFF PASS
 =====  ==========================  ============  ========  ======  ========  ========  =====  ===========
 
 The records are:
@@ -84,9 +93,16 @@ The records are:
   one ``make signoff`` from a clean checkout.
 * ``r3-release.rst``: the sign-off command's release bars on the
   release 1.2 layout of run F5.
+* ``e3-metal-eco.rst``: release 1.3 as a metal-only ECO on release
+  1.2's spare cells, with the changed nets, paths and masks.
+* ``f7-signoff.rst``: run F7, the four releases from a clean checkout,
+  and the run F6 that it replaced.
+* ``r4-release.rst``: the sign-off command's release bars on the
+  release 1.3 layout of run F7.
 
 ``signoff.csv`` holds the main figures of the layout of run F2, under
 the name ``kalonji_occ-eco`` those of the release 1.1 layout of run E2,
 and under ``kalonji_occ-lp`` those of the release 1.2 layout at commit
-880d671 (the layout of runs F4 and F5), written by the sign-off command,
-against which later runs are compared.
+880d671 (the layout of runs F4 and F5), and under ``kalonji_occ-mo``
+those of the release 1.3 layout of run E3, written by the sign-off
+command, against which later runs are compared.

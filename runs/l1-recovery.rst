@@ -238,6 +238,14 @@ in data that moves into closed registers and in the clock tree, which
 none of the trials above made cheaper. Holding those inputs still would need gating of the
 data in the RTL, which release 1.2 does not change.
 
+That fix, the one that acts on the cause, was not tried in any of the
+three attempts. It changes the RTL of the skid entries, lane input
+buffers and read pairs, so it needs a new synthesis, layout and
+sign-off of the function, while release 1.2 lays out release 1.1's RTL
+unchanged and release 1.3 may change metal alone. The gating would also
+add terms that no port can see, whose mutants no test could kill. The
+power target therefore stays open with this cause.
+
 8 What failed or went unchecked
 ===============================
 

@@ -66,3 +66,9 @@ The routed netlists of all four releases were proved equal to their RTL
 in the two steps, each with exit code 0. The path report of the changed
 paths gave the figures of run record E3, section 3, to the hundredth of
 a picosecond.
+
+CI (``.ci/run``) on a clean clone of commit ec3ce15 (run F7's sources
+with the documents) with an empty home folder, while run R4 used the
+rest of the machine: 11 steps passed and none failed, in 5 minutes 20
+seconds. The new step ``mo`` runs release 1.3's model self-test, its
+bench on the patched RTL, coverage and the two faults.

@@ -29,6 +29,7 @@ function-ci:
 -include flow/eco.mk
 -include flow/lp.mk
 -include flow/mo.mk
+-include flow/dg.mk
 
 # Own checks and reports
 -include scripts/checks.mk

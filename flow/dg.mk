@@ -1,0 +1,191 @@
+# ==================================================================
+# dg.mk   Release 1.4: release 1.3's function with the data inputs of
+#         gated registers held still, laid out anew
+# ==================================================================
+
+# Release 1.3's patched sources get the hold patch in a copy of their
+# own. The copy goes through the frozen synthesis script, and the
+# project's stage scripts lay it out with release 1.2's flow variant
+# (FLOW_VARIANT=lp) in a build folder of its own. Releases 1.0 to 1.3
+# read nothing of it.
+DG_ROOT    := $(BUILD)/dg
+DG_SRC     := $(DG_ROOT)/src
+DG_BUILD   := $(DG_ROOT)/$(TOP)
+DG_CONFIG  := signoff/$(TOP)_dg.toml
+DG_PATCH   := eco/data_hold.patch
+DG_SIGNOFF := $(DG_ROOT)/signoff/$(TOP)
+DG_POWER   := $(DG_ROOT)/power/ports.vcd
+DG_ENV     := FLOW_BUILD=$(DG_BUILD) FLOW_VARIANT=lp POWER_TEST_VCD=$(DG_POWER)
+
+DG_RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DG_SRC)/design.json"))["files"]))')
+
+# Every own check of the layout, run on the release 1.4 build folder
+DG_MAKE = $(MAKE) --no-print-directory BUILD=$(DG_ROOT) RTL_FILES="$(DG_RTL_FILES)"
+
+DG_STAGES := floorplan pins grid taps scan global stitch place spares cts route
+
+dg_floorplan_inputs := $(DG_BUILD)/synth/synth.v flow/flow.mk
+dg_pins_inputs      := $(DG_BUILD)/floorplan/floorplan.odb
+dg_grid_inputs      := $(DG_BUILD)/pins/pins.odb
+dg_taps_inputs      := $(DG_BUILD)/grid/grid.odb
+dg_scan_inputs      := $(DG_BUILD)/taps/taps.odb
+dg_global_inputs    := $(DG_BUILD)/scan/scan.odb
+dg_stitch_inputs    := $(DG_BUILD)/global/global.odb
+dg_place_inputs     := $(DG_BUILD)/stitch/stitch.odb
+dg_spares_inputs    := $(DG_BUILD)/place/place.odb
+dg_cts_inputs       := $(DG_BUILD)/spares/spares.odb flow/lp_clock.tcl
+dg_route_inputs     := $(DG_BUILD)/cts/cts.odb $(DG_POWER)
+
+.PHONY: dg-src dg-function dg-synth dg-place dg-cts dg-route dg-final dg-gds dg-views dg-layout dg-signoff
+.PHONY: dg-early dg-equiv-routed dg-checks dg-check-floorplan dg-check-lef dg-reports dg-picture
+.PHONY: dg-after-1.0 dg-all dg-ci
+
+# ------------------------------------------------------------------
+# Patched copy of the sources
+# ------------------------------------------------------------------
+
+$(DG_ROOT)/src.sha: $(MO_ROOT)/src.sha $(DG_PATCH) FORCE
+	$(content_stamp)
+
+$(DG_SRC)/design.json: $(DG_ROOT)/src.sha $(MO_SRC)/design.json
+	rm -rf $(DG_SRC) && mkdir -p $(DG_SRC)
+	cp -r $(MO_SRC)/rtl $(MO_SRC)/model $(MO_SRC)/tb $(MO_SRC)/tests $(MO_SRC)/design.json $(DG_SRC)/
+	patch -p1 -s -d $(DG_SRC) < $(DG_PATCH)
+
+dg-src: $(DG_SRC)/design.json
+
+# The bench on the patched RTL with its design assertions on, coverage
+# and the two faults
+dg-function: dg-src
+	signoff run $(DG_CONFIG) --only lock,design,bench,coverage,faults --out $(DG_ROOT)/signoff/function -j 8
+
+# ------------------------------------------------------------------
+# Synthesis of the patched sources
+# ------------------------------------------------------------------
+
+# The stamp reads the RTL alone, so that a change of the cases does not
+# synthesize again.
+$(DG_BUILD)/synth/inputs.sha: $(DG_SRC)/design.json tools/synth.tcl constraints/func.sdc FORCE
+	@mkdir -p $(@D)
+	@cat $(DG_SRC)/rtl/*.sv tools/synth.tcl constraints/func.sdc | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(DG_BUILD)/synth/synth.v: $(DG_BUILD)/synth/inputs.sha
+	RTL_FILES="$(DG_RTL_FILES)" $(call run_synth,$(@D))
+
+dg-synth: $(DG_BUILD)/synth/synth.v
+
+# ------------------------------------------------------------------
+# Layout stages, those of release 1.2
+# ------------------------------------------------------------------
+
+define dg_stage
+$(DG_BUILD)/$(1)/inputs.sha: $(dg_$(1)_inputs) flow/$(1).tcl flow/lp.mk flow/dg.mk $(FLOW_COMMON) FORCE
+	$$(content_stamp)
+
+$(DG_BUILD)/$(1)/$(1).odb: $(DG_BUILD)/$(1)/inputs.sha
+	$(DG_ENV) $$(call run_stage,$(1),$(DG_BUILD)/$(1)/$(1).log)
+endef
+
+$(foreach stage,$(DG_STAGES),$(eval $(call dg_stage,$(stage))))
+
+dg-place: $(DG_BUILD)/spares/spares.odb
+dg-cts: $(DG_BUILD)/cts/cts.odb
+dg-route: $(DG_BUILD)/route/route.odb
+
+$(DG_BUILD)/final/inputs.sha: $(DG_BUILD)/route/route.odb flow/finish.tcl $(FLOW_COMMON) FORCE
+	$(content_stamp)
+
+$(DG_BUILD)/final/final.odb: $(DG_BUILD)/final/inputs.sha
+	$(DG_ENV) $(call run_stage,finish,$(DG_BUILD)/final/final.log)
+
+$(DG_BUILD)/final/final.def $(DG_BUILD)/final/final.v $(DG_BUILD)/final/final.sdc: $(DG_BUILD)/final/final.odb ;
+
+dg-final: $(DG_BUILD)/final/final.odb
+
+$(DG_BUILD)/final/gds.sha: $(DG_BUILD)/final/final.def $(filter-out $(FLOW_BUILD)/final/final.def,$(gds_inputs)) \
+                           $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds FORCE
+	$(content_stamp)
+
+$(DG_BUILD)/final/final.gds: $(DG_BUILD)/final/gds.sha
+	$(DG_ENV) $(PYTHON) flow/gds.py > $(DG_BUILD)/final/gds.log 2>&1
+
+dg-gds: $(DG_BUILD)/final/final.gds
+
+$(DG_BUILD)/views/inputs.sha: $(DG_BUILD)/final/final.odb $(DG_BUILD)/final/final.sdc flow/views.tcl $(FLOW_COMMON) FORCE
+	$(content_stamp)
+
+$(DG_BUILD)/views/$(TOP)_%.lib: $(DG_BUILD)/views/inputs.sha
+	$(DG_ENV) VIEW_CORNER=$* $(call run_stage,views,$(DG_BUILD)/views/views_$*.log)
+
+$(DG_BUILD)/views/$(TOP)_%.sdc: $(DG_BUILD)/views/inputs.sha flow/mode_sdc.tcl constraints/%.sdc
+	$(DG_ENV) VIEW_MODE=$* $(call run_stage,mode_sdc,$(DG_BUILD)/views/sdc_$*.log)
+
+.NOTPARALLEL: dg-views
+dg-views: $(foreach corner,$(VIEW_CORNERS),$(DG_BUILD)/views/$(TOP)_$(corner).lib) \
+          $(foreach mode,func shift,$(DG_BUILD)/views/$(TOP)_$(mode).sdc)
+
+dg-layout: dg-final dg-gds dg-views
+
+# ------------------------------------------------------------------
+# Sign-off and proofs
+# ------------------------------------------------------------------
+
+dg-early: dg-src dg-place
+	signoff run $(DG_CONFIG) --early $(DG_BUILD)/place/place.def --out $(DG_ROOT)/signoff/early -j 8
+
+dg-signoff: dg-src dg-synth dg-layout
+	signoff run $(DG_CONFIG) -j 7 --out $(DG_SIGNOFF)
+
+# The same two steps as for the other layouts, against the patched RTL
+dg-equiv-routed: dg-src
+	$(DG_MAKE) equiv-routed
+
+# ------------------------------------------------------------------
+# Own checks on the release 1.4 layout
+# ------------------------------------------------------------------
+
+dg-check-floorplan:
+	@mkdir -p $(DG_ROOT)/checks/floorplan
+	@CHECK_DEF=$(DG_BUILD)/place/place.def $(layout_tcl) scripts/check_floorplan.tcl \
+	  > $(DG_ROOT)/checks/floorplan/check.log 2>&1; status=$$?; grep -v '^\[INFO' $(DG_ROOT)/checks/floorplan/check.log | grep -v '^PASS'; \
+	test $$status -eq 0 && grep -q 'passes$$' $(DG_ROOT)/checks/floorplan/check.log \
+	  || { echo "dg-check-floorplan: not passed, log in $(DG_ROOT)/checks/floorplan/check.log"; exit 1; }
+
+# The abstract is release 1.0's, so the top's floorplan does not change.
+dg-check-lef:
+	@cmp $(FLOW_BUILD)/views/$(TOP).lef $(DG_BUILD)/views/$(TOP).lef \
+	  && echo "dg-check-lef: PASS, release 1.4's LEF equals release 1.0's"
+
+dg-checks: dg-src
+	$(MAKE) dg-check-floorplan
+	$(DG_MAKE) check-reset-x
+	$(DG_MAKE) check-reset-start
+	$(DG_MAKE) check-scan
+	$(DG_MAKE) check-fanout
+	$(DG_MAKE) check-vt
+	$(DG_MAKE) check-clock-slew
+	$(DG_MAKE) check-views
+	$(DG_MAKE) reports
+	$(DG_MAKE) check-hold-buffers
+	$(DG_MAKE) clock-levels power-breakdown
+
+dg-reports:
+	$(DG_MAKE) reports
+
+# The release 1.4 layout for the README
+dg-picture: $(DG_BUILD)/final/final.def
+	PICTURE_DEF=$(DG_BUILD)/final/final.def PICTURE_OUT=doc/layout_dg.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init flow/layout_picture.tcl
+
+# Checks that read release 1.0's results, run once the chains are done
+dg-after-1.0:
+	$(MAKE) dg-check-lef
+	$(DG_MAKE) check-hold-buffers-fault BASELINE_REPORTS=$(BUILD)/reports
+
+dg-all: dg-signoff
+	$(MAKE) dg-equiv-routed
+	$(MAKE) dg-checks
+
+# CI: release 1.4's function on the patched RTL
+dg-ci: dg-function

@@ -230,6 +230,23 @@ $(LP_POWER_TEST): $(LP_ROOT)/power/inputs.sha $(ECO_SRC)/design.json
 lp-power-test: $(LP_POWER_TEST)
 .PHONY: lp-power-test
 
+# The same workload run on release 1.4's patched RTL, for its layout
+$(DG_ROOT)/power/inputs.sha: $(DG_ROOT)/src.sha flow/port_dump.sv $(CHECKS)/cells/asap7_L.v FORCE
+	$(content_stamp)
+
+$(DG_POWER): $(DG_ROOT)/power/inputs.sha $(DG_SRC)/design.json
+	rm -f $@
+	cd $(@D) && $(POPPY_SIM) --top kalonji_occ_tb --top port_dump -v $(abspath $(CHECKS)/cells/asap7_L.v) \
+	  $(abspath $(DG_RTL_FILES) $(DG_SRC)/tb/occ_tb_pkg.sv $(wildcard $(DG_SRC)/tb/models/*.sv) \
+	             $(DG_SRC)/tb/kalonji_occ_tb.sv flow/port_dump.sv) \
+	  +test=workload +cases=$(abspath $(DG_SRC)/tests/cases)/ > sim.log 2>&1 \
+	  || { echo "power test: the workload run failed, log in $(@D)/sim.log"; exit 1; }
+	@grep -q '^BENCH PASS' $(@D)/sim.log || { echo "power test: no BENCH PASS in $(@D)/sim.log"; exit 1; }
+	@test -s $@ || { echo "power test: no VCD at $@"; exit 1; }
+
+dg-power-test: $(DG_POWER)
+.PHONY: dg-power-test
+
 # ------------------------------------------------------------------
 # Bench runs across releases 1.2 and 1.3
 # ------------------------------------------------------------------

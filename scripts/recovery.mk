@@ -1,5 +1,5 @@
 # ==================================================================
-# recovery.mk   Hold buffer bound, clock levels, power breakdown
+# recovery.mk   Hold buffers, clock levels, power and toggle reports
 # ==================================================================
 
 BUILD            ?= build
@@ -17,6 +17,7 @@ LEVELS_DEF       ?= $(BUILD)/$(TOP)/final/final.def
 
 .PHONY: check-hold-buffers check-hold-buffers-fault
 .PHONY: clock-levels clock-levels-fault power-breakdown power-breakdown-fault
+.PHONY: toggle-groups toggle-groups-fault dg-toggles
 
 # ------------------------------------------------------------------
 # Hold buffer bound
@@ -112,3 +113,77 @@ power-breakdown-fault:
 	  || { echo "power-breakdown-fault: fault not placed"; exit 1; }
 	@$(call power_breakdown,$(REPORTS)/power_fault/instances.tsv,$(REPORTS)/power_fault); \
 	$(call check_caught,power-breakdown,$(REPORTS)/power_fault/power_breakdown.log)
+
+# ------------------------------------------------------------------
+# Register group transitions
+# ------------------------------------------------------------------
+
+TOGGLE_RUN              ?= $(SIGNOFF_RUN)
+TOGGLE_NETLIST          ?= $(BUILD)/$(TOP)/final/final.v
+TOGGLE_LABEL            ?= $(BUILD)
+TOGGLE_BASELINE         ?=
+TOGGLE_BASELINE_RUN     ?= $(TOGGLE_BASELINE)/signoff/$(TOP)
+TOGGLE_BASELINE_NETLIST ?= $(TOGGLE_BASELINE)/$(TOP)/final/final.v
+TOGGLE_BASELINE_LABEL   ?= $(TOGGLE_BASELINE)
+
+DG_TOGGLE_RUN           ?= $(BUILD)/dg/signoff/$(TOP)
+DG_TOGGLE_NETLIST       ?= $(BUILD)/dg/$(TOP)/final/final.v
+DG_TOGGLE_LABEL         ?= 1.4
+DG_TOGGLE_REPORTS       ?= $(BUILD)/dg/reports
+
+TOGGLE_OPTIONS          = $(if $(TOGGLE_BASELINE),--baseline-run $(TOGGLE_BASELINE_RUN) \
+  --baseline-netlist $(TOGGLE_BASELINE_NETLIST) --baseline-label $(TOGGLE_BASELINE_LABEL))
+DG_TOGGLE_OPTIONS       = --baseline-run $(BUILD)/lp/signoff/$(TOP) \
+  --baseline-netlist $(BUILD)/lp/$(TOP)/final/final.v --baseline-label 1.2
+
+# $(call toggle_groups,RUN,NETLIST,LABEL,BASELINE,DIR): table in DIR/toggle_groups.txt
+toggle_groups = rm -f $(5)/toggle_groups.txt; \
+	timeout $(CHECK_TIMEOUT) $(PYTHON) scripts/toggle_groups.py --run $(1) --netlist $(2) \
+	  --label $(3) $(4) --out $(5)/toggle_groups.txt > $(5)/toggle_groups.log 2>&1
+
+toggle-groups:
+	@mkdir -p $(REPORTS)
+	@$(call toggle_groups,$(TOGGLE_RUN),$(TOGGLE_NETLIST),$(TOGGLE_LABEL),$(TOGGLE_OPTIONS),$(REPORTS)); \
+	$(call check_pass,toggle-groups,$(REPORTS)/toggle_groups.log)
+
+# Two copies of the run share its power folder and differ from it in
+# one activity line each. In the first, the first register D line loses
+# its duty, and the failure must give that line. In the second, the
+# same line is removed, and the failure must name a flop without D
+# activity.
+TOGGLE_FAULT := $(REPORTS)/toggle_groups_fault
+
+toggle-groups-fault:
+	@rm -rf $(TOGGLE_FAULT) && mkdir -p $(TOGGLE_FAULT)/line/activity $(TOGGLE_FAULT)/pin/activity
+	@test -f $(TOGGLE_RUN)/activity/activity.tcl -a -d $(TOGGLE_RUN)/power \
+	  || { echo "toggle-groups-fault: no activity and power of a sign-off run in $(TOGGLE_RUN)"; exit 1; }
+	@ln -s $(abspath $(TOGGLE_RUN)/power) $(TOGGLE_FAULT)/line/power
+	@ln -s $(abspath $(TOGGLE_RUN)/power) $(TOGGLE_FAULT)/pin/power
+	@sed '0,/_DFF_P_\.D)" {/ {/_DFF_P_\.D)" {/ s/ [^ ]*}$$//}' $(TOGGLE_RUN)/activity/activity.tcl \
+	  > $(TOGGLE_FAULT)/line/activity/activity.tcl
+	@sed '0,/_DFF_P_\.D)" {/ {/_DFF_P_\.D)" {/d}' $(TOGGLE_RUN)/activity/activity.tcl \
+	  > $(TOGGLE_FAULT)/pin/activity/activity.tcl
+	@for copy in line pin; do \
+	  ! cmp -s $(TOGGLE_RUN)/activity/activity.tcl $(TOGGLE_FAULT)/$$copy/activity/activity.tcl \
+	    || { echo "toggle-groups-fault: fault not placed in the $$copy copy"; exit 1; }; \
+	done
+	@$(call toggle_groups,$(TOGGLE_FAULT)/line,$(TOGGLE_NETLIST),fault,,$(TOGGLE_FAULT)/line); \
+	$(call check_caught,toggle-groups,$(TOGGLE_FAULT)/line/toggle_groups.log)
+	@line=$$(grep -n -m1 '_DFF_P_\.D)" {' $(TOGGLE_RUN)/activity/activity.tcl | cut -d: -f1); \
+	grep -q "^toggle-groups: FAIL, line $$line of " $(TOGGLE_FAULT)/line/toggle_groups.log \
+	  && echo "toggle-groups-fault: line $$line is given in the failure" \
+	  || { echo "toggle-groups-fault: the corrupted line $$line is not given in the failure"; exit 1; }
+	@test ! -e $(TOGGLE_FAULT)/line/toggle_groups.txt || { echo "toggle-groups-fault: a table was written"; exit 1; }
+	@$(call toggle_groups,$(TOGGLE_FAULT)/pin,$(TOGGLE_NETLIST),fault,,$(TOGGLE_FAULT)/pin); \
+	$(call check_caught,toggle-groups,$(TOGGLE_FAULT)/pin/toggle_groups.log)
+	@grep -q '^toggle-groups: FAIL, flop .* has no D activity' $(TOGGLE_FAULT)/pin/toggle_groups.log \
+	  || { echo "toggle-groups-fault: the flop without D activity is not named"; exit 1; }
+
+# Release 1.2 against release 1.4. The report.json of a sign-off run
+# is written last, so a run still in progress is refused.
+dg-toggles:
+	@test -f $(DG_TOGGLE_RUN)/report.json \
+	  || { echo "dg-toggles: no finished sign-off run of release $(DG_TOGGLE_LABEL) at $(DG_TOGGLE_RUN)"; exit 1; }
+	@mkdir -p $(DG_TOGGLE_REPORTS)
+	@$(call toggle_groups,$(DG_TOGGLE_RUN),$(DG_TOGGLE_NETLIST),$(DG_TOGGLE_LABEL),$(DG_TOGGLE_OPTIONS),$(DG_TOGGLE_REPORTS)); \
+	$(call check_pass,toggle-groups,$(DG_TOGGLE_REPORTS)/toggle_groups.log)

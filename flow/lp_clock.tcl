@@ -56,7 +56,10 @@ proc chain_next {net} {
     return {}
 }
 
-# The pin on the last member's output net that leads to the scan_out port
+# The pin on the last member's output net that leads to the scan_out port.
+# A repeater on that path moves with the port only while it drives
+# nothing else: repair may share one between the port and functional
+# loads, which must stay on the register that they read.
 proc chain_tail {net port} {
     if {[lsearch -exact [lmap bterm [$net getBTerms] {$bterm getName}] $port] >= 0} {
         return [list bterm [$::block findBTerm $port]]
@@ -65,9 +68,17 @@ proc chain_tail {net port} {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
         if {[is_repeater $inst] && [[$iterm getMTerm] getName] eq "A"} {
-            if {[llength [chain_tail [[$inst findITerm Y] getNet] $port]]} {
+            set output [[$inst findITerm Y] getNet]
+            set deeper [chain_tail $output $port]
+            if {![llength $deeper]} continue
+            set loads [llength [$output getBTerms]]
+            foreach load [$output getITerms] {
+                if {[$load isInputSignal]} { incr loads }
+            }
+            if {$loads == 1} {
                 return [list iterm $iterm]
             }
+            return $deeper
         }
     }
     return {}

@@ -284,3 +284,42 @@ mo-cross-fault: mo-src $(CELL_MODELS)
 	else \
 	  tail -3 $(MO_CROSS_DIR)/fault.txt; echo "mo-cross-fault: the check did not fail as expected"; exit 1; \
 	fi
+
+# ------------------------------------------------------------------
+# Bench runs across releases 1.3 and 1.4
+# ------------------------------------------------------------------
+
+DG_CROSS_DIR     := $(DG_ROOT)/checks/cross
+DG_CROSS_SIM      = $(POPPY_SIM) --top kalonji_occ_tb $(DG_SRC)/rtl/occ_pkg.sv
+DG_CROSS_NETLIST ?= $(DG_BUILD)/final/final.v
+
+# Release 1.4 keeps 1.3's function, so every run of either bench must
+# pass on the other's netlist. The cell models cover the spares that
+# 1.3's metal-only change put in use. DG_CROSS_NETLIST can name 1.4's
+# synthesized netlist before its layout is done.
+.PHONY: dg-cross dg-cross-fault
+
+dg-cross: dg-src mo-src $(CELL_MODELS)
+	@rm -rf $(DG_CROSS_DIR) && mkdir -p $(DG_CROSS_DIR)
+	@$(PYTHON) scripts/cross_bench.py --label dg-cross-1.4-bench --design $(DG_SRC)/design.json \
+	  --netlist $(MO_BUILD)/final/final.v --models $(CROSS_MODELS) \
+	  --out $(DG_CROSS_DIR)/bench14_on_layout13 -- $(DG_CROSS_SIM) | tee $(DG_CROSS_DIR)/bench14_on_layout13.txt; \
+	test $${PIPESTATUS[0]} -eq 0
+	@$(PYTHON) scripts/cross_bench.py --label dg-cross-1.3-bench --design $(MO_SRC)/design.json \
+	  --netlist $(DG_CROSS_NETLIST) --models $(CROSS_MODELS) \
+	  --out $(DG_CROSS_DIR)/bench13_on_layout14 -- $(MO_CROSS_SIM) | tee $(DG_CROSS_DIR)/bench13_on_layout14.txt; \
+	test $${PIPESTATUS[0]} -eq 0
+
+# The 1.4 bench on 1.3's netlist, with its classify run named as one
+# that must fail: the check must refuse the passing run.
+dg-cross-fault: dg-src mo-src $(CELL_MODELS)
+	@mkdir -p $(DG_CROSS_DIR)
+	@if $(PYTHON) scripts/cross_bench.py --label dg-cross-fault --design $(DG_SRC)/design.json \
+	  --netlist $(MO_BUILD)/final/final.v --models $(CROSS_MODELS) --fail classify \
+	  --out $(DG_CROSS_DIR)/fault -- $(DG_CROSS_SIM) > $(DG_CROSS_DIR)/fault.txt 2>&1; then \
+	  echo "dg-cross-fault: the check passed a run that was named to fail"; exit 1; \
+	elif grep '^dg-cross-fault: FAIL' $(DG_CROSS_DIR)/fault.txt && grep -q 'classify.*does not fail on a result' $(DG_CROSS_DIR)/fault.txt; then \
+	  echo "dg-cross-fault: the check failed on the bad input, as it must"; \
+	else \
+	  tail -3 $(DG_CROSS_DIR)/fault.txt; echo "dg-cross-fault: the check did not fail as expected"; exit 1; \
+	fi

@@ -129,3 +129,40 @@ run_netlist_proof = eqcheck $$(realpath $(1)) $$(realpath $(2)) --top $(TOP) $(f
 # $(call differing_registers,OUT_DIR,NAME,FILE): the registers of a
 # proof that ended with exit status 1 (not equivalent)
 differing_registers = $(PYTHON) tools/differing_registers.py $(1)/$(2).json $(3)
+
+# ------------------------------------------------------------------
+# Release 1.4 RTL against release 1.3 RTL
+# ------------------------------------------------------------------
+
+# Both releases are written as references, 1.3's as the golden. The
+# checker takes word-level cells in the golden alone, so Yosys lowers
+# 1.4's reference to its gate cells. The lowering also sets the one
+# constant x of the design (the default of a case in u_sched) to 0,
+# which the golden keeps free. The skid entries of the two releases do
+# not pair, so the registers are free and the proof has to find their
+# relation. Only exit code 0 passes.
+DG_EQUIV_RTL   := $(realpath $(BUILD))/dg/checks/equiv_rtl
+RTL_PROOF_LIBS  = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+                  $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# $(call rtl_reference,FILES,NAME)
+rtl_reference = gatesyn ref --top $(TOP) $(foreach lib,$(RTL_PROOF_LIBS),--lib $(lib)) \
+    -o $(DG_EQUIV_RTL)/in/$(2).v --findings $(DG_EQUIV_RTL)/in/$(2).findings $(1) > $(DG_EQUIV_RTL)/in/$(2).log 2>&1
+
+.PHONY: dg-equiv-rtl
+
+dg-equiv-rtl: dg-src mo-src
+	rm -rf $(DG_EQUIV_RTL) && mkdir -p $(DG_EQUIV_RTL)/in
+	$(call rtl_reference,$(MO_RTL_FILES),ref_13)
+	$(call rtl_reference,$(DG_RTL_FILES),ref_14)
+	cd $(DG_EQUIV_RTL)/in && TMPDIR=/tmp yosys -q -l lower_14.log -p "read_liberty -lib $(RTL_PROOF_LIBS); \
+	  read_verilog -icells ref_14.v; hierarchy -top $(TOP); techmap; setundef -zero; opt_clean; \
+	  write_verilog -noexpr -noattr gates_14.v"
+	$(call EQUIV_JOB,equiv_rtl,$(DG_EQUIV_RTL)/job.yaml)
+	@cd $(DG_EQUIV_RTL) && eqcheck --config job.yaml > proof.log 2>&1; status=$$?; \
+	grep -h 'Verdict' proof.log; \
+	if test $$status -eq 0 && grep -q 'Verdict: EQUIVALENT (exit 0)' proof.log; then \
+	  echo "dg-equiv-rtl: PASS, release 1.4's RTL proved equal to release 1.3's"; \
+	else \
+	  echo "dg-equiv-rtl: not proved, exit code $$status, log in $(DG_EQUIV_RTL)/proof.log"; exit 1; \
+	fi

@@ -1,6 +1,8 @@
-Release 1.4: the inputs of the skid entries and the lane write buffers
-held still while their clock gates are shut. Applied with patch -p1 to
-a copy of release 1.3's patched sources under build/dg/src.
+Release 1.4: the skid buffer as a landing entry and an older entry, so
+that a beat from the port moves the input of one entry instead of two,
+with the older entry's input held while its clock gate is shut. Applied
+with patch -p1 to a copy of release 1.3's patched sources under
+build/dg/src.
 
 --- a/design.json
 +++ b/design.json
@@ -93,7 +95,7 @@ a copy of release 1.3's patched sources under build/dg/src.
      "fakeram_256x64"
 --- a/rtl/occ_fill_in.sv
 +++ b/rtl/occ_fill_in.sv
-@@ -34,98 +34,125 @@
+@@ -34,31 +34,76 @@
    // Skid buffer
    // ------------------------------------------------------------------
  
@@ -109,13 +111,18 @@ a copy of release 1.3's patched sources under build/dg/src.
 -  for (genvar e = 0; e < 2; e++) begin : g_skid
 -    logic  entry_clk;
 -    beat_t entry;
-+  // The two entries are a landing entry, which takes every accepted
-+  // beat from the port, and an older entry, which takes the landing
-+  // entry's beat when a new beat arrives before that beat is
-+  // dispatched. The older entry, when valid, holds the older beat and is
-+  // the head. Only the landing entry's input is the port, so a beat from
-+  // the port moves one entry's input, not two. The older entry's input
-+  // is held at zero in every cycle in which its clock gate is shut.
+-
+-    occ_clock_gate u_gate (
+-      .clk         (clk),
+-      .enable      (accept & (skid_write_ptr == 1'(e))),
+-      .test_enable (scan_en),
+-      .gated_clk   (entry_clk)
+-    );
++  // The landing entry takes every accepted beat, and the older entry
++  // takes the landing entry's beat when a new one arrives before it is
++  // dispatched, so that a beat from the port moves the input of one entry
++  // instead of two. The older entry is the head while it is valid. Its
++  // input is held at zero while its clock gate is shut.
 +
 +  logic  accept;
 +  logic  dispatch;
@@ -147,7 +154,9 @@ a copy of release 1.3's patched sources under build/dg/src.
 +    .test_enable (scan_en),
 +    .gated_clk   (old_clk)
 +  );
-+
+ 
+-    always_ff @(posedge entry_clk) begin
+-      entry <= '{last: fill_last, frame: fill_frame, addr: fill_addr, data: fill_data};
 +  always_ff @(posedge land_clk) begin
 +    land <= '{last: fill_last, frame: fill_frame, addr: fill_addr, data: fill_data};
 +  end
@@ -163,16 +172,7 @@ a copy of release 1.3's patched sources under build/dg/src.
 +  // The landing entry is valid whenever the buffer holds a beat
 +  assign land_valid_next = accept | (land_valid & ~(dispatch & ~old_valid));
 +  assign old_valid_next  = old_load | (old_valid & ~dispatch);
- 
--    occ_clock_gate u_gate (
--      .clk         (clk),
--      .enable      (accept & (skid_write_ptr == 1'(e))),
--      .test_enable (scan_en),
--      .gated_clk   (entry_clk)
--    );
--
--    always_ff @(posedge entry_clk) begin
--      entry <= '{last: fill_last, frame: fill_frame, addr: fill_addr, data: fill_data};
++
 +  always_ff @(posedge clk) begin
 +    if (core_reset) begin
 +      land_valid <= 1'b0;
@@ -194,13 +194,11 @@ a copy of release 1.3's patched sources under build/dg/src.
    end
  
    // ------------------------------------------------------------------
-   // Dispatch to the lanes
+@@ -66,18 +111,15 @@
    // ------------------------------------------------------------------
  
--  beat_t      head;
+   beat_t      head;
 -  logic       head_valid;
-+  logic [1:0] head_frame;
-+  logic       head_last;
    logic       mark_pending;
    logic       mark_pending_next;
 -  logic       dispatch;
@@ -209,21 +207,18 @@ a copy of release 1.3's patched sources under build/dg/src.
  
 -  assign head       = skid_entry[skid_read_ptr];
 -  assign head_valid = skid_valid[skid_read_ptr];
-+  assign head_frame = old_valid ? older.frame : land.frame;
-+  assign head_last  = old_valid ? older.last : land.last;
++  assign head = old_valid ? older : land;
  
    // A lane's buffer can be refilled at the edge at which the lane takes it
 -  assign dispatch = head_valid
--                  & (~wr_valid[head.frame] | wr_take[head.frame])
 +  assign dispatch = land_valid
-+                  & (~wr_valid[head_frame] | wr_take[head_frame])
+                   & (~wr_valid[head.frame] | wr_take[head.frame])
                    & (~mark_pending | barrier_release);
  
-   always_comb begin
-     load = '0;
--    load[head.frame] = dispatch;
--  end
--
+@@ -86,37 +128,6 @@
+     load[head.frame] = dispatch;
+   end
+ 
 -  always_comb begin
 -    skid_valid_next = skid_valid;
 -    if (accept) begin
@@ -253,55 +248,21 @@ a copy of release 1.3's patched sources under build/dg/src.
 -    end else begin
 -      fill_ready <= ~&skid_valid_next;
 -    end
-+    load[head_frame] = dispatch;
-   end
- 
+-  end
+-
    // ------------------------------------------------------------------
    // Lane write buffers
    // ------------------------------------------------------------------
- 
-+  // Each buffer selects the head from the entry that holds it, and
-+  // otherwise its own value, so that its input moves only in the cycles
-+  // in which its clock gate is open.
-   for (genvar l = 0; l < LANES; l++) begin : g_lane
-     logic         buffer_clk;
-+    logic         take_land;
-+    logic         take_old;
-+    logic [263:0] buffer_d;
-     logic [7:0]   buffer_addr;
-     logic [255:0] buffer_data;
- 
-+    assign take_land = load[l] & ~old_valid;
-+    assign take_old  = load[l] & old_valid;
-+    assign buffer_d  = ({264{take_land}} & {land.addr, land.data})
-+                     | ({264{take_old}} & {older.addr, older.data})
-+                     | ({264{~load[l]}} & {buffer_addr, buffer_data});
-+
-     occ_clock_gate u_gate (
-       .clk         (clk),
-       .enable      (load[l]),
-@@ -134,10 +161,13 @@
-     );
- 
-     always_ff @(posedge buffer_clk) begin
--      buffer_addr <= head.addr;
--      buffer_data <= head.data;
-+      {buffer_addr, buffer_data} <= buffer_d;
+--- a/rtl/occ_sched.sv
++++ b/rtl/occ_sched.sv
+@@ -169,8 +169,8 @@
      end
- 
-+    // Hold of the buffer's input
-+    buffer_input_held : assert property (@(posedge clk) disable iff (core_reset !== 1'b0)
-+      !load[l] |-> buffer_d === {buffer_addr, buffer_data});
-+
-     assign wr_addr[l] = buffer_addr;
-     assign wr_data[l] = buffer_data;
    end
-@@ -156,7 +186,7 @@
-   // Barrier mark
-   // ------------------------------------------------------------------
  
--  assign mark_pending_next = (mark_pending & ~barrier_release) | (dispatch & head.last);
-+  assign mark_pending_next = (mark_pending & ~barrier_release) | (dispatch & head_last);
- 
+-  // Free-running clock: the register is taken from a spare flip-flop,
+-  // which sits on the ungated clock.
++  // Free-running clock, reset and on a scan chain like the other
++  // registers of the netlist
    always_ff @(posedge clk) begin
      if (core_reset) begin
+       force_normal <= 1'b0;

@@ -91,9 +91,9 @@ name  = "older_entry_hold_left_out"
 build = "sed -i 's/assign old_d    = old_load ? land : .0;/assign old_d    = land;/' build/dg/src/rtl/occ_fill_in.sv"
 fails = "bench"
 
-# The lane buffers' hold also holds in the cycle in which the gate
-# opens, so that a buffer keeps its old beat: the results show it.
+# The older entry's hold also holds in the cycle in which its gate
+# opens, so that the older entry takes zeros: the results show it.
 [[fault]]
-name  = "lane_buffer_hold_blocks_load"
-build = "sed -i -e 's/assign take_land = load\\[l\\] & ~old_valid;/assign take_land = 1'\"'\"'b0;/' -e 's/assign take_old  = load\\[l\\] & old_valid;/assign take_old  = 1'\"'\"'b0;/' -e 's/({264{~load\\[l\\]}} &/({264{1'\"'\"'b1}} \\&/' build/dg/src/rtl/occ_fill_in.sv"
+name  = "older_entry_hold_blocks_load"
+build = "sed -i 's/assign old_d    = old_load ? land : .0;/assign old_d    = '\\''0;/' build/dg/src/rtl/occ_fill_in.sv"
 fails = "bench"

@@ -70,20 +70,25 @@ releases-10-11: final gds views
 # Releases 1.0 and 1.1 form one chain, since the ECO of 1.1 starts from
 # 1.0's routed database. Release 1.2 is laid out from a synthesis of its
 # own and runs beside that chain, followed by release 1.3, the
-# metal-only ECO on 1.2's routed database; their logs are
-# build/lp-all.log and build/mo-all.log. The inputs that both chains
-# read are made first, and the checks of releases 1.2 and 1.3 that read
-# release 1.0's results (LEF, hold-buffer report) run once both chains
-# are done. Each sign-off run takes 8 threads on the first chain and 7
-# on the second.
+# metal-only ECO on 1.2's routed database. Release 1.4, a layout of its
+# own, is the third chain. Their logs are build/lp-all.log,
+# build/mo-all.log and build/dg-all.log. The inputs that the chains read
+# are made first, and the checks that read another chain's results
+# (release 1.0's LEF and hold-buffer report, release 1.3's netlist) run
+# once all chains are done. The sign-off runs take 8, 7 and 6 threads.
 signoff:
-	$(MAKE) eco-src mo-src $(CELL_MODELS)
+	$(MAKE) eco-src mo-src dg-src $(CELL_MODELS)
 	@{ $(MAKE) --no-print-directory lp-all > $(BUILD)/lp-all.log 2>&1 && \
 	   $(MAKE) --no-print-directory mo-all > $(BUILD)/mo-all.log 2>&1; } & second=$$!; \
+	$(MAKE) --no-print-directory dg-all > $(BUILD)/dg-all.log 2>&1 & third=$$!; \
 	$(MAKE) releases-10-11; main=$$?; \
 	wait $$second; second_status=$$?; \
+	wait $$third; third_status=$$?; \
 	echo "releases 1.2 and 1.3: exit status $$second_status, last lines of $(BUILD)/lp-all.log and $(BUILD)/mo-all.log:"; \
 	tail -n 20 $(BUILD)/lp-all.log; tail -n 30 $(BUILD)/mo-all.log 2>/dev/null; \
-	test $$main -eq 0 && test $$second_status -eq 0
+	echo "release 1.4: exit status $$third_status, last lines of $(BUILD)/dg-all.log:"; \
+	tail -n 30 $(BUILD)/dg-all.log; \
+	test $$main -eq 0 && test $$second_status -eq 0 && test $$third_status -eq 0
 	$(MAKE) lp-after-1.0
 	$(MAKE) mo-after-1.0
+	$(MAKE) dg-after-1.0

@@ -15,7 +15,7 @@ DG_CONFIG  := signoff/$(TOP)_dg.toml
 DG_PATCH   := eco/data_hold.patch
 DG_SIGNOFF := $(DG_ROOT)/signoff/$(TOP)
 DG_POWER   := $(DG_ROOT)/power/ports.vcd
-DG_ENV     := FLOW_BUILD=$(DG_BUILD) FLOW_VARIANT=lp POWER_TEST_VCD=$(DG_POWER)
+DG_ENV     := FLOW_BUILD=$(DG_BUILD) FLOW_VARIANT=lp POWER_TEST_VCD=$(DG_POWER) SCAN_EN_DRIVERS=1
 
 DG_RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DG_SRC)/design.json"))["files"]))')
 
@@ -135,7 +135,7 @@ dg-early: dg-src dg-place
 	signoff run $(DG_CONFIG) --early $(DG_BUILD)/place/place.def --out $(DG_ROOT)/signoff/early -j 8
 
 dg-signoff: dg-src dg-synth dg-layout
-	signoff run $(DG_CONFIG) -j 7 --out $(DG_SIGNOFF)
+	signoff run $(DG_CONFIG) -j 6 --out $(DG_SIGNOFF)
 
 # The same two steps as for the other layouts, against the patched RTL
 dg-equiv-routed: dg-src
@@ -178,10 +178,14 @@ dg-picture: $(DG_BUILD)/final/final.def
 	PICTURE_DEF=$(DG_BUILD)/final/final.def PICTURE_OUT=doc/layout_dg.png QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init flow/layout_picture.tcl
 
-# Checks that read release 1.0's results, run once the chains are done
+# Checks that read the other chains' results, run once they are done:
+# release 1.0's LEF and hold-buffer report, release 1.2's sign-off run
+# for the toggle comparison and release 1.3's netlist for the cross runs
 dg-after-1.0:
 	$(MAKE) dg-check-lef
 	$(DG_MAKE) check-hold-buffers-fault BASELINE_REPORTS=$(BUILD)/reports
+	$(MAKE) dg-toggles
+	$(MAKE) dg-cross dg-cross-fault
 
 dg-all: dg-signoff
 	$(MAKE) dg-equiv-routed

@@ -27,10 +27,12 @@ place_inputs     := $(FLOW_BUILD)/stitch/stitch.odb
 
 # A stage runs again only when the content of its inputs changes: the
 # stamp holds their hash and is rewritten only when that differs.
+# The new stamp has a name of its own for each shell, since the chains of
+# make signoff stamp the shared sources at the same time.
 define content_stamp
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(filter-out FORCE,$^) | sha256sum > $@.new$$$$; \
+	if cmp -s $@.new$$$$ $@; then rm $@.new$$$$; else mv $@.new$$$$ $@; fi
 endef
 
 # ------------------------------------------------------------------

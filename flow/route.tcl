@@ -129,6 +129,41 @@ if {$variant ne "lp"} {
         }
     }
     puts "route: $swapped registers to the RVT SDFHx1"
+
+    # Release 1.4 (SCAN_EN_DRIVERS): the nets from the scan_en tree to
+    # the clock gates' test pins are constant under the functional
+    # constraints, so no repair looks at their slew, and an INVx1 left
+    # on one broke the 320 ps limit at sign-off. Their drivers become
+    # the x4 size of their own kind, which no functional path passes.
+    if {[info exists ::env(SCAN_EN_DRIVERS)]} {
+        set resized 0
+        foreach net [[ord::get_db_block] getNets] {
+            set gates 0
+            set driver ""
+            foreach iterm [$net getITerms] {
+                set master [[$iterm getInst] getMaster]
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                } elseif {[string match ICG* [$master getName]] && [[$iterm getMTerm] getName] eq "SE"} {
+                    incr gates
+                }
+            }
+            if {$gates == 0 || $driver eq ""} continue
+            set name [[$driver getMaster] getName]
+            if {![regexp {^(INV|BUF)x[0-9]+f?(_ASAP7_75t_(L|R|SL))$} $name -> kind suffix]} {
+                error "route: the scan_en net [$net getName] into clock gates is driven by $name"
+            }
+            set stronger [[ord::get_db] findMaster "${kind}x4$suffix"]
+            if {$stronger eq "NULL"} {
+                error "route: no cell ${kind}x4$suffix for the scan_en net [$net getName]"
+            }
+            if {[regexp {^(INV|BUF)x([0-9]+)} $name -> kind size] && $size < 4} {
+                $driver swapMaster $stronger
+                incr resized
+            }
+        }
+        puts "route: $resized drivers of scan_en nets into clock gates to the x4 size"
+    }
     repair_timing -setup -setup_margin $recovery_margin -skip_remap
     repair_timing -hold -hold_margin 10 -max_buffer_percent 40
     foreach inst $port_drivers {

@@ -567,3 +567,114 @@ NOR2, AOI22, OAI22, AO22 and INV; in group 5 the flip-flop, AOI22 and
 AO22; in group 6 the AO22, OAI22 and INV; in group 12 the OAI22,
 NAND2, NOR2 and AOI22. The other 28 groups are whole, and the 272 cells
 left, with every tie cell, are free for later changes.
+
+12 Release 1.4: data held still at the clock gates
+==================================================
+
+Release 1.4 is release 1.3's function (the tie rule of 1.1 and
+FORCE_NORMAL of 1.3), unchanged at every port cycle for cycle, laid out
+anew to meet the standard-cell power that release 1.2 missed. The RTL
+change is the patch ``eco/data_hold.patch`` on release 1.3's patched
+sources, applied by ``make`` to a copy under ``build/dg/src``, and the
+copy is laid out with release 1.2's flow variant and plan (section 10):
+RVT registers, the 288 spare cells on the same grid, SRAM clocks fed by
+arrival, scan order by clock leaf, recovery priced by the workload's
+power and hold repaired once. The outline, pins and abstract are
+release 1.0's. The measurements behind each choice are in run record
+D1.
+
+12.1 Targets
+------------
+
+Set in the sign-off configuration ``kalonji_occ-dg`` before the first
+layout run, with release 1.2's power test so that the figures compare:
+
+===========================  ============  ==========================
+Figure                       Target        Release 1.2 (F7)
+===========================  ============  ==========================
+Standard-cell power          <= 12.4 mW    12.74 mW
+Cell area, spares included   <= 5,962 um2  5,732.6 um2
+Setup at SS                  >= +25 ps     +38.0 ps
+Hold at FF                   >= +5 ps      +5.3 ps
+===========================  ============  ==========================
+
+Every own check of release 1.2 runs on release 1.4 with 1.2's bounds
+(2,200 hold buffers, the skew plan of section 10.1, the LEF equal to
+1.0's, 288 spare cells).
+
+12.2 Where the power goes
+-------------------------
+
+At the workload, release 1.2's registers see 1,821 D-input transitions
+a cycle against 967 output transitions. Three groups make 62% of them,
+each moving two to four times as often as its output:
+
+=================================  ====  ========  ========  =========
+Group                              Bits  D/cycle   Q/cycle   Gate open
+=================================  ====  ========  ========  =========
+Lane write buffers (``u_fill_in``) 1024  483       126       24%
+Read pairs (four lanes)            1024  394       104       27%
+Skid entries (``u_fill_in``)       534   249       128       49%
+=================================  ====  ========  ========  =========
+
+A D transition with the clock held low by a shut gate costs an SDFHx1
+about 0.5 fJ at the typical corner, since its master latch is then
+transparent. A gate output that changes costs about the same, plus its
+wire. A hold therefore saves power only where it removes more
+transitions than its own cells and select wires make.
+
+The skid entries both take their D inputs from the ``fill_data`` port,
+which carries a new beat nearly every cycle, while each entry loads
+every second beat. The head of the buffer was a 267-bit multiplexer of
+the two entries selected by the read pointer, which toggled on every
+beat; placement gave that pointer 31 copies to drive the select pins.
+
+12.3 Changes
+------------
+
+* Skid buffer. The two entries become a landing entry, which takes
+  every accepted beat from the port, and an older entry, which takes the
+  landing entry's beat only when a new beat arrives before the landing
+  entry's beat is dispatched. The older entry is the head while it is
+  valid. Only one entry's input is the port, and the head's select,
+  the older entry's valid bit, changes only around stalls. The older
+  entry's input is held at zero while its gate is shut, by an AND with
+  its gate's enable, whose select also changes only around stalls.
+  The buffer keeps two entries, its order and its ready timing, so the
+  ports see the same cycles.
+* Lane write buffers and read pairs: no hold. A hold needs a select
+  that changes with the gate's enable. Each lane buffer loads on every
+  fourth beat and each read pair on about every fourth cycle, so the
+  selects would change about every other cycle across 256 to 264 bits
+  each. The first layout held the lane buffers by taking their own
+  output back through an AO32 with the head: their D transitions fell
+  from 483 to 126 a cycle and their flops saved 0.26 mW, but the select
+  trees drew 0.33 mW and 1,046 inverters were needed to bring the
+  registers' QN back, and the block drew 12.73 mW against 12.74 (run
+  D1, attempt 1). A hold of the read pairs has the same select rate and
+  would also have taken 141 um2 that the area target does not leave.
+  Their inputs still move while the gates are shut.
+* Scan-enable drivers. The nets from the scan_en tree into the clock
+  gates' test pins are constant under the functional constraints, so no
+  repair looks at their slew. After the recovery, the drivers of those
+  nets take the x4 size of their own kind (``SCAN_EN_DRIVERS``, set by
+  ``flow/dg.mk``): an INVx1 on one of them broke the 320 ps limit at
+  sign-off by 4 ps on the second layout.
+
+Tried and not kept: the skid entries and lane buffers placed in a region
+beside the ``fill_data`` pins, so that the wires to the lanes would
+carry each lane's beats only (attempt 3). Wire length rose from 259,440
+to 295,440 um, the head's fan-out to the four buffers drew more, not
+less, and the block drew 12.41 mW with hold at +4.6 ps. Fewer and
+larger clock leaf clusters were not tried: the tree's leaves already
+stand at 46.5 ps of the 48 ps slew that the tree builder aims at.
+
+12.4 Spare cells and scan
+-------------------------
+
+Release 1.4 is a new base, so all 288 of its spare cells are free
+again. They stand in the 32 groups of section 10.3 on the same grid.
+FORCE_NORMAL is an ordinary register of the netlist in release 1.4: a
+scan flip-flop on the free clock with its hold multiplexer in front,
+synchronously cleared by the core reset and on a scan chain like the
+other registers.

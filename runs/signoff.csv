@@ -17,6 +17,25 @@ kalonji_occ,setup_slack_ns,0.064148
 kalonji_occ,synth_cells,28105
 kalonji_occ,timed_endpoints,41585
 kalonji_occ,wire_length_um,269345
+kalonji_occ-dg,bench_block_cycles,64
+kalonji_occ-dg,bench_latency_max_cycles,13
+kalonji_occ-dg,bench_latency_min_cycles,13
+kalonji_occ-dg,blocks_per_us,16.5695
+kalonji_occ-dg,cell_area_um2,5794.14
+kalonji_occ-dg,cell_power_mw,12.2079
+kalonji_occ-dg,core_area_um2,31875.5
+kalonji_occ-dg,die_area_um2,33458.5
+kalonji_occ-dg,excepted_endpoints,4
+kalonji_occ-dg,exceptions,6
+kalonji_occ-dg,hold_slack_ns,0.006704
+kalonji_occ-dg,latency_spread_cycles,0
+kalonji_occ-dg,max_delays_ns,10.943
+kalonji_occ-dg,period_ns,0.943
+kalonji_occ-dg,power_mw,69.2717
+kalonji_occ-dg,setup_slack_ns,0.036708
+kalonji_occ-dg,synth_cells,28356
+kalonji_occ-dg,timed_endpoints,41605
+kalonji_occ-dg,wire_length_um,259440
 kalonji_occ-eco,bench_block_cycles,64
 kalonji_occ-eco,bench_latency_max_cycles,13
 kalonji_occ-eco,bench_latency_min_cycles,13

@@ -38,7 +38,7 @@ dg_route_inputs     := $(DG_BUILD)/cts/cts.odb $(DG_POWER)
 
 .PHONY: dg-src dg-function dg-synth dg-place dg-cts dg-route dg-final dg-gds dg-views dg-layout dg-signoff
 .PHONY: dg-early dg-equiv-routed dg-checks dg-check-floorplan dg-check-lef dg-reports dg-picture
-.PHONY: dg-after-1.0 dg-all dg-ci
+.PHONY: dg-after-1.0 dg-all dg-ci dg-paths
 
 # ------------------------------------------------------------------
 # Patched copy of the sources
@@ -178,14 +178,33 @@ dg-picture: $(DG_BUILD)/final/final.def
 	PICTURE_DEF=$(DG_BUILD)/final/final.def PICTURE_OUT=doc/layout_dg.png QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init flow/layout_picture.tcl
 
+# Slack of the gather paths, through the fill input's skid buffer into
+# the lane write buffers, on release 1.2's layout and on release 1.4's,
+# at SS for setup and FF for hold, on the sign-off runs' parasitics
+gather_paths = PLATFORM_DIR=$(PLATFORM_DIR) REPORT_DEF=$(1)/$(TOP)/final/final.def \
+	REPORT_SPEF=$(1)/signoff/$(TOP)/parasitics/$(2).spef REPORT_CORNER=$(2) \
+	REPORT_OUT=$(DG_ROOT)/paths/$(3)_$(2).txt REPORT_WORK=$(DG_ROOT)/paths/liberty_$(3)_$(2) \
+	timeout 1200 openroad -no_init -no_splash -exit -threads 4 scripts/gather_paths.tcl > $(DG_ROOT)/paths/$(3)_$(2).log 2>&1 \
+	|| { tail -3 $(DG_ROOT)/paths/$(3)_$(2).log; echo "dg-paths: FAIL on $(3) at $(2)"; exit 1; }
+
+dg-paths:
+	@rm -rf $(DG_ROOT)/paths && mkdir -p $(DG_ROOT)/paths
+	@$(call gather_paths,$(LP_ROOT),SS,release_1.2)
+	@$(call gather_paths,$(LP_ROOT),FF,release_1.2)
+	@$(call gather_paths,$(DG_ROOT),SS,release_1.4)
+	@$(call gather_paths,$(DG_ROOT),FF,release_1.4)
+	@for file in $(DG_ROOT)/paths/release_*.txt; do echo "== $$file"; tail -n +5 $$file; done
+
 # Checks that read the other chains' results, run once they are done:
 # release 1.0's LEF and hold-buffer report, release 1.2's sign-off run
-# for the toggle comparison and release 1.3's netlist for the cross runs
+# for the toggle comparison and the gather paths, and release 1.3's
+# netlist for the cross runs
 dg-after-1.0:
 	$(MAKE) dg-check-lef
 	$(DG_MAKE) check-hold-buffers-fault BASELINE_REPORTS=$(BUILD)/reports
 	$(MAKE) dg-toggles
 	$(MAKE) dg-cross dg-cross-fault
+	$(MAKE) dg-paths
 
 dg-all: dg-signoff
 	$(MAKE) dg-equiv-routed

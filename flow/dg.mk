@@ -38,7 +38,7 @@ dg_route_inputs     := $(DG_BUILD)/cts/cts.odb $(DG_POWER)
 
 .PHONY: dg-src dg-function dg-synth dg-place dg-cts dg-route dg-final dg-gds dg-views dg-layout dg-signoff
 .PHONY: dg-early dg-equiv-routed dg-checks dg-check-floorplan dg-check-lef dg-reports dg-picture
-.PHONY: dg-after-1.0 dg-all dg-ci dg-paths
+.PHONY: dg-after-1.0 dg-all dg-ci dg-paths dg-cones
 
 # ------------------------------------------------------------------
 # Patched copy of the sources
@@ -195,6 +195,20 @@ dg-paths:
 	@$(call gather_paths,$(DG_ROOT),FF,release_1.4)
 	@for file in $(DG_ROOT)/paths/release_*.txt; do echo "== $$file"; tail -n +5 $$file; done
 
+# Power at the workload of the logic in front of the skid entries and
+# the lane write buffers, on both layouts' sign-off runs
+dg-cones:
+	@mkdir -p $(DG_ROOT)/reports
+	@$(PYTHON) scripts/input_cones.py --netlist $(LP_ROOT)/$(TOP)/final/final.v \
+	  --power $(LP_ROOT)/signoff/$(TOP)/power/instances.tsv \
+	  --group 'skid entries=u_fill_in\.g_skid' --group 'lane buffers=u_fill_in\.g_lane' \
+	  > $(DG_ROOT)/reports/input_cones_1.2.txt || { cat $(DG_ROOT)/reports/input_cones_1.2.txt; exit 1; }
+	@$(PYTHON) scripts/input_cones.py --netlist $(DG_BUILD)/final/final.v \
+	  --power $(DG_SIGNOFF)/power/instances.tsv \
+	  --group 'skid entries=u_fill_in\.(land|older)\[' --group 'lane buffers=u_fill_in\.g_lane' \
+	  > $(DG_ROOT)/reports/input_cones_1.4.txt || { cat $(DG_ROOT)/reports/input_cones_1.4.txt; exit 1; }
+	@for release in 1.2 1.4; do echo "== release $$release"; tail -n +3 $(DG_ROOT)/reports/input_cones_$$release.txt; done
+
 # Checks that read the other chains' results, run once they are done:
 # release 1.0's LEF and hold-buffer report, release 1.2's sign-off run
 # for the toggle comparison and the gather paths, and release 1.3's
@@ -204,7 +218,7 @@ dg-after-1.0:
 	$(DG_MAKE) check-hold-buffers-fault BASELINE_REPORTS=$(BUILD)/reports
 	$(MAKE) dg-toggles
 	$(MAKE) dg-cross dg-cross-fault
-	$(MAKE) dg-paths
+	$(MAKE) dg-paths dg-cones
 
 dg-all: dg-signoff
 	$(MAKE) dg-equiv-routed

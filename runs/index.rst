@@ -67,6 +67,29 @@ F7     Four releases, clean        38a1fde       +64.1 /   0       +8.6 /    0  
                                                                                               32,593
 R4     Release bars on 1.3,        38a1fde       +38.0     0       +5.3 FF   0         0      32,593
        SIGNOFF PASS
+D1a    Release 1.4 first layout:   10b3c06       +38.4     n/a     +11.1 FF  n/a       n/a    n/a
+       skid buffer and lane
+       buffers held; power goal
+       missed (not kept)
+D1b    Release 1.4, skid buffer    uncommitted   n/a       n/a     n/a       n/a       n/a    n/a
+       alone: proof, gate
+       simulation and power
+       failed on a scan re-stitch
+       fault
+D1c    Release 1.4 with the        uncommitted   +36.6     n/a     +6.8 FF   n/a       n/a    n/a
+       re-stitch fixed:
+       electrical failed on 4
+       clock gates' SE slew
+D1d    D1c with a placement        uncommitted   n/a       n/a     +4.6 FF   n/a       n/a    n/a
+       region for the fill input
+       (not kept)
+F8     Five releases, clean        6ac0a82       +64.1 /   0       +8.6 /    0         0      34,742 /
+       checkout: PASS, PASS,                     +38.0 /           +5.3 /                     34,782 /
+       OPEN on 1.2's power, PASS,                +36.7             +6.7 FF                    32,593 /
+       PASS                                                                                   32,593 /
+                                                                                              32,884
+R5     Release bars on 1.4,        6ac0a82       +36.7     0       +6.7 FF   0         0      32,884
+       SIGNOFF PASS
 =====  ==========================  ============  ========  ======  ========  ========  =====  ===========
 
 The records are:
@@ -99,10 +122,19 @@ The records are:
   and the run F6 that it replaced.
 * ``r4-release.rst``: the sign-off command's release bars on the
   release 1.3 layout of run F7.
+* ``d1-data-hold.rst``: release 1.4, the skid buffer's data held still
+  at its clock gates, with transitions and power by group against
+  release 1.2, the gather paths and runs D1a to D1d.
+* ``f8-signoff.rst``: run F8, the five releases from a clean checkout.
+* ``r5-release.rst``: the sign-off command's release bars on the
+  release 1.4 layout of run F8.
 
 ``signoff.csv`` holds the main figures of the layout of run F2, under
 the name ``kalonji_occ-eco`` those of the release 1.1 layout of run E2,
 and under ``kalonji_occ-lp`` those of the release 1.2 layout at commit
-880d671 (the layout of runs F4 and F5), and under ``kalonji_occ-mo``
-those of the release 1.3 layout of run E3, written by the sign-off
-command, against which later runs are compared.
+880d671 (the layout of runs F4 and F5), under ``kalonji_occ-mo``
+those of the release 1.3 layout of run E3, and under ``kalonji_occ-dg``
+those of the release 1.4 layout of run D1c with the scan_en drivers
+resized (the layout that run F8 built again with the same figures),
+written by the sign-off command, against which later runs are
+compared.

@@ -495,3 +495,100 @@ the cells that release 1.3 left (Kalonji-OCC specification, section
 that of group 5 is free. The release 1.3 netlist names the spares as
 before; the proofs rename those in use as listed in
 ``build/mo/kalonji_occ/eco/in_use.txt``.
+
+13 Release 1.4
+==============
+
+Release 1.4 is release 1.3's function, with the same ports, result
+format, configuration registers, latency and throughput, laid out anew
+with the fill input's skid buffer changed inside so that the standard
+cells draw less power (Kalonji-OCC plan, section 12; Kalonji-OCC runs,
+runs D1 and F8). A stream gives the same results cycle for cycle on
+releases 1.3 and 1.4. The LEF abstract is equal byte for byte to
+release 1.0's (outline, pins, pin order, layers and blockages; ``make
+dg-check-lef``), so the top level keeps its floorplan and pin access.
+Everything else is new, and ``make signoff`` writes it under
+``build/dg/kalonji_occ``:
+
+======================================  ===============================================
+File under build/dg/kalonji_occ         Change from release 1.3
+======================================  ===============================================
+final/final.v                           New netlist: 32,884 placed cells (28,356
+                                        synthesized), 49.8% RVT, 4.5% SLVT, 288
+                                        spare cells and their 32 tie cells
+final/final.gds                         New layout on the same outline and pins
+views/kalonji_occ_{ss,tt,ff}.lib        New arc values; the output ports keep drivers
+                                        of release 1.0's strength
+views/kalonji_occ_{ss,tt,ff}.spef       Extracted from the new layout
+views/kalonji_occ_{func,shift}.sdc      Written again, same constraints
+======================================  ===============================================
+
+The figures that the top level balances and budgets against change as
+below (run F8):
+
+===================================  ===============  ===============
+Figure                               Release 1.3      Release 1.4
+===================================  ===============  ===============
+Mean clock arrival, registers, SS    262.3 ps         252.9 ps
+Mean clock arrival, registers, FF    162.1 ps         154.3 ps
+Worst clock slew at TT               32.3 ps          32.2 ps
+Power at the workload                69.8 mW          69.3 mW
+Standard cells in it                 12.7 mW          12.2 mW
+Static IR drop inside the block      1.06% (7.4 mV)   1.02% (7.1 mV)
+===================================  ===============  ===============
+
+A top level balanced to release 1.3's clock arrival must take the
+block's earlier arrival (about 9 ps at SS and 8 ps at FF) from the new
+Liberty views. The power still holds 57.1 mW of SRAM power, as in
+section 6.
+
+13.1 Masks
+----------
+
+Release 1.4 changes every mask that the cells and the signal wires
+draw, base layers included. The comparison of release 1.3's and release
+1.4's GDS files (``make dg-masks`` on run F8's build) finds
+these layers changed: Gate, GCut, Active, LIG, LISD, V0, M1 to M7, V1
+to V6, SDT, the SLVT and LVT implants, and the pin texts of M1, M2, the
+well and P_SUB. The layers that the cells draw uniformly or that carry
+the supply mesh keep their shapes: well, fin, N and P select, V7, M8,
+V8, M9, the boundary and the pin and label layers of M4, M5 and M9.
+
+13.2 Scan
+---------
+
+The 16 scan chains run between the same ports as before, stitched anew
+by clock leaf as in release 1.2 (``build/dg/kalonji_occ/cts/chains.txt``),
+so test patterns must be generated again from the new netlist. The
+chains hold 9,709 registers, as traced from the routed layout by
+``check-scan``; the 32 spare flip-flops are on none of them.
+FORCE_NORMAL is an ordinary register of the netlist in release 1.4 (not
+a spare flip-flop as in release 1.3): it is cleared by the core reset
+and sits on chain 14, 149 flip-flops ahead of ``scan_out[14]``, so scan
+sets and observes it.
+
+=====  ===========  ========  =====  ===========  ========
+Chain  Flip-flops   Inverted  Chain  Flip-flops   Inverted
+=====  ===========  ========  =====  ===========  ========
+0      584          no        8      599          yes
+1      585          yes       9      608          no
+2      585          yes       10     598          no
+3      585          yes       11     633          yes
+4      610          no        12     598          no
+5      680          no        13     592          no
+6      648          no        14     593          yes
+7      612          no        15     599          yes
+=====  ===========  ========  =====  ===========  ========
+
+13.3 Spare cells
+----------------
+
+Release 1.4 is a new base, so all 288 of its spare cells are free again,
+none taken into use. They are the 32 groups of section 11.1, with the
+same cells, names, tie cells and rules, on the same grid points
+(``build/dg/kalonji_occ/spares/spares.txt`` equals release 1.2's list).
+Each group starts at its grid point as before; 138 of the 320 cells
+stand exactly where release 1.2 placed them and the others within 1.62
+um of it, as the placement of the new netlist around them gave. A
+metal-only change on release 1.4 follows section 11.1 and the steps of
+release 1.3 (section 12), against release 1.4's own database.

@@ -651,7 +651,7 @@ beat; placement gave that pointer 31 copies to drive the select pins.
   from 483 to 126 a cycle and their flops saved 0.26 mW, but the select
   trees drew 0.33 mW and 1,046 inverters were needed to bring the
   registers' QN back, and the block drew 12.73 mW against 12.74 (run
-  D1, attempt 1). A hold of the read pairs has the same select rate and
+  D1a, run record D1). A hold of the read pairs has the same select rate and
   would also have taken 141 um2 that the area target does not leave.
   Their inputs still move while the gates are shut.
 * Scan-enable drivers. The nets from the scan_en tree into the clock
@@ -659,11 +659,11 @@ beat; placement gave that pointer 31 copies to drive the select pins.
   repair looks at their slew. After the recovery, the drivers of those
   nets take the x4 size of their own kind (``SCAN_EN_DRIVERS``, set by
   ``flow/dg.mk``): an INVx1 on one of them broke the 320 ps limit at
-  sign-off by 4 ps on the second layout.
+  sign-off by 4.2 ps on the layout of run D1c.
 
 Tried and not kept: the skid entries and lane buffers placed in a region
 beside the ``fill_data`` pins, so that the wires to the lanes would
-carry each lane's beats only (attempt 3). Wire length rose from 259,440
+carry each lane's beats only (run D1d). Wire length rose from 259,440
 to 295,440 um, the head's fan-out to the four buffers drew more, not
 less, and the block drew 12.41 mW with hold at +4.6 ps. Fewer and
 larger clock leaf clusters were not tried: the tree's leaves already

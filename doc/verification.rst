@@ -586,3 +586,130 @@ releases and fails on any layer below V1. It was seen to fail on
 releases 1.0 and 1.1, and also, on copies of release 1.2, on one added
 Active shape, one Gate shape changed inside a cell, and an unknown
 layer; it passed a copy with one M3 shape moved, listing M3 alone.
+
+11 Release 1.4
+==============
+
+11.1 Bench, assertion and faults
+--------------------------------
+
+Release 1.4 is release 1.3's function with the fill input's skid buffer
+changed inside (Kalonji-OCC plan, section 12). The patch
+``eco/data_hold.patch`` changes ``occ_fill_in.sv`` alone, and a comment
+of ``occ_sched.sv``; the model, the bench, its cases and release 1.3's
+patched cases are release 1.3's, unchanged. The bench's twelve runs
+pass on the patched RTL with the design's assertions on after the
+reset, with line and branch coverage of 100% (349 lines, 114 branches;
+run F8).
+
+The older entry's input is held at zero while its clock gate is shut.
+The design assertion ``older_input_held`` in ``occ_fill_in.sv`` states
+it on every clock edge after the reset: when the entry does not load
+(``old_load`` low), its D input ``old_d`` is zero. Like the design's
+other assertions it is disabled while ``core_reset`` is not 0, so it is
+on in the bench and in the random-start runs of section 6 from the
+first edge after the reset. The landing entry has no hold: its input is
+the port, and it loads on every accepted beat.
+
+Two listed faults on the patched RTL are each caught by the bench (run
+F8, and again in run R5):
+
+==================================  ============================  ======================================
+Fault                               Change                        Caught by
+==================================  ============================  ======================================
+``older_entry_hold_left_out``       ``old_d`` is the landing      ``older_input_held`` fails in the
+                                    entry in every cycle          workload run
+``older_entry_hold_blocks_load``    ``old_d`` is zero in every    The backpressure run: block 15's
+                                    cycle, so the older entry     result differs from the expected
+                                    loads zeros                   one, its label alike
+==================================  ============================  ======================================
+
+The mutation draw on the 1.4 RTL caught 28 of 30 mutants and 20 of 20
+control mutants, with the same two survivors as in section 4
+(``occ_classify.sv`` line 56 and ``occ_hfilter.sv`` line 58 of
+``u_hfilter3``). Five mutants fell in ``occ_fill_in.sv``, among them
+one in the older entry's load term (``accept & land_valid`` stuck at
+0), and all five were caught.
+
+11.2 Each bench on the other release
+------------------------------------
+
+``make dg-cross`` runs every run of each release's bench on the other
+release's routed netlist. The function is the same, so every run must
+pass both ways:
+
+===========  ===========  ===================================================================
+Bench        Netlist      Result (run F8)
+===========  ===========  ===================================================================
+1.4          1.3 routed   All 12 runs pass
+1.3          1.4 routed   All 12 runs pass
+===========  ===========  ===================================================================
+
+The fault target ``dg-cross-fault`` names release 1.4's classify run as
+one that must fail on release 1.3's netlist, where it passes, and the
+check refused it.
+
+11.3 Release 1.4's RTL against release 1.3's
+--------------------------------------------
+
+``make dg-equiv-rtl`` tries to prove release 1.4's RTL equal to release
+1.3's after the reset, both read through the synthesis tool's reference
+writer, with ``scan_en`` held at 0. The proof did not end: the checker
+gave INCONCLUSIVE (exit 2) after 568 s of its 600 s budget, having
+found no relation between the two designs' skid registers (two entries
+with a write pointer against a landing and an older entry). A second
+try with registers that no reset sets chosen after the reset ended the
+same way after 566 s; it was run from a copy of the job and is not a
+make target. The item is not proved. The bench runs of section 11.2 and
+the 1.4 bench on the RTL stand in; they show equal results on the
+bench's cases only.
+
+11.4 Sign-off, proofs and own checks
+------------------------------------
+
+The sign-off configuration ``kalonji_occ-dg`` ran the bench on the RTL,
+both netlists and in gate simulation, coverage, mutants and the two
+faults, and gave SIGNOFF PASS in run F8 and with its release bars in
+run R5. The routed netlist was proved equal to the patched RTL in the
+two steps of section 5, each with exit code 0, with the spare cells
+taken out as in section 9; the placement stage made 351 copies of 123
+registers, so the condition on their power-up state holds for this
+proof too.
+
+Every own check of release 1.2 passed on the release 1.4 layout with
+release 1.2's bounds (run F8):
+
+==================  =============================================================
+Check               Result on the release 1.4 layout
+==================  =============================================================
+floorplan           Every item passes on the placed layout
+LEF                 Equal byte for byte to release 1.0's
+check-reset-x       No unknown control output after the minimum reset
+check-reset-start   16 runs pass, the 8 RTL runs with the design's assertions on,
+                    ``older_input_held`` included
+check-scan          16 chains, 9,709 flip-flops, FORCE_NORMAL among them, 32
+                    spare flip-flops left out
+check-fanout        9,738 registers (32 spare), worst ``u_lane0.read_shift[10]``
+                    with 32 leaf loads
+check-vt            SLVT is 4.5% and RVT 49.8% of 32,884 cells
+check-clock-slew    Every clock pin within 60 ps in all six corner and mode runs
+check-views         Every item passes
+hold buffers        1,673 within the bound of 2,200
+clock-levels        Means within -2.0 and +3.9 ps, pairs -22.8 to +26.5 ps at SS
+                    and -13.7 to +18.8 ps at FF, under 88 clock gates
+power-breakdown     12.208 mW in 32,884 standard cells
+==================  =============================================================
+
+The hold-buffer check's fault ran on release 1.4's report too, and
+failed at a bound one below its total, as it must.
+
+``toggle-groups`` (``make dg-toggles``) sets the D, Q and clock
+transitions of every register group at the workload against release
+1.2's; its fault target, run on run F8's release 1.4 build, was seen
+to fail on a copy of the activity with one flip-flop's D line cut short
+(naming the line) and on one with that line taken out (naming the
+flip-flop). The gather-path report (``make dg-paths``)
+stops when a pin pattern matches nothing or the timer finds no path;
+that stop was not tried on a bad input. The input-cone report (``make
+dg-cones``) was seen to fail on a group pattern that matches no
+flip-flop.

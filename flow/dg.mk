@@ -38,7 +38,7 @@ dg_route_inputs     := $(DG_BUILD)/cts/cts.odb $(DG_POWER)
 
 .PHONY: dg-src dg-function dg-synth dg-place dg-cts dg-route dg-final dg-gds dg-views dg-layout dg-signoff
 .PHONY: dg-early dg-equiv-routed dg-checks dg-check-floorplan dg-check-lef dg-reports dg-picture
-.PHONY: dg-after-1.0 dg-all dg-ci dg-paths dg-cones
+.PHONY: dg-after-1.0 dg-all dg-ci dg-paths dg-cones dg-masks
 
 # ------------------------------------------------------------------
 # Patched copy of the sources
@@ -208,6 +208,20 @@ dg-cones:
 	  --group 'skid entries=u_fill_in\.(land|older)\[' --group 'lane buffers=u_fill_in\.g_lane' \
 	  > $(DG_ROOT)/reports/input_cones_1.4.txt || { cat $(DG_ROOT)/reports/input_cones_1.4.txt; exit 1; }
 	@for release in 1.2 1.4; do echo "== release $$release"; tail -n +3 $(DG_ROOT)/reports/input_cones_$$release.txt; done
+
+# Layers that differ between release 1.3's GDS and release 1.4's, for
+# the integration notes. Release 1.4 is a new layout, so its base layers
+# differ and the comparison's rule for metal-only changes must refuse
+# it; the target fails on any other ending. About 7 minutes, so it is
+# not part of make signoff.
+dg-masks: $(DG_BUILD)/final/final.gds
+	@mkdir -p $(DG_ROOT)/masks
+	@$(PYTHON) scripts/mask_diff.py $(MO_BUILD)/final/final.gds $(DG_BUILD)/final/final.gds \
+	  --report $(DG_ROOT)/masks/masks_1.3_1.4.txt > $(DG_ROOT)/masks/masks.log 2>&1; status=$$?; \
+	cat $(DG_ROOT)/masks/masks.log; \
+	test $$status -eq 1 && grep -q '^mask_diff: FAIL, base layers differ' $(DG_ROOT)/masks/masks.log \
+	  && echo "dg-masks: release 1.4 differs from release 1.3 on base layers, as a new layout must" \
+	  || { echo "dg-masks: the comparison did not end as expected"; exit 1; }
 
 # Checks that read the other chains' results, run once they are done:
 # release 1.0's LEF and hold-buffer report, release 1.2's sign-off run

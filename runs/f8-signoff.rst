@@ -80,3 +80,14 @@ build from those commits; their figures are in run record D1, sections
 dg-equiv-rtl``) is not part of ``make signoff``; it was run on its own
 from commit 6ac0a82 and ended INCONCLUSIVE (exit 2) after 568 s (run
 record D1, section 6).
+
+After run F8, ``make dg-masks`` was started from another checkout of
+the same sources with the build folder given by an absolute path. The
+content stamps hold file names, so every stage of release 1.4 ran
+again in run F8's build folder, from the patched copy through the
+floorplan to the GDS. The new final DEF has the SHA-256 hash that run
+F8's sign-off recorded for the DEF it judged
+(``d7c2c30e...b233b2b7``), so the rebuilt layout is the signed-off
+one; the GDS differs only by KLayout's write time. Run R5 had ended
+before that rebuild. The mask comparison of releases 1.3 and 1.4 then
+ran on that build (Kalonji-OCC integration notes, section 13.1).

@@ -182,8 +182,9 @@ F8     D1c with the scan_en drivers into   12.208   5,794.1  +36.7   +6.70  SIGN
 
 D1a. The lane write buffers took their own output back through an AO32
 with the head, so that their D input held while their gate was shut.
-Their D transitions fell from 483 to 126 a cycle and the flip-flops
-drew 0.41 mW less, but the other logic drew 0.50 mW more: the select
+Their D transitions fell from 483 to 126 a cycle and their flip-flops
+drew 0.26 mW less (all flip-flops 0.41 mW less, with the skid buffer's
+change), but the other logic drew 0.50 mW more: the select
 trees that a hold needs drew 0.33 mW, since each buffer loads on every
 fourth beat and its select changes about every other cycle over 264
 bits, and 1,046 inverters were needed to bring the registers' inverted

@@ -710,6 +710,8 @@ to fail on a copy of the activity with one flip-flop's D line cut short
 (naming the line) and on one with that line taken out (naming the
 flip-flop). The gather-path report (``make dg-paths``)
 stops when a pin pattern matches nothing or the timer finds no path;
-that stop was not tried on a bad input. The input-cone report (``make
+``make dg-paths-fault`` renames the lane write buffers in a copy of
+release 1.4's layout and parasitics, and the report was seen to stop
+on it without writing a table (on run F8's build). The input-cone report (``make
 dg-cones``) was seen to fail on a group pattern that matches no
 flip-flop.

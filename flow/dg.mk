@@ -38,7 +38,7 @@ dg_route_inputs     := $(DG_BUILD)/cts/cts.odb $(DG_POWER)
 
 .PHONY: dg-src dg-function dg-synth dg-place dg-cts dg-route dg-final dg-gds dg-views dg-layout dg-signoff
 .PHONY: dg-early dg-equiv-routed dg-checks dg-check-floorplan dg-check-lef dg-reports dg-picture
-.PHONY: dg-after-1.0 dg-all dg-ci dg-paths dg-cones dg-masks
+.PHONY: dg-after-1.0 dg-all dg-ci dg-paths dg-paths-fault dg-cones dg-masks
 
 # ------------------------------------------------------------------
 # Patched copy of the sources
@@ -195,6 +195,24 @@ dg-paths:
 	@$(call gather_paths,$(DG_ROOT),FF,release_1.4)
 	@for file in $(DG_ROOT)/paths/release_*.txt; do echo "== $$file"; tail -n +5 $$file; done
 
+# A copy of release 1.4's layout and SS parasitics with the lane write
+# buffers renamed: the report must stop on the pattern that matches
+# nothing and write no table.
+dg-paths-fault:
+	@rm -rf $(DG_ROOT)/paths_fault && mkdir -p $(DG_ROOT)/paths_fault
+	@sed 's/u_fill_in\.g_lane/u_fill_in.g_lxne/g' $(DG_BUILD)/final/final.def > $(DG_ROOT)/paths_fault/final.def
+	@sed 's/u_fill_in\.g_lane/u_fill_in.g_lxne/g' $(DG_SIGNOFF)/parasitics/SS.spef > $(DG_ROOT)/paths_fault/SS.spef
+	@! cmp -s $(DG_BUILD)/final/final.def $(DG_ROOT)/paths_fault/final.def || { echo "dg-paths-fault: fault not placed"; exit 1; }
+	@if PLATFORM_DIR=$(PLATFORM_DIR) REPORT_DEF=$(DG_ROOT)/paths_fault/final.def REPORT_SPEF=$(DG_ROOT)/paths_fault/SS.spef \
+	  REPORT_CORNER=SS REPORT_OUT=$(DG_ROOT)/paths_fault/paths.txt REPORT_WORK=$(DG_ROOT)/paths_fault/liberty \
+	  timeout 1200 openroad -no_init -no_splash -exit -threads 4 scripts/gather_paths.tcl > $(DG_ROOT)/paths_fault/log 2>&1; then \
+	  echo "dg-paths-fault: the report passed a layout without lane buffers"; exit 1; \
+	elif grep -q 'gather-paths: no pin matches u_fill_in.g_lane' $(DG_ROOT)/paths_fault/log && test ! -e $(DG_ROOT)/paths_fault/paths.txt; then \
+	  echo "dg-paths-fault: the report stopped on the bad input, as it must"; \
+	else \
+	  tail -3 $(DG_ROOT)/paths_fault/log; echo "dg-paths-fault: the report did not stop as expected"; exit 1; \
+	fi
+
 # Power at the workload of the logic in front of the skid entries and
 # the lane write buffers, on both layouts' sign-off runs
 dg-cones:
@@ -232,7 +250,7 @@ dg-after-1.0:
 	$(DG_MAKE) check-hold-buffers-fault BASELINE_REPORTS=$(BUILD)/reports
 	$(MAKE) dg-toggles
 	$(MAKE) dg-cross dg-cross-fault
-	$(MAKE) dg-paths dg-cones
+	$(MAKE) dg-paths dg-paths-fault dg-cones
 
 dg-all: dg-signoff
 	$(MAKE) dg-equiv-routed

@@ -91,3 +91,10 @@ F8's sign-off recorded for the DEF it judged
 one; the GDS differs only by KLayout's write time. Run R5 had ended
 before that rebuild. The mask comparison of releases 1.3 and 1.4 then
 ran on that build (Kalonji-OCC integration notes, section 13.1).
+
+CI (``.ci/run``) on a clean clone of commit 427a002 (run F8's sources
+with the reports, their faults and the documents added after it) with
+an empty home folder, on an otherwise idle machine: 12 steps passed and
+none failed, in 6 minutes 20 seconds. The step ``dg`` runs release
+1.4's model self-test, its bench on the patched RTL with the design
+assertions on, line and branch coverage and the two faults.

@@ -26,12 +26,16 @@ place_inputs     := $(FLOW_BUILD)/stitch/stitch.odb
 .PHONY: synth units $(STAGES) FORCE
 
 # A stage runs again only when the content of its inputs changes: the
-# stamp holds their hash and is rewritten only when that differs.
+# stamp holds their hash and is rewritten only when that differs. Paths
+# inside the build folder enter it relative to that folder, so that
+# BUILD given as a relative or an absolute path gives the same stamp.
 # The new stamp has a name of its own for each shell, since the chains of
 # make signoff stamp the shared sources at the same time.
+stamp_build := $(subst .,\.,$(patsubst %/,%,$(BUILD)))
 define content_stamp
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) | sha256sum > $@.new$$$$; \
+	@set -o pipefail; sha256sum $(filter-out FORCE,$^) | sed 's|^\([0-9a-f]*  \)$(stamp_build)/|\1@BUILD@/|' \
+	  | sha256sum > $@.new$$$$; \
 	if cmp -s $@.new$$$$ $@; then rm $@.new$$$$; else mv $@.new$$$$ $@; fi
 endef
 

@@ -28,8 +28,8 @@ $(VIEWS_CHECK)/lib/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
 # that this check never starts the layout flow.
 $(VIEWS_CHECK)/block_%.sha: FORCE
 	@mkdir -p $(@D)
-	@set -o pipefail; sha256sum $(VIEWS_DEF) $(VIEWS_SIGNOFF)/parasitics/$*.spef constraints/func.sdc \
-	  scripts/views_top.tcl | sha256sum > $@.new \
+	@set -o pipefail; sha256sum $(VIEWS_DEF) $(VIEWS_SIGNOFF)/parasitics/$*.spef $(or $(FUNC_SDC),constraints/func.sdc) \
+	  scripts/views_top.tcl | sed 's|^\([0-9a-f]*  \)$(stamp_build)/|\1@BUILD@/|' | sha256sum > $@.new \
 	  || { rm -f $@.new; echo "check-views: FAIL, a sign-off parasitics file or the layout is missing"; exit 1; }
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 

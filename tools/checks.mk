@@ -247,6 +247,24 @@ $(DG_POWER): $(DG_ROOT)/power/inputs.sha $(DG_SRC)/design.json
 dg-power-test: $(DG_POWER)
 .PHONY: dg-power-test
 
+# Release 1.5 runs the same workload at its own period, so that the
+# replay's toggle rates are those of 1.25 GHz
+$(SG_ROOT)/power/inputs.sha: $(SG_ROOT)/src.sha flow/port_dump.sv $(CHECKS)/cells/asap7_L.v FORCE
+	$(content_stamp)
+
+$(SG_POWER): $(SG_ROOT)/power/inputs.sha $(SG_SRC)/design.json
+	rm -f $@
+	cd $(@D) && $(POPPY_SIM) --top kalonji_occ_tb --top port_dump -v $(abspath $(CHECKS)/cells/asap7_L.v) \
+	  $(abspath $(SG_RTL_FILES) $(SG_SRC)/tb/occ_tb_pkg.sv $(wildcard $(SG_SRC)/tb/models/*.sv) \
+	             $(SG_SRC)/tb/kalonji_occ_tb.sv flow/port_dump.sv) \
+	  +test=workload +cases=$(abspath $(SG_SRC)/tests/cases)/ +period_ns=$(SG_PERIOD_NS) > sim.log 2>&1 \
+	  || { echo "power test: the workload run failed, log in $(@D)/sim.log"; exit 1; }
+	@grep -q '^BENCH PASS' $(@D)/sim.log || { echo "power test: no BENCH PASS in $(@D)/sim.log"; exit 1; }
+	@test -s $@ || { echo "power test: no VCD at $@"; exit 1; }
+
+sg-power-test: $(SG_POWER)
+.PHONY: sg-power-test
+
 # ------------------------------------------------------------------
 # Bench runs across releases 1.2 and 1.3
 # ------------------------------------------------------------------

@@ -60,7 +60,9 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-read_sdc -read_dir /opt/signoff constraints/func.sdc
+# FUNC_SDC names the constraints of another grade (release 1.5).
+set func_sdc [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "constraints/func.sdc"}]
+read_sdc -read_dir /opt/signoff $func_sdc
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 
 # ------------------------------------------------------------------

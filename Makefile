@@ -30,6 +30,7 @@ function-ci:
 -include flow/lp.mk
 -include flow/mo.mk
 -include flow/dg.mk
+-include flow/sg.mk
 
 # Own checks and reports
 -include scripts/checks.mk

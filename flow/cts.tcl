@@ -328,5 +328,6 @@ report_tns -min
 report_design_area
 report_checks -path_delay max -scenes ss -group_path_count 10 -endpoint_path_count 1 -format end > $build_dir/cts/setup_ss.txt
 report_checks -path_delay min -scenes ff -group_path_count 10 -endpoint_path_count 1 -format end > $build_dir/cts/hold_ff.txt
+write_path_list cts path_list.txt 400
 
 save_stage cts

@@ -14,5 +14,6 @@ global_placement -timing_driven -routability_driven -density 0.62 -random_seed 1
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns
+write_path_list global paths.txt 400
 
 save_stage global

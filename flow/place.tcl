@@ -217,6 +217,7 @@ report_tns
 report_design_area
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end > $build_dir/place/endpoints.txt
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {fanout} > $build_dir/place/paths.txt
+write_path_list place path_list.txt 400
 
 # ------------------------------------------------------------------
 # Supplies

@@ -54,6 +54,7 @@ report_worst_slack -max
 report_tns -max
 report_worst_slack -min
 report_tns -min
+write_path_list route path_list_global.txt 400
 
 # Setup and hold are repaired on the routes' own parasitics. Cells that
 # move are routed again at the end of the incremental session.
@@ -178,6 +179,7 @@ report_worst_slack -max
 report_tns -max
 report_worst_slack -min
 report_tns -min
+write_path_list route path_list_repaired.txt 400
 save_stage grt
 
 # A layout that misses by more than the 20 to 45 ps that detailed

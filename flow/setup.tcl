@@ -175,3 +175,28 @@ proc save_stage {stage} {
     write_db  $::build_dir/$stage/$stage.odb
     write_def $::build_dir/$stage/$stage.def
 }
+
+# ------------------------------------------------------------------
+# Path lists of release 1.5
+# ------------------------------------------------------------------
+
+# The worst setup path to each of the COUNT worst endpoints, one a line:
+# slack in ps, start point, end point and the cells on the way. Release
+# 1.5 (SPEED_GRADE) groups them by class (scripts/path_classes.py).
+proc write_path_list {stage name count} {
+    if {![info exists ::env(SPEED_GRADE)]} return
+    file mkdir $::build_dir/$stage
+    set out [open $::build_dir/$stage/$name w]
+    foreach path [find_timing_paths -path_delay max -group_path_count $count -endpoint_path_count 1 -sort_by_slack] {
+        set cells 0
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] eq "output" && ![get_property $pin is_port]} {
+                incr cells
+            }
+        }
+        puts $out [format "%.2f %s %s %d" [get_property $path slack] \
+            [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]] $cells]
+    }
+    close $out
+}

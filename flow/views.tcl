@@ -58,7 +58,8 @@ foreach vt $flavours {
 # The model is timed from a copy of the constraints without
 # set_driving_cell, so that no port driver is counted into its arcs.
 # The top level adds its own drivers.
-set source [open constraints/func.sdc]
+set func_sdc [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "constraints/func.sdc"}]
+set source [open $func_sdc]
 set copy   [open $views/model.sdc w]
 foreach line [split [read $source] \n] {
     if {![string match set_driving_cell* [string trim $line]]} {

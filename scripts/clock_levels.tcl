@@ -8,7 +8,7 @@ set def_file     $::env(REPORT_DEF)
 set spef_file    $::env(REPORT_SPEF)
 set corner       $::env(REPORT_CORNER)
 set out_file     $::env(REPORT_OUT)
-set sdc_file     constraints/func.sdc
+set sdc_file     [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "constraints/func.sdc"}]
 
 proc fail {text} {
     puts "clock-levels: FAIL, $text"

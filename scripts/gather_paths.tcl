@@ -9,7 +9,7 @@ set spef_file    $::env(REPORT_SPEF)
 set corner       $::env(REPORT_CORNER)
 set out_file     $::env(REPORT_OUT)
 set work_dir     $::env(REPORT_WORK)
-set sdc_file     constraints/func.sdc
+set sdc_file     [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "constraints/func.sdc"}]
 
 foreach file [list $def_file $spef_file $sdc_file] {
     if {![file isfile $file]} {

@@ -8,7 +8,7 @@ set def_file     $::env(REPORT_DEF)
 set spef_file    $::env(REPORT_SPEF)
 set out_file     $::env(REPORT_OUT)
 set list_file    $::env(REPORT_LIST)
-set sdc_file     constraints/func.sdc
+set sdc_file     [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "constraints/func.sdc"}]
 
 foreach file [list $def_file $spef_file $sdc_file] {
     if {![file isfile $file]} {

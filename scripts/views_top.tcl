@@ -78,7 +78,7 @@ if {$design eq "block"} {
 # at the block's pin, and the check shifts its slacks by the flat
 # block's reference arrival. Derates stay global at the top, because
 # the model's clock-to-output arcs carry none of their own.
-read_sdc constraints/func.sdc
+read_sdc [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "constraints/func.sdc"}]
 
 # ------------------------------------------------------------------
 # Results

@@ -1,0 +1,192 @@
+# ==================================================================
+# sg.mk   Release 1.5: release 1.4's function at 1.25 GHz
+# ==================================================================
+
+# Release 1.4's patched sources get the grade's patch in a copy of their
+# own, go through the synthesis script under the grade's constraints and
+# are laid out with release 1.4's flow variant in a build folder of
+# their own. Releases 1.0 to 1.4 read nothing of it.
+SG_ROOT      := $(BUILD)/sg
+SG_SRC       := $(SG_ROOT)/src
+SG_BUILD     := $(SG_ROOT)/$(TOP)
+SG_CONFIG    := signoff/$(TOP)_sg.toml
+SG_PATCH     := eco/speed_grade.patch
+SG_SIGNOFF   := $(SG_ROOT)/signoff/$(TOP)
+SG_POWER     := $(SG_ROOT)/power/ports.vcd
+SG_SDC       := constraints/func_sg.sdc
+SG_PERIOD_NS := 0.800
+SG_ENV       := FLOW_BUILD=$(SG_BUILD) FLOW_VARIANT=lp POWER_TEST_VCD=$(SG_POWER) SCAN_EN_DRIVERS=1 \
+                FUNC_SDC=$(SG_SDC) SPEED_GRADE=1
+
+SG_RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(SG_SRC)/design.json"))["files"]))')
+
+# Every own check of the layout, run on the release 1.5 build folder
+SG_MAKE = $(MAKE) --no-print-directory BUILD=$(SG_ROOT) RTL_FILES="$(SG_RTL_FILES)" FUNC_SDC=$(SG_SDC)
+
+SG_STAGES := floorplan pins grid taps scan global stitch place spares cts route
+
+sg_floorplan_inputs := $(SG_BUILD)/synth/synth.v flow/flow.mk
+sg_pins_inputs      := $(SG_BUILD)/floorplan/floorplan.odb
+sg_grid_inputs      := $(SG_BUILD)/pins/pins.odb
+sg_taps_inputs      := $(SG_BUILD)/grid/grid.odb
+sg_scan_inputs      := $(SG_BUILD)/taps/taps.odb
+sg_global_inputs    := $(SG_BUILD)/scan/scan.odb
+sg_stitch_inputs    := $(SG_BUILD)/global/global.odb
+sg_place_inputs     := $(SG_BUILD)/stitch/stitch.odb
+sg_spares_inputs    := $(SG_BUILD)/place/place.odb
+sg_cts_inputs       := $(SG_BUILD)/spares/spares.odb flow/lp_clock.tcl
+sg_route_inputs     := $(SG_BUILD)/cts/cts.odb $(SG_POWER)
+
+.PHONY: sg-src sg-function sg-synth sg-place sg-cts sg-route sg-final sg-gds sg-views sg-layout sg-signoff
+.PHONY: sg-early sg-equiv-routed sg-checks sg-check-floorplan sg-check-lef sg-reports sg-picture
+.PHONY: sg-after-1.0 sg-all sg-ci
+
+# ------------------------------------------------------------------
+# Patched copy of the sources
+# ------------------------------------------------------------------
+
+$(SG_ROOT)/src.sha: $(DG_ROOT)/src.sha $(SG_PATCH) FORCE
+	$(content_stamp)
+
+$(SG_SRC)/design.json: $(SG_ROOT)/src.sha $(DG_SRC)/design.json
+	rm -rf $(SG_SRC) && mkdir -p $(SG_SRC)
+	cp -r $(DG_SRC)/rtl $(DG_SRC)/model $(DG_SRC)/tb $(DG_SRC)/tests $(DG_SRC)/design.json $(SG_SRC)/
+	patch -p1 -s -d $(SG_SRC) < $(SG_PATCH)
+
+sg-src: $(SG_SRC)/design.json
+
+# The bench on the patched RTL with its design assertions on, coverage
+# and the faults
+sg-function: sg-src
+	signoff run $(SG_CONFIG) --only lock,design,bench,coverage,faults --out $(SG_ROOT)/signoff/function -j 8
+
+# ------------------------------------------------------------------
+# Synthesis under the grade's constraints
+# ------------------------------------------------------------------
+
+$(SG_BUILD)/synth/inputs.sha: $(SG_SRC)/design.json tools/synth.tcl $(SG_SDC) FORCE
+	@mkdir -p $(@D)
+	@cat $(SG_SRC)/rtl/*.sv tools/synth.tcl $(SG_SDC) | sha256sum > $@.new$$$$; \
+	if cmp -s $@.new$$$$ $@; then rm $@.new$$$$; else mv $@.new$$$$ $@; fi
+
+$(SG_BUILD)/synth/synth.v: $(SG_BUILD)/synth/inputs.sha
+	FUNC_SDC=$(SG_SDC) RTL_FILES="$(SG_RTL_FILES)" $(call run_synth,$(@D))
+
+sg-synth: $(SG_BUILD)/synth/synth.v
+
+# ------------------------------------------------------------------
+# Layout stages, those of release 1.4
+# ------------------------------------------------------------------
+
+define sg_stage
+$(SG_BUILD)/$(1)/inputs.sha: $(sg_$(1)_inputs) flow/$(1).tcl flow/lp.mk flow/sg.mk $(FLOW_COMMON) $(SG_SDC) FORCE
+	$$(content_stamp)
+
+$(SG_BUILD)/$(1)/$(1).odb: $(SG_BUILD)/$(1)/inputs.sha
+	$(SG_ENV) $$(call run_stage,$(1),$(SG_BUILD)/$(1)/$(1).log)
+endef
+
+$(foreach stage,$(SG_STAGES),$(eval $(call sg_stage,$(stage))))
+
+sg-place: $(SG_BUILD)/spares/spares.odb
+sg-cts: $(SG_BUILD)/cts/cts.odb
+sg-route: $(SG_BUILD)/route/route.odb
+
+$(SG_BUILD)/final/inputs.sha: $(SG_BUILD)/route/route.odb flow/finish.tcl $(FLOW_COMMON) $(SG_SDC) FORCE
+	$(content_stamp)
+
+$(SG_BUILD)/final/final.odb: $(SG_BUILD)/final/inputs.sha
+	$(SG_ENV) $(call run_stage,finish,$(SG_BUILD)/final/final.log)
+
+$(SG_BUILD)/final/final.def $(SG_BUILD)/final/final.v $(SG_BUILD)/final/final.sdc: $(SG_BUILD)/final/final.odb ;
+
+sg-final: $(SG_BUILD)/final/final.odb
+
+$(SG_BUILD)/final/gds.sha: $(SG_BUILD)/final/final.def $(filter-out $(FLOW_BUILD)/final/final.def,$(gds_inputs)) \
+                           $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds FORCE
+	$(content_stamp)
+
+$(SG_BUILD)/final/final.gds: $(SG_BUILD)/final/gds.sha
+	$(SG_ENV) $(PYTHON) flow/gds.py > $(SG_BUILD)/final/gds.log 2>&1
+
+sg-gds: $(SG_BUILD)/final/final.gds
+
+$(SG_BUILD)/views/inputs.sha: $(SG_BUILD)/final/final.odb $(SG_BUILD)/final/final.sdc flow/views.tcl $(FLOW_COMMON) $(SG_SDC) FORCE
+	$(content_stamp)
+
+$(SG_BUILD)/views/$(TOP)_%.lib: $(SG_BUILD)/views/inputs.sha
+	$(SG_ENV) VIEW_CORNER=$* $(call run_stage,views,$(SG_BUILD)/views/views_$*.log)
+
+$(SG_BUILD)/views/$(TOP)_%.sdc: $(SG_BUILD)/views/inputs.sha flow/mode_sdc.tcl constraints/shift.sdc
+	$(SG_ENV) VIEW_MODE=$* $(call run_stage,mode_sdc,$(SG_BUILD)/views/sdc_$*.log)
+
+.NOTPARALLEL: sg-views
+sg-views: $(foreach corner,$(VIEW_CORNERS),$(SG_BUILD)/views/$(TOP)_$(corner).lib) \
+          $(foreach mode,func shift,$(SG_BUILD)/views/$(TOP)_$(mode).sdc)
+
+sg-layout: sg-final sg-gds sg-views
+
+# ------------------------------------------------------------------
+# Sign-off and proofs
+# ------------------------------------------------------------------
+
+sg-early: sg-src sg-place
+	signoff run $(SG_CONFIG) --early $(SG_BUILD)/place/place.def --out $(SG_ROOT)/signoff/early -j 8
+
+sg-signoff: sg-src sg-synth sg-layout
+	signoff run $(SG_CONFIG) -j 6 --out $(SG_SIGNOFF)
+
+# The same two steps as for the other layouts, against the patched RTL
+sg-equiv-routed: sg-src
+	$(SG_MAKE) equiv-routed
+
+# ------------------------------------------------------------------
+# Own checks on the release 1.5 layout
+# ------------------------------------------------------------------
+
+sg-check-floorplan:
+	@mkdir -p $(SG_ROOT)/checks/floorplan
+	@CHECK_DEF=$(SG_BUILD)/place/place.def $(layout_tcl) scripts/check_floorplan.tcl \
+	  > $(SG_ROOT)/checks/floorplan/check.log 2>&1; status=$$?; grep -v '^\[INFO' $(SG_ROOT)/checks/floorplan/check.log | grep -v '^PASS'; \
+	test $$status -eq 0 && grep -q 'passes$$' $(SG_ROOT)/checks/floorplan/check.log \
+	  || { echo "sg-check-floorplan: not passed, log in $(SG_ROOT)/checks/floorplan/check.log"; exit 1; }
+
+# The abstract is release 1.0's, so the top's floorplan does not change.
+sg-check-lef:
+	@cmp $(FLOW_BUILD)/views/$(TOP).lef $(SG_BUILD)/views/$(TOP).lef \
+	  && echo "sg-check-lef: PASS, release 1.5's LEF equals release 1.0's"
+
+sg-checks: sg-src
+	$(MAKE) sg-check-floorplan
+	$(SG_MAKE) check-reset-x
+	$(SG_MAKE) check-reset-start
+	$(SG_MAKE) check-scan
+	$(SG_MAKE) check-fanout
+	$(SG_MAKE) check-vt
+	$(SG_MAKE) check-clock-slew
+	$(SG_MAKE) check-views
+	$(SG_MAKE) reports
+	$(SG_MAKE) check-hold-buffers
+	$(SG_MAKE) clock-levels power-breakdown
+
+sg-reports:
+	$(SG_MAKE) reports
+
+# The release 1.5 layout for the README
+sg-picture: $(SG_BUILD)/final/final.def
+	PICTURE_DEF=$(SG_BUILD)/final/final.def PICTURE_OUT=doc/layout_sg.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init flow/layout_picture.tcl
+
+# Checks that read the other chains' results, run once they are done:
+# release 1.0's LEF and hold-buffer report, and release 1.4's netlist
+# for the cross runs
+sg-after-1.0:
+	$(MAKE) sg-check-lef
+	$(SG_MAKE) check-hold-buffers-fault BASELINE_REPORTS=$(BUILD)/reports
+
+sg-all: sg-signoff
+	$(MAKE) sg-equiv-routed
+	$(MAKE) sg-checks
+
+# CI: release 1.5's function on the patched RTL
+sg-ci: sg-function

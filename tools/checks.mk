@@ -341,3 +341,41 @@ dg-cross-fault: dg-src mo-src $(CELL_MODELS)
 	else \
 	  tail -3 $(DG_CROSS_DIR)/fault.txt; echo "dg-cross-fault: the check did not fail as expected"; exit 1; \
 	fi
+
+# ------------------------------------------------------------------
+# Bench runs across releases 1.4 and 1.5
+# ------------------------------------------------------------------
+
+SG_CROSS_DIR     := $(SG_ROOT)/checks/cross
+SG_CROSS_SIM      = $(POPPY_SIM) --top kalonji_occ_tb $(SG_SRC)/rtl/occ_pkg.sv
+SG_CROSS_NETLIST ?= $(SG_BUILD)/final/final.v
+
+# Release 1.5 keeps 1.4's function, so every run of either bench must
+# pass on the other's netlist. Each bench runs at its own release's
+# period.
+.PHONY: sg-cross sg-cross-fault
+
+sg-cross: sg-src dg-src $(CELL_MODELS)
+	@rm -rf $(SG_CROSS_DIR) && mkdir -p $(SG_CROSS_DIR)
+	@$(PYTHON) scripts/cross_bench.py --label sg-cross-1.5-bench --design $(SG_SRC)/design.json \
+	  --netlist $(DG_BUILD)/final/final.v --models $(CROSS_MODELS) --period $(SG_PERIOD_NS) \
+	  --out $(SG_CROSS_DIR)/bench15_on_layout14 -- $(SG_CROSS_SIM) | tee $(SG_CROSS_DIR)/bench15_on_layout14.txt; \
+	test $${PIPESTATUS[0]} -eq 0
+	@$(PYTHON) scripts/cross_bench.py --label sg-cross-1.4-bench --design $(DG_SRC)/design.json \
+	  --netlist $(SG_CROSS_NETLIST) --models $(CROSS_MODELS) \
+	  --out $(SG_CROSS_DIR)/bench14_on_layout15 -- $(DG_CROSS_SIM) | tee $(SG_CROSS_DIR)/bench14_on_layout15.txt; \
+	test $${PIPESTATUS[0]} -eq 0
+
+# The 1.5 bench on 1.4's netlist, with its fifo run named as one that
+# must fail: the check must refuse the passing run.
+sg-cross-fault: sg-src dg-src $(CELL_MODELS)
+	@mkdir -p $(SG_CROSS_DIR)
+	@if $(PYTHON) scripts/cross_bench.py --label sg-cross-fault --design $(SG_SRC)/design.json \
+	  --netlist $(DG_BUILD)/final/final.v --models $(CROSS_MODELS) --period $(SG_PERIOD_NS) --fail fifo \
+	  --out $(SG_CROSS_DIR)/fault -- $(SG_CROSS_SIM) > $(SG_CROSS_DIR)/fault.txt 2>&1; then \
+	  echo "sg-cross-fault: the check passed a run that was named to fail"; exit 1; \
+	elif grep '^sg-cross-fault: FAIL' $(SG_CROSS_DIR)/fault.txt && grep -q 'fifo.*does not fail on a result' $(SG_CROSS_DIR)/fault.txt; then \
+	  echo "sg-cross-fault: the check failed on the bad input, as it must"; \
+	else \
+	  tail -3 $(SG_CROSS_DIR)/fault.txt; echo "sg-cross-fault: the check did not fail as expected"; exit 1; \
+	fi

@@ -166,3 +166,60 @@ dg-equiv-rtl: dg-src mo-src
 	else \
 	  echo "dg-equiv-rtl: not proved, exit code $$status, log in $(DG_EQUIV_RTL)/proof.log"; exit 1; \
 	fi
+
+# ------------------------------------------------------------------
+# Release 1.5 RTL against release 1.4 RTL
+# ------------------------------------------------------------------
+
+# The same job as above, with 1.4's reference as the golden and 1.5's
+# lowered to gate cells
+SG_EQUIV_RTL := $(realpath $(BUILD))/sg/checks/equiv_rtl
+
+sg_rtl_reference = gatesyn ref --top $(TOP) $(foreach lib,$(RTL_PROOF_LIBS),--lib $(lib)) \
+    -o $(SG_EQUIV_RTL)/in/$(2).v --findings $(SG_EQUIV_RTL)/in/$(2).findings $(1) > $(SG_EQUIV_RTL)/in/$(2).log 2>&1
+
+.PHONY: sg-equiv-rtl
+
+sg-equiv-rtl: sg-src dg-src
+	rm -rf $(SG_EQUIV_RTL) && mkdir -p $(SG_EQUIV_RTL)/in
+	$(call sg_rtl_reference,$(DG_RTL_FILES),ref_14)
+	$(call sg_rtl_reference,$(SG_RTL_FILES),ref_15)
+	cd $(SG_EQUIV_RTL)/in && TMPDIR=/tmp yosys -q -l lower_15.log -p "read_liberty -lib $(RTL_PROOF_LIBS); \
+	  read_verilog -icells ref_15.v; hierarchy -top $(TOP); techmap; setundef -zero; opt_clean; \
+	  write_verilog -noexpr -noattr gates_15.v"
+	$(call EQUIV_JOB,equiv_rtl,$(SG_EQUIV_RTL)/job.yaml.in)
+	sed -e 's|in/ref_13.v|in/ref_14.v|g' -e 's|in/gates_14.v|in/gates_15.v|' -e '/gates_15/s|ref_14.v.boxes|ref_15.v.boxes|' \
+	  $(SG_EQUIV_RTL)/job.yaml.in > $(SG_EQUIV_RTL)/job.yaml
+	@cd $(SG_EQUIV_RTL) && eqcheck --config job.yaml > proof.log 2>&1; status=$$?; \
+	grep -h 'Verdict' proof.log; \
+	if test $$status -eq 0 && grep -q 'Verdict: EQUIVALENT (exit 0)' proof.log; then \
+	  echo "sg-equiv-rtl: PASS, release 1.5's RTL proved equal to release 1.4's"; \
+	else \
+	  echo "sg-equiv-rtl: not proved, exit code $$status, log in $(SG_EQUIV_RTL)/proof.log"; exit 1; \
+	fi
+
+# A copy of release 1.5's result output that drops the spare entry from
+# res_valid: the same job must not prove it equal (exit 1).
+SG_EQUIV_FAULT := $(realpath $(BUILD))/sg/checks/equiv_rtl_fault
+
+.PHONY: sg-equiv-rtl-fault
+
+sg-equiv-rtl-fault: sg-equiv-rtl
+	rm -rf $(SG_EQUIV_FAULT) && mkdir -p $(SG_EQUIV_FAULT)/rtl && cp -r $(SG_EQUIV_RTL)/in $(SG_EQUIV_FAULT)/in
+	cp $(SG_RTL_FILES) $(SG_EQUIV_FAULT)/rtl/
+	sed -i 's/| spare_valid | result_valid;/| result_valid;/' $(SG_EQUIV_FAULT)/rtl/occ_res_out.sv
+	! cmp -s $(SG_SRC)/rtl/occ_res_out.sv $(SG_EQUIV_FAULT)/rtl/occ_res_out.sv
+	gatesyn ref --top $(TOP) $(foreach lib,$(RTL_PROOF_LIBS),--lib $(lib)) -o $(SG_EQUIV_FAULT)/in/ref_15.v \
+	  --findings $(SG_EQUIV_FAULT)/in/ref_15.findings $(addprefix $(SG_EQUIV_FAULT)/rtl/,$(notdir $(SG_RTL_FILES))) \
+	  > $(SG_EQUIV_FAULT)/in/ref_15.log 2>&1
+	cd $(SG_EQUIV_FAULT)/in && TMPDIR=/tmp yosys -q -l lower_15.log -p "read_liberty -lib $(RTL_PROOF_LIBS); \
+	  read_verilog -icells ref_15.v; hierarchy -top $(TOP); techmap; setundef -zero; opt_clean; \
+	  write_verilog -noexpr -noattr gates_15.v"
+	cp $(SG_EQUIV_RTL)/job.yaml $(SG_EQUIV_FAULT)/job.yaml
+	@cd $(SG_EQUIV_FAULT) && eqcheck --config job.yaml > proof.log 2>&1; status=$$?; \
+	grep -h 'Verdict' proof.log; \
+	if test $$status -eq 1 && grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' proof.log; then \
+	  echo "sg-equiv-rtl-fault: the proof refused the changed RTL, as it must"; \
+	else \
+	  echo "sg-equiv-rtl-fault: the proof did not refuse the changed RTL, exit code $$status"; exit 1; \
+	fi

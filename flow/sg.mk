@@ -178,11 +178,15 @@ sg-picture: $(SG_BUILD)/final/final.def
 	  openroad -exit -no_init flow/layout_picture.tcl
 
 # Checks that read the other chains' results, run once they are done:
-# release 1.0's LEF and hold-buffer report, and release 1.4's netlist
-# for the cross runs
+# release 1.0's LEF and hold-buffer report, release 1.4's netlist for
+# the cross runs and its layout for the paths at 800 ps, and the proof
+# of the RTL against release 1.4's
 sg-after-1.0:
 	$(MAKE) sg-check-lef
 	$(SG_MAKE) check-hold-buffers-fault BASELINE_REPORTS=$(BUILD)/reports
+	$(MAKE) sg-cross sg-cross-fault
+	$(MAKE) sg-paths-14 sg-path-classes sg-path-classes-fault
+	$(MAKE) sg-equiv-rtl sg-equiv-rtl-fault
 
 sg-all: sg-signoff
 	$(MAKE) sg-equiv-routed
@@ -190,3 +194,44 @@ sg-all: sg-signoff
 
 # CI: release 1.5's function on the patched RTL
 sg-ci: sg-function
+
+# ------------------------------------------------------------------
+# Setup paths by class
+# ------------------------------------------------------------------
+
+# The worst 400 endpoints at SS after global placement, after placement
+# and after the tree (placement parasitics), and at global route before
+# and after repair
+SG_PATH_LISTS := $(SG_BUILD)/global/paths.txt $(SG_BUILD)/place/path_list.txt $(SG_BUILD)/cts/path_list.txt \
+                 $(SG_BUILD)/route/path_list_global.txt $(SG_BUILD)/route/path_list_repaired.txt
+
+.PHONY: sg-path-classes sg-path-classes-fault sg-paths-14
+
+sg-path-classes:
+	@mkdir -p $(SG_ROOT)/reports
+	@$(PYTHON) scripts/path_classes.py $(SG_PATH_LISTS) > $(SG_ROOT)/reports/path_classes.txt; status=$$?; \
+	cat $(SG_ROOT)/reports/path_classes.txt; exit $$status
+
+# A path list with one end point renamed out of every class, and one
+# cut inside a line: the report must refuse both.
+sg-path-classes-fault:
+	@rm -rf $(SG_ROOT)/reports/path_classes_fault && mkdir -p $(SG_ROOT)/reports/path_classes_fault
+	@sed '1s/ [^ ]* \([0-9]*\)$$/ u_nowhere.q\/D \1/' $(SG_BUILD)/cts/path_list.txt > $(SG_ROOT)/reports/path_classes_fault/renamed.txt
+	@head -c 60 $(SG_BUILD)/cts/path_list.txt > $(SG_ROOT)/reports/path_classes_fault/cut.txt
+	@for fault in renamed cut; do \
+	  if $(PYTHON) scripts/path_classes.py $(SG_ROOT)/reports/path_classes_fault/$$fault.txt > $(SG_ROOT)/reports/path_classes_fault/$$fault.log; then \
+	    echo "sg-path-classes-fault: the report passed the $$fault list"; exit 1; \
+	  fi; \
+	  grep '^path-classes: FAIL' $(SG_ROOT)/reports/path_classes_fault/$$fault.log || { echo "sg-path-classes-fault: no FAIL line on the $$fault list"; exit 1; }; \
+	done; echo "sg-path-classes-fault: the report failed on both bad inputs, as it must"
+
+# Release 1.4's routed layout timed at 800 ps on its own sign-off
+# parasitics, grouped by the same classes: the gap that the grade closes
+sg-paths-14:
+	@rm -rf $(SG_ROOT)/paths_14 && mkdir -p $(SG_ROOT)/paths_14 $(SG_ROOT)/reports
+	@PLATFORM_DIR=$(PLATFORM_DIR) REPORT_DEF=$(DG_BUILD)/final/final.def REPORT_SPEF=$(DG_SIGNOFF)/parasitics/SS.spef \
+	  REPORT_CORNER=SS REPORT_OUT=$(SG_ROOT)/paths_14/release_1.4_at_800.txt REPORT_WORK=$(SG_ROOT)/paths_14/liberty \
+	  FUNC_SDC=$(SG_SDC) timeout 1200 openroad -no_init -no_splash -exit -threads 4 scripts/path_list.tcl \
+	  > $(SG_ROOT)/paths_14/log 2>&1 || { tail -3 $(SG_ROOT)/paths_14/log; echo "sg-paths-14: FAIL"; exit 1; }
+	@$(PYTHON) scripts/path_classes.py $(SG_ROOT)/paths_14/release_1.4_at_800.txt > $(SG_ROOT)/reports/path_classes_1.4.txt; \
+	status=$$?; cat $(SG_ROOT)/reports/path_classes_1.4.txt; exit $$status

@@ -41,6 +41,12 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R}
 set_dont_use {SDF* DFFHQx4* DFFL* DHL* DLL* ASYNC_* DFFASRHQN*}
 set_tie_cells -low {TIELOx1_ASAP7_75t_L L} -high {TIEHIx1_ASAP7_75t_L H}
 
+# SYNTH_LVT_ONLY (release 1.5) leaves SLVT to the layout's repair, which
+# places it only on the paths that need it.
+if {[info exists ::env(SYNTH_LVT_ONLY)]} {
+    set_dont_use {*_ASAP7_75t_SL}
+}
+
 # SLVT is priced well above its leakage, so that it is taken only
 # where LVT cannot meet the clock.
 set_layout_estimate -figures {leak_price 0.25}

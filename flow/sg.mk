@@ -64,13 +64,18 @@ sg-function: sg-src
 # Synthesis under the grade's constraints
 # ------------------------------------------------------------------
 
-$(SG_BUILD)/synth/inputs.sha: $(SG_SRC)/design.json tools/synth.tcl $(SG_SDC) FORCE
+# Synthesis maps to LVT alone, and the layout's repair brings in SLVT
+# where a path needs it: with SLVT in synthesis, 2,138 of its 2,352
+# cells sat on paths with over 40 ps of setup slack (run record G1).
+SG_SYNTH_ENV := FUNC_SDC=$(SG_SDC) SYNTH_LVT_ONLY=1
+
+$(SG_BUILD)/synth/inputs.sha: $(SG_SRC)/design.json tools/synth.tcl $(SG_SDC) flow/sg.mk FORCE
 	@mkdir -p $(@D)
-	@cat $(SG_SRC)/rtl/*.sv tools/synth.tcl $(SG_SDC) | sha256sum > $@.new$$$$; \
+	@(cat $(SG_SRC)/rtl/*.sv tools/synth.tcl $(SG_SDC); echo "$(SG_SYNTH_ENV)") | sha256sum > $@.new$$$$; \
 	if cmp -s $@.new$$$$ $@; then rm $@.new$$$$; else mv $@.new$$$$ $@; fi
 
 $(SG_BUILD)/synth/synth.v: $(SG_BUILD)/synth/inputs.sha
-	FUNC_SDC=$(SG_SDC) RTL_FILES="$(SG_RTL_FILES)" $(call run_synth,$(@D))
+	$(SG_SYNTH_ENV) RTL_FILES="$(SG_RTL_FILES)" $(call run_synth,$(@D))
 
 sg-synth: $(SG_BUILD)/synth/synth.v
 
@@ -168,6 +173,7 @@ sg-checks: sg-src
 	$(SG_MAKE) reports
 	$(SG_MAKE) check-hold-buffers
 	$(SG_MAKE) clock-levels power-breakdown
+	$(MAKE) sg-vt-classes sg-vt-classes-fault
 
 sg-reports:
 	$(SG_MAKE) reports
@@ -185,7 +191,7 @@ sg-after-1.0:
 	$(MAKE) sg-check-lef
 	$(SG_MAKE) check-hold-buffers-fault BASELINE_REPORTS=$(BUILD)/reports
 	$(MAKE) sg-cross sg-cross-fault
-	$(MAKE) sg-paths-14 sg-path-classes sg-path-classes-fault
+	$(MAKE) sg-paths-14 sg-paths-15 sg-path-classes sg-path-classes-fault
 	$(MAKE) sg-equiv-rtl sg-equiv-rtl-fault
 
 sg-all: sg-signoff
@@ -205,7 +211,7 @@ sg-ci: sg-function
 SG_PATH_LISTS := $(SG_BUILD)/global/paths.txt $(SG_BUILD)/place/path_list.txt $(SG_BUILD)/cts/path_list.txt \
                  $(SG_BUILD)/route/path_list_global.txt $(SG_BUILD)/route/path_list_repaired.txt
 
-.PHONY: sg-path-classes sg-path-classes-fault sg-paths-14
+.PHONY: sg-path-classes sg-path-classes-fault sg-paths-14 sg-paths-15
 
 sg-path-classes:
 	@mkdir -p $(SG_ROOT)/reports
@@ -225,13 +231,56 @@ sg-path-classes-fault:
 	  grep '^path-classes: FAIL' $(SG_ROOT)/reports/path_classes_fault/$$fault.log || { echo "sg-path-classes-fault: no FAIL line on the $$fault list"; exit 1; }; \
 	done; echo "sg-path-classes-fault: the report failed on both bad inputs, as it must"
 
-# Release 1.4's routed layout timed at 800 ps on its own sign-off
-# parasitics, grouped by the same classes: the gap that the grade closes
-sg-paths-14:
-	@rm -rf $(SG_ROOT)/paths_14 && mkdir -p $(SG_ROOT)/paths_14 $(SG_ROOT)/reports
-	@PLATFORM_DIR=$(PLATFORM_DIR) REPORT_DEF=$(DG_BUILD)/final/final.def REPORT_SPEF=$(DG_SIGNOFF)/parasitics/SS.spef \
-	  REPORT_CORNER=SS REPORT_OUT=$(SG_ROOT)/paths_14/release_1.4_at_800.txt REPORT_WORK=$(SG_ROOT)/paths_14/liberty \
+# $(call sg_path_list,DEF,SPEF,NAME): the worst 400 endpoints of a
+# routed layout at SS on its sign-off parasitics, grouped by class
+define sg_path_list
+	@rm -rf $(SG_ROOT)/paths_$(3) && mkdir -p $(SG_ROOT)/paths_$(3) $(SG_ROOT)/reports
+	@PLATFORM_DIR=$(PLATFORM_DIR) REPORT_DEF=$(1) REPORT_SPEF=$(2) REPORT_CORNER=SS \
+	  REPORT_OUT=$(SG_ROOT)/paths_$(3)/paths.txt REPORT_WORK=$(SG_ROOT)/paths_$(3)/liberty \
 	  FUNC_SDC=$(SG_SDC) timeout 1200 openroad -no_init -no_splash -exit -threads 4 scripts/path_list.tcl \
-	  > $(SG_ROOT)/paths_14/log 2>&1 || { tail -3 $(SG_ROOT)/paths_14/log; echo "sg-paths-14: FAIL"; exit 1; }
-	@$(PYTHON) scripts/path_classes.py $(SG_ROOT)/paths_14/release_1.4_at_800.txt > $(SG_ROOT)/reports/path_classes_1.4.txt; \
-	status=$$?; cat $(SG_ROOT)/reports/path_classes_1.4.txt; exit $$status
+	  > $(SG_ROOT)/paths_$(3)/log 2>&1 || { tail -3 $(SG_ROOT)/paths_$(3)/log; echo "path list $(3): FAIL"; exit 1; }
+	@$(PYTHON) scripts/path_classes.py $(SG_ROOT)/paths_$(3)/paths.txt > $(SG_ROOT)/reports/path_classes_$(3).txt; \
+	status=$$?; cat $(SG_ROOT)/reports/path_classes_$(3).txt; exit $$status
+endef
+
+# Release 1.4's routed layout timed at 800 ps, the gap that the grade
+# closes, and release 1.5's routed layout
+sg-paths-14:
+	$(call sg_path_list,$(DG_BUILD)/final/final.def,$(DG_SIGNOFF)/parasitics/SS.spef,1.4)
+
+sg-paths-15:
+	$(call sg_path_list,$(SG_BUILD)/final/final.def,$(SG_SIGNOFF)/parasitics/SS.spef,1.5)
+
+# ------------------------------------------------------------------
+# Vt by path class
+# ------------------------------------------------------------------
+
+# SLVT cells by the class of the worst setup path through them, with
+# their leakage at the power test against their LVT twins', and the
+# registers by Vt, on the sign-off run's parasitics and power
+.PHONY: sg-vt-classes sg-vt-classes-fault
+
+sg-vt-classes:
+	@rm -rf $(SG_ROOT)/vt && mkdir -p $(SG_ROOT)/vt $(SG_ROOT)/reports
+	@PLATFORM_DIR=$(PLATFORM_DIR) REPORT_DEF=$(SG_BUILD)/final/final.def REPORT_SPEF=$(SG_SIGNOFF)/parasitics/SS.spef \
+	  REPORT_CORNER=SS REPORT_OUT=$(SG_ROOT)/vt/vt_paths.txt REPORT_WORK=$(SG_ROOT)/vt/liberty \
+	  FUNC_SDC=$(SG_SDC) timeout 1200 openroad -no_init -no_splash -exit -threads 4 scripts/vt_paths.tcl \
+	  > $(SG_ROOT)/vt/log 2>&1 || { tail -3 $(SG_ROOT)/vt/log; echo "sg-vt-classes: FAIL"; exit 1; }
+	@$(PYTHON) scripts/vt_classes.py $(SG_ROOT)/vt/vt_paths.txt $(SG_SIGNOFF)/power/instances.tsv \
+	  --lib-dir $(PLATFORM_DIR)/lib/NLDM > $(SG_ROOT)/reports/vt_classes.txt; \
+	status=$$?; cat $(SG_ROOT)/reports/vt_classes.txt; exit $$status
+
+# The power table without one SLVT cell: the report must stop.
+sg-vt-classes-fault:
+	@rm -rf $(SG_ROOT)/vt_fault && mkdir -p $(SG_ROOT)/vt_fault
+	@cell=$$(awk '$$1 == "slvt" { print $$2; exit }' $(SG_ROOT)/vt/vt_paths.txt); \
+	test -n "$$cell" || { echo "sg-vt-classes-fault: no SLVT cell in $(SG_ROOT)/vt/vt_paths.txt"; exit 1; }; \
+	awk -F'\t' -v cell="$$cell" '$$1 != cell' $(SG_SIGNOFF)/power/instances.tsv > $(SG_ROOT)/vt_fault/instances.tsv; \
+	if $(PYTHON) scripts/vt_classes.py $(SG_ROOT)/vt/vt_paths.txt $(SG_ROOT)/vt_fault/instances.tsv \
+	  --lib-dir $(PLATFORM_DIR)/lib/NLDM > $(SG_ROOT)/vt_fault/log 2>&1; then \
+	  echo "sg-vt-classes-fault: the report passed a power table without $$cell"; exit 1; \
+	elif grep "^vt-classes: FAIL, no power figure for $$cell" $(SG_ROOT)/vt_fault/log; then \
+	  echo "sg-vt-classes-fault: the report failed on the bad input, as it must"; \
+	else \
+	  cat $(SG_ROOT)/vt_fault/log; echo "sg-vt-classes-fault: the report did not fail as expected"; exit 1; \
+	fi

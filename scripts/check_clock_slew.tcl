@@ -95,7 +95,7 @@ set corner    $::env(CHECK_CORNER)
 set mode      $::env(CHECK_MODE)
 set lib_dir   $platform_dir/lib/NLDM
 set spef_file $spef_dir/$corner.spef
-set sdc_file  constraints/$mode.sdc
+set sdc_file  [expr {$mode eq "func" && [info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "constraints/$mode.sdc"}]
 
 foreach path [list $def_file $spef_file $sdc_file] {
     if {![file isfile $path]} {

@@ -15,7 +15,7 @@ set check        $::env(REPORT_CHECK)
 set path_count   $::env(REPORT_COUNT)
 set out_file     $::env(REPORT_OUT)
 set work_dir     $::env(REPORT_WORK)
-set sdc_file     constraints/$mode.sdc
+set sdc_file     [expr {$mode eq "func" && [info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "constraints/$mode.sdc"}]
 
 foreach file [list $def_file $spef_file $signoff_file $sdc_file] {
     if {![file isfile $file]} {

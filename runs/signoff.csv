@@ -91,3 +91,22 @@ kalonji_occ-mo,setup_slack_ns,0.038
 kalonji_occ-mo,synth_cells,28220
 kalonji_occ-mo,timed_endpoints,41527
 kalonji_occ-mo,wire_length_um,268945
+kalonji_occ-sg,bench_block_cycles,64
+kalonji_occ-sg,bench_latency_max_cycles,13
+kalonji_occ-sg,bench_latency_min_cycles,13
+kalonji_occ-sg,blocks_per_us,19.5312
+kalonji_occ-sg,cell_area_um2,5986.8
+kalonji_occ-sg,cell_power_mw,14.982
+kalonji_occ-sg,core_area_um2,31875.5
+kalonji_occ-sg,die_area_um2,33458.5
+kalonji_occ-sg,excepted_endpoints,4
+kalonji_occ-sg,exceptions,6
+kalonji_occ-sg,hold_slack_ns,0.009992
+kalonji_occ-sg,latency_spread_cycles,0
+kalonji_occ-sg,max_delays_ns,10.8
+kalonji_occ-sg,period_ns,0.8
+kalonji_occ-sg,power_mw,82.6661
+kalonji_occ-sg,setup_slack_ns,0.025116
+kalonji_occ-sg,synth_cells,29791
+kalonji_occ-sg,timed_endpoints,41433
+kalonji_occ-sg,wire_length_um,266466

@@ -218,11 +218,14 @@ sg-path-classes:
 	@$(PYTHON) scripts/path_classes.py $(SG_PATH_LISTS) > $(SG_ROOT)/reports/path_classes.txt; status=$$?; \
 	cat $(SG_ROOT)/reports/path_classes.txt; exit $$status
 
-# A path list with one end point renamed out of every class, and one
-# cut inside a line: the report must refuse both.
+# A path list with the first path's start and end points renamed out of
+# every class, and one cut inside a line: the report must refuse both.
 sg-path-classes-fault:
 	@rm -rf $(SG_ROOT)/reports/path_classes_fault && mkdir -p $(SG_ROOT)/reports/path_classes_fault
-	@sed '1s/ [^ ]* \([0-9]*\)$$/ u_nowhere.q\/D \1/' $(SG_BUILD)/cts/path_list.txt > $(SG_ROOT)/reports/path_classes_fault/renamed.txt
+	@sed '1s/^\([^ ]*\) [^ ]* [^ ]* \([0-9]*\)$$/\1 u_nowhere.p\/QN u_nowhere.q\/D \2/' $(SG_BUILD)/cts/path_list.txt \
+	  > $(SG_ROOT)/reports/path_classes_fault/renamed.txt
+	@! cmp -s $(SG_BUILD)/cts/path_list.txt $(SG_ROOT)/reports/path_classes_fault/renamed.txt \
+	  || { echo "sg-path-classes-fault: fault not placed"; exit 1; }
 	@head -c 60 $(SG_BUILD)/cts/path_list.txt > $(SG_ROOT)/reports/path_classes_fault/cut.txt
 	@for fault in renamed cut; do \
 	  if $(PYTHON) scripts/path_classes.py $(SG_ROOT)/reports/path_classes_fault/$$fault.txt > $(SG_ROOT)/reports/path_classes_fault/$$fault.log; then \

@@ -74,3 +74,42 @@ The size ceiling of the locked limits allows 105,000 synthesized cells,
 three times the planned count of 35,000. It stays as a ceiling, because synthesis
 settings alone move the count by half. The planned size is held by
 FILTER_COLS and by the cell counts per unit in the run records.
+
+3 Findings on the speed-grade plan
+==================================
+
+The plan of release 1.5, the 1.25 GHz grade for 4K144, was read against
+its budgets with cases worked from the records of releases 1.0 to 1.4.
+The table gives each finding with the fix taken into the grade's
+limits and targets and the check or run of release 1.5 that covers it.
+
+====  ========  ==========================================  ==========================================  ===============================
+ID    Severity  Failing case                                Fix or reason for none                      Covered by
+====  ========  ==========================================  ==========================================  ===============================
+S1    high      At 833 ps and 64 cycles a block the steady  The grade runs at 800 ps. The throughput    Sign-off goal ``blocks_per_us``
+                rate is 18.75 M blocks/s against 18.662     goal carries the refill: a steady rate of   (19.531 in run F10); frame
+                for 4K144, which leaves 0.5% of the frame   at least 18.662 x 1.03125 = 19.246 M        budget in the integration
+                (about 42,000 cycles), while the row        blocks/s (19.531 at 800 ps).                notes, section 14.2
+                refills take 259,200 cycles a frame. A
+                goal on the steady rate alone passes.
+S2    high      Port paths lose the whole 143 ps and no     The port paths are a path class of their    Path classes of release 1.4's
+                balancing of stages helps them: the skid    own in the plan, and an RTL change is       layout at 800 ps and of each
+                buffer's gate enables read -24.8 ps at      allowed there where every port keeps its    layout stage (``make
+                800 ps on release 1.4's layout. Port        cycle behaviour.                            sg-paths-14``, ``make
+                registers must also stay near the mean                                                  sg-path-classes``); cross
+                clock arrival.                                                                          bench runs 1.4/1.5
+S3    medium    A setup goal of +10 ps is below the 14.6    Setup at SS at least +15 ps.                Sign-off goal on setup; the
+                ps by which the block's timing model and                                                views check (model against
+                the flat block differ at a port, so a port                                              the flat block)
+                signed off at +10 ps can read -4.6 ps at
+                the top.
+S4    high      A cell-power cap of 14.0 mW at 833 ps left  The cap is 15.5 mW at 800 ps: 14.39 mW      Sign-off goal
+                0.18 mW over release 1.4's power scaled by  from release 1.4 scaled by the clock and    ``cell_power_mw`` with the
+                the clock, less than the 0.30 mW that RVT   about 1.1 mW for the grade's Vt, sizes and  workload's power test; power
+                registers saved in release 1.2.             adders.                                     breakdown by group
+S5    medium    A pending row that matches every item of    The locked pending list holds three rows:   The lock check
+                every configuration lets a regression of a  any item of ``kalonji_occ-sg`` while the
+                signed-off release be listed as pending     grade is under way, release 1.2's power
+                without a lock failure.                     goal, and the proof's condition on
+                                                            register copies.
+====  ========  ==========================================  ==========================================  ===============================

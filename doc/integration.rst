@@ -592,3 +592,101 @@ stand exactly where release 1.2 placed them and the others within 1.62
 um of it, as the placement of the new netlist around them gave. A
 metal-only change on release 1.4 follows section 11.1 and the steps of
 release 1.3 (section 12), against release 1.4's own database.
+
+14 Release 1.5
+==============
+
+Release 1.5 is the 1.25 GHz speed grade of release 1.4, for 4K144. It
+has release 1.4's function cycle for cycle at every port, with the same
+result format, configuration registers and latency, and it is laid out
+anew, timed at 800 ps (Kalonji-OCC plan, section 13; Kalonji-OCC runs,
+runs G1 and F10). The LEF abstract is equal byte for byte to release
+1.0's (outline, pins, pin order, layers and blockages; ``make
+sg-check-lef``), so the top level keeps its floorplan and pin access.
+The port budgets stay the same in picoseconds (fill 470 ps, vectors
+425 ps, results 380 ps from the mean clock arrival), so the neighbours'
+timing does not change. Everything else is new, and ``make signoff``
+writes it under ``build/sg/kalonji_occ``:
+
+======================================  ===============================================
+File under build/sg/kalonji_occ         Change from release 1.4
+======================================  ===============================================
+final/final.v                           New netlist: 34,585 placed cells (29,791
+                                        synthesized), 40.0% RVT, 3.6% SLVT, 288
+                                        spare cells and their 32 tie cells
+final/final.gds                         New layout on the same outline and pins
+views/kalonji_occ_{ss,tt,ff}.lib        Timed at 800 ps; the output ports keep
+                                        drivers of release 1.0's strength
+views/kalonji_occ_{ss,tt,ff}.spef       Extracted from the new layout
+views/kalonji_occ_{func,shift}.sdc      The grade's functional constraints
+                                        (``constraints/func_sg.sdc``) and the same
+                                        shift constraints
+======================================  ===============================================
+
+The functional constraints differ from release 1.4's in the period
+(800 ps), the reset and scan ports' budgets (400 ps, half the period)
+and the reset's delay bound (800 ps). The figures that the top level
+balances and budgets against change as below (run F10):
+
+===================================  ===============  ===============
+Figure                               Release 1.4      Release 1.5
+===================================  ===============  ===============
+Clock period at SS                   943 ps           800 ps
+Mean clock arrival, registers, SS    252.9 ps         250.5 ps
+Mean clock arrival, registers, FF    154.3 ps         153.0 ps
+Worst clock slew at TT               32.2 ps          32.2 ps
+Power at the workload                69.3 mW          82.7 mW
+Standard cells in it                 12.2 mW          15.0 mW
+SRAM power assumed by the analysis   3.5 mW a window  4.2 mW a window
+                                     SRAM, 2.0 mW     SRAM, 2.4 mW
+                                     vector SRAM      vector SRAM
+Static IR drop inside the block      1.02% (7.1 mV)   1.00% (7.0 mV)
+===================================  ===============  ===============
+
+The SRAM power of the analysis is the stated power of release 1.4
+scaled by the clock ratio 943/800 and rounded up. With the SRAMs'
+clock-pin power from their timing view, the nine SRAMs draw 67.7 mW of
+the 82.7 mW. A top level that carries the SRAMs' real power numbers
+should analyse the supply drop again with them.
+
+14.1 Masks, scan and spare cells
+--------------------------------
+
+Release 1.5 changes every mask that the cells and the signal wires
+draw, as release 1.4 did (section 13.1). Its 16 scan chains run
+between the same ports, stitched anew by clock leaf
+(``build/sg/kalonji_occ/cts/chains.txt``), and hold 9,666 registers,
+FORCE_NORMAL among them, so test patterns must be generated again from
+the new netlist. The 288 spare cells are the 32 groups of section 11.1
+with the same cells, names, tie cells and rules, on the same grid
+points (``build/sg/kalonji_occ/spares/spares.txt`` equals release
+1.2's list). 127 of the 320 cells stand exactly where release 1.4
+placed them and the others within 1.46 um of it. All are free.
+
+14.2 Frame budget at 4K144
+--------------------------
+
+At 1.25 GHz and 144 Hz a frame has 8,680,556 cycles. The block rate
+and the window refills take 98.5% of them:
+
+=======================================  ============  ========
+Item                                     Cycles        Share
+=======================================  ============  ========
+Blocks: 129,600 (3840 x 2160 / 64) at    8,294,400     95.55%
+64 cycles
+Row refills: 270 block rows, 960 beats   259,200       2.99%
+beyond the row's first block
+Left for configuration packets and       126,956       1.46%
+barriers
+Frame at 1.25 GHz and 144 Hz             8,680,556     100%
+=======================================  ============  ========
+
+The steady block rate at 800 ps is 19.531 M blocks/s, against the
+19.246 that 4K144 with the refills needs. The frame cache must deliver
+8,553,600 beats a frame (64 beats a block and the refills), 1.232 G
+beats/s or 39.4 GB/s of 32-byte beats, so the fill port must take a
+beat on 98.5% of the cycles on average. It takes one in every cycle
+only while the beats rotate over the four windows (Kalonji-OCC
+interface, section 3), so the frame cache must keep that order through
+each block row. A stall of the fill stream or of the result stream
+comes out of the 1.46% that is left.

@@ -609,13 +609,13 @@ At the workload, release 1.2's registers see 1,821 D-input transitions
 a cycle against 967 output transitions. Three groups make 62% of them,
 each moving two to four times as often as its output:
 
-=================================  ====  ========  ========  =========
-Group                              Bits  D/cycle   Q/cycle   Gate open
-=================================  ====  ========  ========  =========
-Lane write buffers (``u_fill_in``) 1024  483       126       24%
-Read pairs (four lanes)            1024  394       104       27%
-Skid entries (``u_fill_in``)       534   249       128       49%
-=================================  ====  ========  ========  =========
+====================================  ====  ========  ========  =========
+Group                                 Bits  D/cycle   Q/cycle   Gate open
+====================================  ====  ========  ========  =========
+Lane write buffers (``u_fill_in``)    1024  483       126       24%
+Read pairs (four lanes)               1024  394       104       27%
+Skid entries (``u_fill_in``)          534   249       128       49%
+====================================  ====  ========  ========  =========
 
 A D transition with the clock held low by a shut gate costs an SDFHx1
 about 0.5 fJ at the typical corner, since its master latch is then
@@ -678,3 +678,151 @@ FORCE_NORMAL is an ordinary register of the netlist in release 1.4: a
 scan flip-flop on the free clock with its hold multiplexer in front,
 synchronously cleared by the core reset and on a scan chain like the
 other registers.
+
+13 Release 1.5: 1.25 GHz speed grade
+====================================
+
+Release 1.5 is release 1.4's function, unchanged at every port cycle
+for cycle (latency 13, 64 cycles a block), clocked at 1.25 GHz (800 ps
+at SS, 0.63 V, 100 C) for 4K144. The setup and hold uncertainties stay
+at 28 and 8 ps, and the port budgets stay the same in picoseconds (fill
+470, vectors 425, results 380), since the neighbours' pins and timing
+do not change. Scan shift stays at 100 MHz. The outline, pins, pin order
+and abstract are release 1.0's. The limits of the grade are locked in
+``signoff/kalonji_occ_sg.limits.toml``: they differ from the block's
+only in the period, the throughput goal (which carries the refill of
+each block row) and the SRAM power of the analysis (4.2 mW a window
+SRAM and 2.4 mW for the vector SRAM). The functional constraints of the
+grade are ``constraints/func_sg.sdc``. The sources are release 1.4's
+patched sources with a design.json that names the grade's clock
+(``eco/speed_grade.patch``), applied by ``make`` to a copy under
+``build/sg/src``; no RTL changes. The measurements behind each choice
+are in run record G1.
+
+13.1 Targets
+------------
+
+Set in the sign-off configuration ``kalonji_occ-sg`` before the first
+layout run:
+
+===========================  ============  ==============================
+Figure                       Target        Reason
+===========================  ============  ==============================
+Setup at SS                  >= +15 ps     The block's timing model and
+                                           the flat block differ by up to
+                                           14.6 ps at a port (integration
+                                           notes, section 8)
+Hold at FF                   >= +5 ps      As for release 1.4
+Standard-cell power          <= 15.5 mW    Release 1.4's 12.21 mW scaled
+                                           by 943/800 is 14.39 mW, and
+                                           about 1.1 mW for the grade's
+                                           Vt, sizes and adders
+Cell area, spares included   <= 6,660 um2  Release 1.4's 5,794 um2 plus
+                                           15%
+===========================  ============  ==============================
+
+The power is measured with the workload's power test of releases 1.2 and
+1.4, run at 800 ps. Every own check of release 1.4 runs on release 1.5
+with its bounds: 2,200 hold buffers, the skew plan of section 10.1, the
+LEF equal to 1.0's, 288 spare cells, SLVT at most 32% of cells and
+clock slew at most 60 ps.
+
+13.2 Path classes at 800 ps
+---------------------------
+
+Release 1.4's routed layout, timed at 800 ps on its own sign-off
+parasitics (``make sg-paths-14``), misses setup by 106.3 ps. The worst
+400 endpoints fall into the classes below, where the slack lacking is
+against the +15 ps target. The port paths are a class of their own:
+balancing the pipeline stages cannot help them, and the clocks check
+holds port registers near the mean clock arrival, so skew cannot buy
+much there either.
+
+=================================  =========  =========  ============
+Class (end points)                 Endpoints  Worst ps   Lacking ps
+=================================  =========  =========  ============
+Second vertical filter stage       77         -106.3     121.3
+Horizontal filter                  61         -95.5      110.5
+Vector scaling                     87         -93.7      108.7
+Horizontal-to-vertical hand-off    83         -91.9      106.9
+First vertical filter stage        59         -86.3      101.3
+SAD sums                           15         -82.2      97.2
+Classification                     1          -76.8      91.8
+Vector FIFO                        5          -68.7      83.7
+Fill port into the skid buffer     12         -24.8      39.8
+=================================  =========  =========  ============
+
+All classes but the fill port are register-to-register paths of 18 to
+30 cells through the adder trees of the filters, the scaling and the
+SAD sums, which synthesis built for 943 ps. Synthesis builds each
+sum or tree of sums with one carry network whose width follows the
+timing, so a synthesis under the grade's clock is the first fix for
+all of them, and an RTL change is made only for a class that it,
+sizing, Vt and the tree leave short. The fill port paths run from
+``fill_valid`` through the accept logic into the skid buffer's gate
+enables and the older entry's hold, 4 to 10 cells after 470 ps
+outside the block. They are left to repair at layout; an RTL change
+that takes the gate enables from a registered signal was kept in
+reserve.
+
+Synthesized at 800 ps and laid out with release 1.4's flow variant,
+the netlist leaves every class above the target at global route before
+any repair, and the fill port paths and the vector port paths are the
+worst after repair (run record G1, runs G1a and G1e). No class needed
+an RTL change, so release 1.5 has none.
+
+13.3 Levers
+-----------
+
+Each lever was priced by a whole layout and a sign-off run of its
+figures (run record G1):
+
+==================================  ========  ========  =========  ==========  ======
+Run and lever                       Setup SS  Hold FF   Cell       Cell area   SLVT
+                                                        power      (um2)       cells
+==================================  ========  ========  =========  ==========  ======
+G1a: release 1.4's flow at 800 ps   +25.7 ps  +7.8 ps   15.10 mW   5,923.3     2,382
+G1b: registers left LVT             +29.5 ps  +6.4 ps   15.70 mW   6,002.8     2,951
+G1c: synthesis at high effort       +10.9 ps  +10.1 ps  14.61 mW   5,835.3     2,090
+G1d: SLVT barred everywhere         +25.1 ps  +9.6 ps   14.98 mW   5,969.1     493
+G1e: SLVT from repair alone         +25.1 ps  +10.0 ps  14.98 mW   5,986.8     1,248
+==================================  ========  ========  =========  ==========  ======
+
+* Register Vt. The route stage of release 1.4 makes a register the RVT
+  SDFHx1 where its paths keep 40 ps of slack, and 9,246 of the 9,740
+  registers qualify at 800 ps as well. Left LVT, they cost 0.60 mW for
+  3.8 ps of setup that the target does not need, so the grade keeps
+  RVT registers.
+* SLVT. With SLVT free in synthesis, 2,138 of the 2,352 SLVT logic
+  cells of run G1a sat on paths with more than 40 ps of setup slack.
+  Release 1.5 synthesizes in LVT alone (``SYNTH_LVT_ONLY``) and lets
+  the layout's repair bring in SLVT where a path needs it. That halves
+  the SLVT cells, saves 0.11 mW and adds 2.2 ps of hold, for 0.6 ps of
+  setup and 63 um2. Barring SLVT from repair as well gives the same
+  figures but leaves the repair no fast cells on the port paths.
+* Adders. Synthesis at high effort built smaller trees (5,835 um2,
+  0.49 mW less) but lost 14.8 ps of setup on the fill port paths into
+  the landing entry, whose registers it placed farther from the pins,
+  and missed the target. The grade keeps the default effort.
+* Clock tree. The tree of release 1.4 is kept. On the final layout the
+  level-pair means stay within the plan of section 10.1 (clock-level
+  report), and no class is short of a few ps that skew could give.
+* The gather's registers beside their macros and sizing beyond the
+  flow's repair were not needed, and not tried.
+
+13.4 Vt plan
+------------
+
+SLVT is placed only by the repair of the layout stages, on the paths
+that need it, and the registers are RVT where their paths keep 40 ps.
+The SLVT cells of the final layout by the class of the worst path
+through them, their leakage at the power test and the registers by Vt
+are given by ``make sg-vt-classes`` (run record G1, section 4).
+
+13.5 Spare cells and scan
+-------------------------
+
+Release 1.5 is a new base with release 1.4's flow variant: 288 spare
+cells in the 32 groups of section 10.3 on the same grid, all free, SRAM
+clocks fed by arrival, scan order by clock leaf, the scan_en drivers of
+release 1.4, and hold repaired once.

@@ -715,3 +715,98 @@ release 1.4's layout and parasitics, and the report was seen to stop
 on it without writing a table (on run F8's build). The input-cone report (``make
 dg-cones``) was seen to fail on a group pattern that matches no
 flip-flop.
+
+12 Release 1.5
+==============
+
+12.1 Bench, faults and mutants
+------------------------------
+
+Release 1.5 is release 1.4's function at 800 ps (Kalonji-OCC plan,
+section 13). Its patch ``eco/speed_grade.patch`` changes design.json
+alone: the clock's period and target of 0.800 ns and the grade's
+constraints. The RTL, model, bench and cases are release 1.4's patched
+sources, unchanged. The sign-off command runs the bench at the period
+of design.json, so every run of release 1.5's bench runs at 800 ps.
+The twelve runs pass on the RTL with the design's assertions on after
+the reset, with line and branch coverage of 100% (349 lines, 114
+branches), and both faults of section 11.1 are caught again on the
+copy under ``build/sg/src`` (run F10). The mutation draw on the 1.5 RTL
+caught 28 of 30 mutants and 20 of 20 control mutants, with the same two
+survivors as in section 4 (``occ_classify.sv`` line 56 and
+``occ_hfilter.sv`` line 58 of ``u_hfilter3``). Both were shown in
+section 4 not to reach a port, so no test can catch them, and they stay
+listed.
+
+12.2 Each bench on the other release
+------------------------------------
+
+``make sg-cross`` runs every run of each release's bench on the other
+release's routed netlist, each bench at its own release's period. The
+function is the same, so every run must pass both ways:
+
+===========  ===========  ===================================================================
+Bench        Netlist      Result (run F10)
+===========  ===========  ===================================================================
+1.5          1.4 routed   All 12 runs pass, at 800 ps
+1.4          1.5 routed   All 12 runs pass, at 943 ps
+===========  ===========  ===================================================================
+
+The fault target ``sg-cross-fault`` names release 1.5's fifo run as
+one that must fail on release 1.4's netlist, where it passes, and the
+check refused it.
+
+12.3 Release 1.5's RTL against release 1.4's
+--------------------------------------------
+
+``make sg-equiv-rtl`` proves release 1.5's RTL equal to release 1.4's
+after the reset with the job of section 11.3, release 1.4's reference
+as the golden. The proof ended EQUIVALENT (exit 0). The two RTL trees
+are equal file for file, so the proof shows only that the grade's copy
+is release 1.4's. Its fault, ``sg-equiv-rtl-fault``, takes the spare
+entry out of ``res_valid`` in a copy of the 1.5 RTL, and the same job
+ended NOT-EQUIVALENT (exit 1), as it must.
+
+12.4 Sign-off, proofs and own checks
+------------------------------------
+
+The sign-off configuration ``kalonji_occ-sg`` ran the bench on the RTL,
+both netlists and in gate simulation, coverage, mutants and the two
+faults, and gave SIGNOFF PASS in run F10 and with its release bars in
+run R6. The routed netlist was proved equal to the patched RTL in the
+two steps of section 5, each with exit code 0, with the spare cells
+taken out as in section 9; the placement stage made 308 copies of 126
+registers, so the condition on their power-up state holds for this
+proof too.
+
+Every own check of release 1.4 passed on the release 1.5 layout with
+its bounds, the functional checks under the grade's constraints (run
+F10):
+
+==================  =============================================================
+Check               Result on the release 1.5 layout
+==================  =============================================================
+floorplan           Every item passes on the placed layout
+LEF                 Equal byte for byte to release 1.0's
+check-reset-x       No unknown control output after the minimum reset
+check-reset-start   16 runs pass, the 8 RTL runs with the design's assertions on
+check-scan          16 chains, 9,666 flip-flops, FORCE_NORMAL among them, 32
+                    spare flip-flops left out
+check-fanout        9,695 registers (32 spare), worst ``u_hfilter2.h_half_y[2]``
+                    with 32 leaf loads
+check-vt            SLVT is 3.6% and RVT 40.0% of 34,585 cells
+check-clock-slew    Every clock pin within 60 ps in all six corner and mode runs
+                    (50.7 ps at worst, a tree buffer at SS)
+check-views         Every item passes
+hold buffers        1,789 within the bound of 2,200
+clock-levels        Means within -1.3 and +2.2 ps, pairs -13.2 to +16.2 ps at SS
+                    and -9.8 to +14.2 ps at FF, under 88 clock gates
+power-breakdown     14.982 mW in 34,585 standard cells
+==================  =============================================================
+
+The hold-buffer check's fault ran on release 1.5's report too. The
+path-class report (``make sg-path-classes``) fails on a path list with
+an end point that falls into no class and on one cut inside a line
+(``make sg-path-classes-fault``), and the Vt report (``make
+sg-vt-classes``) fails on a power table without one of its SLVT cells
+(``make sg-vt-classes-fault``); both were seen to fail so.

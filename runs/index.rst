@@ -90,6 +90,30 @@ F8     Five releases, clean        6ac0a82       +64.1 /   0       +8.6 /    0  
                                                                                               32,884
 R5     Release bars on 1.4,        6ac0a82       +36.7     0       +6.7 FF   0         0      32,884
        SIGNOFF PASS
+G1a    Release 1.5, release 1.4's  7605ee5       +25.7     0       +7.8 FF   0         0      34,004
+       flow at 800 ps: every goal
+       met (not kept)
+G1b    G1a with registers left     uncommitted   +29.5     0       +6.4 FF   n/a       n/a    34,668
+       LVT: power goal missed
+G1c    G1a with synthesis at high  uncommitted   +10.9     0       +10.1 FF  n/a       n/a    33,041
+       effort: setup goal missed
+G1d    G1a with SLVT barred in     uncommitted   +25.1     0       +9.6 FF   n/a       n/a    34,786
+       synthesis and repair
+G1e    G1a with SLVT barred in     2437264       +25.1     0       +10.0 FF  0         0      34,585
+       synthesis alone: release
+       1.5
+F9     Six releases, clean         fdfdfa8       +64.1 /   0       +8.6 /    0         0      as F10
+       checkout: every verdict as                +38.0 /           +5.3 /
+       in F10; stopped on the                    +36.7 /           +6.7 /
+       path-class report's fault                 +25.1             +10.0 FF
+F10    Six releases, clean         ff72d95       +64.1 /   0       +8.6 /    0         0      34,742 /
+       checkout: PASS, PASS,                     +38.0 /           +5.3 /                     34,782 /
+       OPEN on 1.2's power, PASS,                +36.7 /           +6.7 /                     32,593 /
+       PASS, PASS                                +25.1             +10.0 FF                   32,593 /
+                                                                                              32,884 /
+                                                                                              34,585
+R6     Release bars on 1.5,        ff72d95       +25.1     0       +10.0 FF  0         0      34,585
+       SIGNOFF PASS
 =====  ==========================  ============  ========  ======  ========  ========  =====  ===========
 
 The records are:
@@ -128,6 +152,13 @@ The records are:
 * ``f8-signoff.rst``: run F8, the five releases from a clean checkout.
 * ``r5-release.rst``: the sign-off command's release bars on the
   release 1.4 layout of run F8.
+* ``g1-speed-grade.rst``: release 1.5, the 1.25 GHz grade, with the
+  path classes at 800 ps, runs G1a to G1e, the Vt by path class, the
+  power against release 1.4 and the worst paths.
+* ``f10-signoff.rst``: run F10, the six releases from a clean checkout,
+  and the run F9 that it replaced.
+* ``r6-release.rst``: the sign-off command's release bars on the
+  release 1.5 layout of run F10.
 
 ``signoff.csv`` holds the main figures of the layout of run F2, under
 the name ``kalonji_occ-eco`` those of the release 1.1 layout of run E2,
@@ -136,5 +167,7 @@ and under ``kalonji_occ-lp`` those of the release 1.2 layout at commit
 those of the release 1.3 layout of run E3, and under ``kalonji_occ-dg``
 those of the release 1.4 layout of run D1c with the scan_en drivers
 resized (the layout that run F8 built again with the same figures),
+and under ``kalonji_occ-sg`` those of the release 1.5 layout of run
+G1e (the layout that runs F9 and F10 built again),
 written by the sign-off command, against which later runs are
 compared.

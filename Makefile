@@ -31,6 +31,7 @@ function-ci:
 -include flow/mo.mk
 -include flow/dg.mk
 -include flow/sg.mk
+-include flow/east.mk
 
 # Own checks and reports
 -include scripts/checks.mk

@@ -35,6 +35,15 @@ set tie_master [$db findMaster TIELOx1_ASAP7_75t_L]
 set columns 8
 set rows    4
 
+# The east-facing derivative (FLOORPLAN=east) has its rows in the middle
+# band, the lane channels and the east strip, so its grid of 4 columns
+# and 8 rows spans the whole core.
+set floorplan [expr {[info exists ::env(FLOORPLAN)] ? $::env(FLOORPLAN) : "base"}]
+if {$floorplan eq "east"} {
+    set columns 4
+    set rows    8
+}
+
 # The spare flip-flops are clocked by the free clock and sit on the
 # tree like any register. Their data, scan input and scan enable are
 # tied low, so they hold a constant and start no timed path; their
@@ -63,6 +72,9 @@ foreach inst [$block getInsts] {
     }
 }
 set band_top [expr {$band_top - round(2.16 * $dbu)}]
+if {$floorplan eq "east"} {
+    set band_top [$core yMax]
+}
 
 proc inside_macro {x y} {
     set margin [expr {round(3.0 * $::dbu)}]
@@ -74,6 +86,27 @@ proc inside_macro {x y} {
         }
     }
     return ""
+}
+
+# Lane channel centres and the east end of the SRAM rows
+proc nearest_opening {x} {
+    set openings {}
+    set row_end 0
+    foreach inst $::macros {
+        set name [$inst getName]
+        if {![regexp {u_lane\d} $name]} continue
+        set row_end [expr {max($row_end, [[$inst getBBox] xMax])}]
+        if {[string match *u_sram_even* $name]} {
+            set odd [$::block findInst [string map {u_sram_even u_sram_odd} $name]]
+            lappend openings [expr {([[$inst getBBox] xMax] + [[$odd getBBox] xMin]) / 2}]
+        }
+    }
+    lappend openings [expr {$row_end + round(4.0 * $::dbu)}]
+    set best [lindex $openings 0]
+    foreach opening $openings {
+        if {abs($opening - $x) < abs($best - $x)} { set best $opening }
+    }
+    return $best
 }
 
 # ------------------------------------------------------------------
@@ -93,8 +126,12 @@ for {set row 0} {$row < $rows} {incr row} {
         set y [expr {round([$core yMin] + ($row + 0.5) * $height / $rows)}]
 
         # A grid point on the vector SRAM moves to the nearer side of it.
+        # In the derivative, one on a window SRAM moves to the nearest
+        # lane channel or east of the SRAM rows.
         set macro [inside_macro $x $y]
-        if {$macro ne ""} {
+        if {$macro ne "" && $floorplan eq "east" && [regexp {u_lane\d} [$macro getName]]} {
+            set x [nearest_opening $x]
+        } elseif {$macro ne ""} {
             set box [$macro getBBox]
             set margin [expr {round(4.0 * $dbu)}]
             set x [expr {$x - [$box xMin] < [$box xMax] - $x ? [$box xMin] - $margin : [$box xMax] + $margin}]

@@ -4,12 +4,15 @@
 # ==================================================================
 
 import argparse
+import os
 import re
 import sys
 
 CORNERS = ("ss", "tt", "ff")
 SIGNAL_LAYERS = {f"M{n}" for n in range(1, 8)}
 STREAM_LAYER = "M5"
+EAST_STREAM_LAYER = "M4"
+FLOORPLANS = ("base", "east")
 SUPPLY_LAYER = "M9"
 SUPPLY_SPAN = 0.95
 ASYNCHRONOUS = {"clk", "rst_n", "scan_en"}
@@ -175,7 +178,7 @@ def side_pins():
     return names
 
 
-def check_lef(verdict, lef_path, def_path, bits):
+def check_lef(verdict, lef_path, def_path, bits, floorplan="base"):
     lef = read_lef(lef_path)
     width, height = lef["size"]
     die_width, die_height, grain = die_size(def_path)
@@ -200,26 +203,36 @@ def check_lef(verdict, lef_path, def_path, bits):
     verdict.check(not shapeless and not outside, f"every pin has shapes inside the macro {sample(shapeless + outside)}")
     verdict.check(not high, f"signal pins on M1 to M7 only {sample(high)}")
 
+    # The east-facing outline has its stream pins on the east edge on M4,
+    # south to north, and the clock, reset and scan pins on the west edge.
+    east = floorplan == "east"
+    stream_layer = EAST_STREAM_LAYER if east else STREAM_LAYER
     misplaced = []
     out_of_order = []
     previous = None
     order = stream_order()
     for name in order:
         shapes = signal.get(name, {}).get("shapes", [])
-        if not shapes or any(layer != STREAM_LAYER or y0 != 0 for layer, _, y0, _, _ in shapes):
+        if east:
+            on_edge = all(layer == stream_layer and x1 == width for layer, _, _, x1, _ in shapes)
+        else:
+            on_edge = all(layer == stream_layer and y0 == 0 for layer, _, y0, _, _ in shapes)
+        if not shapes or not on_edge:
             misplaced.append(name)
             continue
-        west = min(x0 for _, x0, _, _, _ in shapes)
-        if previous is not None and west <= previous:
+        start = min(shape[2] if east else shape[1] for shape in shapes)
+        if previous is not None and start <= previous:
             out_of_order.append(name)
-        previous = west
-    verdict.check(not misplaced, f"{len(order)} stream pins on the south edge on {STREAM_LAYER} {sample(misplaced)}")
-    verdict.check(not out_of_order, f"stream pins west to east in order {sample(out_of_order)}")
+        previous = start
+    edge, direction = ("east", "south to north") if east else ("south", "west to east")
+    verdict.check(not misplaced, f"{len(order)} stream pins on the {edge} edge on {stream_layer} {sample(misplaced)}")
+    verdict.check(not out_of_order, f"stream pins {direction} in order {sample(out_of_order)}")
 
     off_side = [name for name in side_pins()
                 if not signal.get(name, {}).get("shapes")
-                or not all(x0 == 0 or x1 == width for _, x0, _, x1, _ in signal[name]["shapes"])]
-    verdict.check(not off_side, f"clock, reset and scan pins on the west or east edge {sample(off_side)}")
+                or not all(x0 == 0 or (x1 == width and not east) for _, x0, _, x1, _ in signal[name]["shapes"])]
+    sides = "west" if east else "west or east"
+    verdict.check(not off_side, f"clock, reset and scan pins on the {sides} edge {sample(off_side)}")
 
     for name, use in (("VDD", "POWER"), ("VSS", "GROUND")):
         pin = pins.get(name)
@@ -478,11 +491,14 @@ def check_timing(verdict, corner, block_path, top_path):
 
 def judge(arguments):
     verdict = Verdict()
+    floorplan = os.environ.get("FLOORPLAN") or "base"
+    if floorplan not in FLOORPLANS:
+        raise Failure(f"no pin rules for floorplan {floorplan} ({' or '.join(FLOORPLANS)})")
     ports = rtl_ports(arguments.rtl)
     bits = port_bits(ports)
 
     print("LEF abstract")
-    check_lef(verdict, arguments.lef, arguments.layout, bits)
+    check_lef(verdict, arguments.lef, arguments.layout, bits, floorplan)
 
     print("Liberty models")
     delays = {}

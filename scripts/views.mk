@@ -75,11 +75,20 @@ drop_hold_arc = awk '/^    pin\("vec_valid"\) \{/ { inside = 1 } \
 	inside && /^    \}$$/ { inside = 0 } \
 	{ print }'
 
-# vec_valid moves 2 um north of the south edge in a copy of the LEF.
+# vec_valid moves 2 um off its edge in a copy of the LEF: north of the
+# south edge, or on the east-facing outline (FLOORPLAN=east) west of the
+# east edge.
+ifeq ($(FLOORPLAN),east)
+move_pin = awk '/^  PIN vec_valid$$/ { pin = 1 } /^  END vec_valid$$/ { pin = 0 } \
+	pin && $$1 == "RECT" { $$0 = sprintf("        RECT  %.3f %s %.3f %s ;", $$2 - 2, $$3, $$4 - 2, $$5) } \
+	{ print }'
+else
+move_pin = sed '/^  PIN vec_valid$$/,/^  END vec_valid$$/ s/^\( *RECT  *[0-9.]*\) 0 \([0-9.]*\) 0\.084 ;/\1 2 \2 2.084 ;/'
+endif
+
 check-views-fault: $(VIEWS_BLOCK)
 	@rm -rf $(PIN_FAULT) $(ARC_FAULT) && mkdir -p $(PIN_FAULT) $(ARC_FAULT)
-	@sed '/^  PIN vec_valid$$/,/^  END vec_valid$$/ s/^\( *RECT  *[0-9.]*\) 0 \([0-9.]*\) 0\.084 ;/\1 2 \2 2.084 ;/' \
-	  $(VIEWS_DIR)/$(TOP).lef > $(PIN_FAULT)/$(TOP).lef
+	@$(move_pin) $(VIEWS_DIR)/$(TOP).lef > $(PIN_FAULT)/$(TOP).lef
 	@! cmp -s $(VIEWS_DIR)/$(TOP).lef $(PIN_FAULT)/$(TOP).lef || { echo "check-views-fault: pin not moved"; exit 1; }
 	@$(call views_run,$(PIN_FAULT)/$(TOP).lef,$(VIEWS_DIR)/$(TOP),$(PIN_FAULT)); \
 	$(call check_caught,check-views,$(PIN_FAULT)/check.log)

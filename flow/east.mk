@@ -48,13 +48,13 @@ east_route_inputs     := $(EAST_BUILD)/cts/cts.odb $(EAST_POWER)
 # Sources, those of release 1.4
 # ------------------------------------------------------------------
 
-$(EAST_ROOT)/src.sha: $(DG_ROOT)/src.sha FORCE
+$(EAST_ROOT)/src.sha: $(DG_ROOT)/src.sha flow/east.mk FORCE
 	$(content_stamp)
 
 $(EAST_SRC)/design.json: $(EAST_ROOT)/src.sha $(DG_SRC)/design.json
 	rm -rf $(EAST_SRC) && mkdir -p $(EAST_SRC)
 	cp -r $(DG_SRC)/rtl $(DG_SRC)/model $(DG_SRC)/tb $(DG_SRC)/tests $(DG_SRC)/design.json $(EAST_SRC)/
-	sed -i 's|"build/dg/src/|"build/east/src/|' $(EAST_SRC)/design.json
+	sed -i 's|build/dg/src/|build/east/src/|g' $(EAST_SRC)/design.json
 	! grep -q 'build/dg/' $(EAST_SRC)/design.json
 
 east-src: $(EAST_SRC)/design.json
@@ -156,3 +156,194 @@ east-placed-picture: $(EAST_BUILD)/place/place.def
 east-picture: $(EAST_BUILD)/final/final.def
 	PICTURE_DEF=$(EAST_BUILD)/final/final.def PICTURE_OUT=doc/layout_east.png QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init flow/layout_picture.tcl
+
+# ------------------------------------------------------------------
+# Middle band
+# ------------------------------------------------------------------
+
+# The band carries the filters of all four lanes and the three SADs,
+# 2,483 um2 at synthesis (make east-unit-areas), about 2,730 um2 once
+# placed with 10% growth: 44% of the band's 6,176 um2 over its full
+# width. The bound leaves room for the glue logic that the placer adds.
+EAST_BAND_BOUND := 50
+
+.PHONY: east-unit-areas east-band-density east-band-density-fault
+
+east-unit-areas: $(EAST_BUILD)/synth/synth.v
+	@mkdir -p $(EAST_ROOT)/reports
+	@$(PYTHON) scripts/unit_areas.py $(EAST_BUILD)/synth/synth.v --lef-dir $(PLATFORM_DIR)/lef \
+	  > $(EAST_ROOT)/reports/unit_areas.txt; status=$$?; cat $(EAST_ROOT)/reports/unit_areas.txt; exit $$status
+
+# At global placement, after placement and at global route
+east-band-density:
+	@mkdir -p $(EAST_ROOT)/reports
+	@for stage in global/global place/place route/route; do \
+	  $(PYTHON) scripts/band_density.py $(EAST_BUILD)/$$stage.def --lef-dir $(PLATFORM_DIR)/lef \
+	    --bound $(EAST_BAND_BOUND) || exit 1; \
+	done > $(EAST_ROOT)/reports/band_density.txt; status=$$?; cat $(EAST_ROOT)/reports/band_density.txt; exit $$status
+
+# A bound below the placed density must fail.
+east-band-density-fault:
+	@if $(PYTHON) scripts/band_density.py $(EAST_BUILD)/place/place.def --lef-dir $(PLATFORM_DIR)/lef \
+	  --bound 20 > $(EAST_ROOT)/reports/band_density_fault.txt 2>&1; then \
+	  echo "east-band-density-fault: the report passed a band over its bound"; exit 1; \
+	elif grep '^band-density: FAIL, [0-9.]*% against a bound of 20.0%' $(EAST_ROOT)/reports/band_density_fault.txt; then \
+	  echo "east-band-density-fault: the report failed on the bad input, as it must"; \
+	else \
+	  cat $(EAST_ROOT)/reports/band_density_fault.txt; echo "east-band-density-fault: the report did not fail as expected"; exit 1; \
+	fi
+
+# ------------------------------------------------------------------
+# Fill skid-buffer class
+# ------------------------------------------------------------------
+
+# Hold of the gather paths at SS and FF on the sign-off parasitics, and
+# the hold buffers of the skid-buffer class counted as one
+east_gather = PLATFORM_DIR=$(PLATFORM_DIR) REPORT_DEF=$(EAST_BUILD)/final/final.def \
+	REPORT_SPEF=$(EAST_SIGNOFF)/parasitics/$(1).spef REPORT_CORNER=$(1) \
+	REPORT_OUT=$(EAST_ROOT)/paths/gather_$(1).txt REPORT_WORK=$(EAST_ROOT)/paths/liberty_$(1) \
+	timeout 1200 openroad -no_init -no_splash -exit -threads 4 scripts/gather_paths.tcl > $(EAST_ROOT)/paths/gather_$(1).log 2>&1 \
+	|| { tail -3 $(EAST_ROOT)/paths/gather_$(1).log; echo "east-skid-class: FAIL on the gather paths at $(1)"; exit 1; }
+
+.PHONY: east-skid-class east-skid-class-fault
+
+east-skid-class:
+	@rm -rf $(EAST_ROOT)/paths && mkdir -p $(EAST_ROOT)/paths $(EAST_ROOT)/reports
+	@$(call east_gather,SS)
+	@$(call east_gather,FF)
+	@tail -n +5 $(EAST_ROOT)/paths/gather_FF.txt
+	@$(PYTHON) scripts/skid_class.py $(EAST_ROOT)/reports/hold_buffers_list.txt $(EAST_ROOT)/paths/gather_FF.txt \
+	  > $(EAST_ROOT)/reports/skid_class.txt; status=$$?; cat $(EAST_ROOT)/reports/skid_class.txt; exit $$status
+
+# The class read from the SS report must fail.
+east-skid-class-fault:
+	@if $(PYTHON) scripts/skid_class.py $(EAST_ROOT)/reports/hold_buffers_list.txt $(EAST_ROOT)/paths/gather_SS.txt \
+	  > $(EAST_ROOT)/reports/skid_class_fault.txt 2>&1; then \
+	  echo "east-skid-class-fault: the report passed hold paths at SS"; exit 1; \
+	elif grep '^skid-class: FAIL, .* is not a report at FF' $(EAST_ROOT)/reports/skid_class_fault.txt; then \
+	  echo "east-skid-class-fault: the report failed on the bad input, as it must"; \
+	else \
+	  cat $(EAST_ROOT)/reports/skid_class_fault.txt; echo "east-skid-class-fault: the report did not fail as expected"; exit 1; \
+	fi
+
+# ------------------------------------------------------------------
+# Own checks on the release 1.6 layout
+# ------------------------------------------------------------------
+
+.PHONY: east-checks east-reports east-rtl-tree east-rtl-tree-fault east-check-lef east-check-lef-fault east-lef east-after-1.0
+
+east-checks: east-src
+	$(MAKE) east-check-floorplan east-check-floorplan-fault
+	$(EAST_MAKE) check-reset-x
+	$(EAST_MAKE) check-reset-start
+	$(EAST_MAKE) check-scan
+	$(EAST_MAKE) check-fanout
+	$(EAST_MAKE) check-vt
+	$(EAST_MAKE) check-clock-slew
+	$(EAST_MAKE) check-views check-views-fault
+	$(EAST_MAKE) reports
+	$(EAST_MAKE) check-hold-buffers
+	$(EAST_MAKE) clock-levels power-breakdown
+	$(MAKE) east-unit-areas east-band-density east-band-density-fault
+	$(MAKE) east-skid-class east-skid-class-fault east-skid-arrivals east-skid-arrivals-fault
+
+east-reports:
+	$(EAST_MAKE) reports
+
+# The derivative's RTL is release 1.4's: the two trees must be equal
+# file for file, and a changed copy must differ.
+east-rtl-tree: east-src
+	@diff -r $(DG_SRC)/rtl $(EAST_SRC)/rtl && echo "east-rtl-tree: PASS, release 1.6's RTL equals release 1.4's file for file"
+
+east-rtl-tree-fault: east-src
+	@rm -rf $(EAST_ROOT)/checks/rtl_fault && mkdir -p $(EAST_ROOT)/checks/rtl_fault
+	@cp -r $(EAST_SRC)/rtl $(EAST_ROOT)/checks/rtl_fault/
+	@sed -i 's/| spare_valid | result_valid;/| result_valid;/' $(EAST_ROOT)/checks/rtl_fault/rtl/occ_res_out.sv
+	@if diff -r -q $(DG_SRC)/rtl $(EAST_ROOT)/checks/rtl_fault/rtl; then \
+	  echo "east-rtl-tree-fault: the comparison passed a changed tree"; exit 1; \
+	else \
+	  echo "east-rtl-tree-fault: the comparison failed on the changed tree, as it must"; \
+	fi
+
+# The derivative has an abstract of its own. The committed copy carries
+# a comment header and must equal the built one below it.
+EAST_LEF := views/$(TOP)_east.lef
+
+east-lef: $(EAST_BUILD)/views/$(TOP)_ss.lib
+	@mkdir -p $(dir $(EAST_LEF))
+	@{ echo "# $(notdir $(EAST_LEF))   Abstract of release 1.6, the east-facing layout"; \
+	   echo "# Generated by make east-lef from the routed layout's views; not edited by hand"; \
+	   cat $(EAST_BUILD)/views/$(TOP).lef; } > $(EAST_LEF)
+
+east_lef_body = grep -v '^\# ' $(1) | cmp -s - $(2)
+
+east-check-lef:
+	@test -f $(EAST_LEF) || { echo "east-check-lef: FAIL, no committed abstract at $(EAST_LEF)"; exit 1; }
+	@$(call east_lef_body,$(EAST_LEF),$(EAST_BUILD)/views/$(TOP).lef) \
+	  && echo "east-check-lef: PASS, the committed abstract equals the built one" \
+	  || { echo "east-check-lef: FAIL, $(EAST_LEF) differs from $(EAST_BUILD)/views/$(TOP).lef"; exit 1; }
+	@! cmp -s $(FLOW_BUILD)/views/$(TOP).lef $(EAST_BUILD)/views/$(TOP).lef \
+	  && echo "east-check-lef: PASS, the abstract differs from release 1.0's, which keeps its own" \
+	  || { echo "east-check-lef: FAIL, the derivative's abstract equals release 1.0's"; exit 1; }
+
+east-check-lef-fault:
+	@rm -rf $(EAST_ROOT)/checks/lef_fault && mkdir -p $(EAST_ROOT)/checks/lef_fault
+	@sed '0,/^  PIN res_valid$$/s//  PIN res_valyd/' $(EAST_LEF) > $(EAST_ROOT)/checks/lef_fault/$(TOP)_east.lef
+	@if $(call east_lef_body,$(EAST_ROOT)/checks/lef_fault/$(TOP)_east.lef,$(EAST_BUILD)/views/$(TOP).lef); then \
+	  echo "east-check-lef-fault: the comparison passed a changed abstract"; exit 1; \
+	else \
+	  echo "east-check-lef-fault: the comparison failed on the changed abstract, as it must"; \
+	fi
+
+# Checks that read the other chains' results: release 1.0's LEF and
+# hold-buffer report, and release 1.4's sources
+east-after-1.0:
+	$(MAKE) east-check-lef east-check-lef-fault
+	$(EAST_MAKE) check-hold-buffers-fault BASELINE_REPORTS=$(BUILD)/reports
+	$(MAKE) east-rtl-tree east-rtl-tree-fault
+
+east-all: east-signoff
+	$(MAKE) east-equiv-routed
+	$(MAKE) east-checks
+
+# CI: the function, and the flow through placement with the floorplan
+# check, its faults and the band density
+east-ci: east-place
+	$(MAKE) east-check-floorplan east-check-floorplan-fault
+	$(MAKE) east-unit-areas
+	@for stage in global/global place/place; do \
+	  $(PYTHON) scripts/band_density.py $(EAST_BUILD)/$$stage.def --lef-dir $(PLATFORM_DIR)/lef --bound $(EAST_BAND_BOUND) || exit 1; \
+	done
+	$(MAKE) east-band-density-fault
+
+# ------------------------------------------------------------------
+# Landing entry's clock
+# ------------------------------------------------------------------
+
+# Mean clock arrival at FF of the landing and older entries on the
+# sign-off parasitics. The landing entry may clock at most 13 ps ahead
+# of the older entry, whose hold from the landing entry pays for it.
+EAST_LEAD_BOUND := 13
+
+east_arrivals = PLATFORM_DIR=$(PLATFORM_DIR) REPORT_DEF=$(EAST_BUILD)/final/final.def \
+	REPORT_SPEF=$(EAST_SIGNOFF)/parasitics/FF.spef REPORT_CORNER=FF REPORT_OUT=$(1) LEAD_BOUND_PS=$(2) \
+	timeout 1200 openroad -no_init -no_splash -exit -threads 4 scripts/skid_arrivals.tcl
+
+.PHONY: east-skid-arrivals east-skid-arrivals-fault
+
+east-skid-arrivals:
+	@mkdir -p $(EAST_ROOT)/reports
+	@$(call east_arrivals,$(EAST_ROOT)/reports/skid_arrivals.txt,$(EAST_LEAD_BOUND)) > $(EAST_ROOT)/reports/skid_arrivals.log 2>&1; \
+	status=$$?; cat $(EAST_ROOT)/reports/skid_arrivals.txt 2>/dev/null; grep '^skid-arrivals:' $(EAST_ROOT)/reports/skid_arrivals.log \
+	  || { tail -3 $(EAST_ROOT)/reports/skid_arrivals.log; echo "east-skid-arrivals: FAIL, no verdict"; exit 1; }; exit $$status
+
+# A bound below the measured lead must fail.
+east-skid-arrivals-fault:
+	@mkdir -p $(EAST_ROOT)/reports
+	@if $(call east_arrivals,$(EAST_ROOT)/reports/skid_arrivals_fault.txt,-40) > $(EAST_ROOT)/reports/skid_arrivals_fault.log 2>&1; then \
+	  echo "east-skid-arrivals-fault: the report passed a lead over its bound"; exit 1; \
+	elif grep '^skid-arrivals: FAIL, the landing entry clocks' $(EAST_ROOT)/reports/skid_arrivals_fault.log; then \
+	  echo "east-skid-arrivals-fault: the report failed on the bad input, as it must"; \
+	else \
+	  tail -3 $(EAST_ROOT)/reports/skid_arrivals_fault.log; echo "east-skid-arrivals-fault: the report did not fail as expected"; exit 1; \
+	fi

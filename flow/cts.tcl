@@ -297,6 +297,10 @@ set ::clock_tree_built 1
 read_constraints $func_sdc
 estimate_parasitics -placement
 
+if {[info exists ::env(FLOORPLAN)] && $::env(FLOORPLAN) eq "east"} {
+    source flow/east_clock.tcl
+}
+
 # Hold is repaired 10 ps past the limit, since sign-off's extraction
 # read about 9 ps less hold slack than the placement estimate. The SRAM
 # inputs (50 ps of hold), the scan inputs and the port inputs need it.

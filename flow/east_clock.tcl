@@ -14,7 +14,7 @@
 proc gate_of {pattern} {
     set gates {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {![regexp $pattern [$inst getName]]} continue
+        if {![regexp $pattern [string map {\\ {}} [$inst getName]]]} continue
         set net [[$inst findITerm CLK] getNet]
         while 1 {
             set driver ""
@@ -35,7 +35,8 @@ proc gate_of {pattern} {
 proc mean_arrival {pattern} {
     set sum 0.0
     set count 0
-    foreach cell [get_cells -quiet $pattern] {
+    foreach cell [get_cells -quiet u_fill_in.*] {
+        if {![regexp $pattern [get_full_name $cell]]} continue
         foreach pin [get_pins -of_objects $cell] {
             if {[get_property $pin lib_pin_name] ne "CLK"} continue
             set vertex [lindex [$pin vertices] 0]
@@ -50,9 +51,9 @@ proc mean_arrival {pattern} {
     expr {$sum / $count}
 }
 
-set landing_registers {u_fill_in.land[*}
-set older_registers   {u_fill_in.older[*}
-set landing_gates [gate_of {^u_fill_in\.land\[}]
+set landing_registers {^u_fill_in\.land\[}
+set older_registers   {^u_fill_in\.older\[}
+set landing_gates [gate_of $landing_registers]
 if {[llength $landing_gates] != 1} {
     error "east_clock: the landing entry is behind [llength $landing_gates] clock gates, not one"
 }

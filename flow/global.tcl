@@ -9,7 +9,11 @@ load_stage scan
 set_wire_rc -clock -layer M5
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-global_placement -timing_driven -routability_driven -density 0.62 -random_seed 1
+# PLACE_DENSITY and PLACE_OPTIONS give a layout of its own another
+# target density and further placer options.
+set density [expr {[info exists ::env(PLACE_DENSITY)] ? $::env(PLACE_DENSITY) : 0.62}]
+set options [expr {[info exists ::env(PLACE_OPTIONS)] ? $::env(PLACE_OPTIONS) : {}}]
+global_placement -timing_driven -routability_driven -density $density -random_seed 1 {*}$options
 
 estimate_parasitics -placement
 report_worst_slack -max

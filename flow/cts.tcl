@@ -58,7 +58,9 @@ foreach inst [$block getInsts] {
 
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
                    BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx24_ASAP7_75t_L
+# CTS_OPTIONS gives a layout of its own further options for the tree.
+set tree_options [expr {[info exists ::env(CTS_OPTIONS)] ? $::env(CTS_OPTIONS) : {}}]
+clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx24_ASAP7_75t_L {*}$tree_options
 
 file mkdir $build_dir/cts
 report_cts -out_file $build_dir/cts/tree.txt

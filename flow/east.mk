@@ -14,8 +14,14 @@ EAST_CONFIG    := signoff/$(TOP)_east.toml
 EAST_SIGNOFF   := $(EAST_ROOT)/signoff/$(TOP)
 EAST_POWER     := $(DG_POWER)
 EAST_CORE_SIZE := 150.930 211.140
+# Placement packs the logic to 90% where it gathers, which took the
+# routed wire from 281 to 271 mm, and leaf clusters of up to 32
+# registers within 80 um keep the clock tree to release 1.4's size on
+# that denser placement (run record H1, runs H1c and H1d).
+EAST_PLACE     := PLACE_DENSITY=0.90
+EAST_TREE      := CTS_OPTIONS="-sink_clustering_size 32 -sink_clustering_max_diameter 80"
 EAST_ENV       := FLOW_BUILD=$(EAST_BUILD) FLOW_VARIANT=lp POWER_TEST_VCD=$(EAST_POWER) SCAN_EN_DRIVERS=1 \
-                  FLOORPLAN=east CORE_SIZE="$(EAST_CORE_SIZE)"
+                  FLOORPLAN=east CORE_SIZE="$(EAST_CORE_SIZE)" $(EAST_PLACE) $(EAST_TREE)
 
 EAST_RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(EAST_SRC)/design.json"))["files"]))')
 

@@ -167,6 +167,47 @@ if {$variant ne "lp"} {
     }
     repair_timing -setup -setup_margin $recovery_margin -skip_remap
     repair_timing -hold -hold_margin 10 -max_buffer_percent 40
+
+    # Vt recovery (VT_RECOVERY=1): repair leaves SLVT on paths whose
+    # slack came back later in the stage. Each SLVT cell, the richest
+    # first, goes back to its LVT twin, which has the same footprint,
+    # while every path through it keeps twice the margin. Slower cells
+    # only add to hold.
+    if {[info exists ::env(VT_RECOVERY)] && $::env(VT_RECOVERY) eq "1"} {
+        proc cell_slack {inst} {
+            set slack 1e9
+            foreach iterm [$inst getITerms] {
+                if {[[$iterm getMTerm] getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL"} continue
+                set value [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_max]
+                if {$value ne "" && $value ne "INF"} {
+                    set slack [expr {min($slack, $value)}]
+                }
+            }
+            return $slack
+        }
+        set vt_limit [expr {2 * $recovery_margin}]
+        set candidates {}
+        foreach inst [[ord::get_db_block] getInsts] {
+            set master [[$inst getMaster] getName]
+            if {![string match *_ASAP7_75t_SL $master] || [$inst isDoNotTouch]} continue
+            set twin [[ord::get_db] findMaster [string map {_75t_SL _75t_L} $master]]
+            if {$twin eq "NULL"} continue
+            lappend candidates [list $inst $twin [cell_slack $inst]]
+        }
+        set recovered 0
+        foreach entry [lsort -real -decreasing -index 2 $candidates] {
+            lassign $entry inst twin slack
+            if {$slack < $vt_limit} break
+            set master [$inst getMaster]
+            $inst swapMaster $twin
+            if {[cell_slack $inst] < $vt_limit} {
+                $inst swapMaster $master
+            } else {
+                incr recovered
+            }
+        }
+        puts "route: $recovered of [llength $candidates] SLVT cells back to LVT"
+    }
     foreach inst $port_drivers {
         $inst setDoNotTouch 0
     }

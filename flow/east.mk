@@ -20,8 +20,11 @@ EAST_CORE_SIZE := 150.930 211.140
 # that denser placement (run record H1, runs H1c and H1d).
 EAST_PLACE     := PLACE_DENSITY=0.90
 EAST_TREE      := CTS_OPTIONS="-sink_clustering_size 32 -sink_clustering_max_diameter 80"
+
+# The route stage's Vt recovery took 370 of 899 SLVT cells back to LVT
+# for 14 uW and 0.03 ps of setup (run H1e).
 EAST_ENV       := FLOW_BUILD=$(EAST_BUILD) FLOW_VARIANT=lp POWER_TEST_VCD=$(EAST_POWER) SCAN_EN_DRIVERS=1 \
-                  FLOORPLAN=east CORE_SIZE="$(EAST_CORE_SIZE)" $(EAST_PLACE) $(EAST_TREE)
+                  FLOORPLAN=east CORE_SIZE="$(EAST_CORE_SIZE)" $(EAST_PLACE) $(EAST_TREE) VT_RECOVERY=1
 
 EAST_RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(EAST_SRC)/design.json"))["files"]))')
 

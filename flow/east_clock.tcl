@@ -4,13 +4,12 @@
 
 # Sourced by the clock tree stage of the east-facing layout, once the
 # SRAM clocks are hung and before repair. The landing entry's clock gate
-# drives its subtree of 267 registers. An earlier edge there shortens
-# the hold that the fill ports need, and the older entry, which the
-# landing entry feeds, pays for it in hold. The gate is tried in three
-# sizes, fed from its own net or from the one above it, and the setting
-# with the most lead over the older entry within the bound is kept. The
-# bound is 13 ps at FF, 21 ps at SS, where the tree's buffers are 1.6
-# times slower; the sign-off parasitics at FF judge it again.
+# drives its subtree of 267 registers through four buffer levels. A
+# stronger gate brings that subtree's edge forward, which shortens the
+# hold that the fill ports need, and it stays within a single cell
+# swap: the older entry, which the landing entry feeds, keeps its edge.
+# At most 13 ps of lead at FF is allowed (about 20 ps at SS, where the
+# tree's delays are about 1.5 times longer).
 
 proc gate_of {pattern} {
     set gates {}
@@ -60,47 +59,25 @@ if {[llength $landing_gates] != 1} {
 }
 set landing_gate [lindex $landing_gates 0]
 
-proc driver_of {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
-    }
-    return ""
-}
+estimate_parasitics -placement
+report_worst_slack -min
+set before_landing [mean_arrival $landing_registers]
+set before_older   [mean_arrival $older_registers]
 
-proc lead {} {
-    estimate_parasitics -placement
-    report_worst_slack -min
-    expr {[mean_arrival $::older_registers] - [mean_arrival $::landing_registers]}
-}
+set stronger ICGx2_ASAP7_75t_L
+set weaker [[$landing_gate getMaster] getName]
+replace_cell [$landing_gate getName] $stronger
+estimate_parasitics -placement
+report_worst_slack -min
+set landing [mean_arrival $landing_registers]
+set older   [mean_arrival $older_registers]
 
-set clock_pin [$landing_gate findITerm CLK]
-set own_feed  [$clock_pin getNet]
-set above     [driver_of $own_feed]
-set feeds     [list $own_feed]
-if {$above ne "" && [string match BUF* [[$above getMaster] getName]]} {
-    lappend feeds [[$above findITerm A] getNet]
+set lead_bound_ss 20.0
+if {$older - $landing > $lead_bound_ss} {
+    replace_cell [$landing_gate getName] $weaker
+    puts [format "east_clock: %s kept, since %s would clock the landing entry %.1f ps ahead of the older entry at SS" \
+        $weaker $stronger [expr {$older - $landing}]]
+} else {
+    puts [format "east_clock: landing gate %s -> %s, landing entry %.1f -> %.1f ps, older entry %.1f -> %.1f ps at SS" \
+        $weaker $stronger $before_landing $landing $before_older $older]
 }
-set sizes       {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L}
-set first_size  [[$landing_gate getMaster] getName]
-set lead_bound_ss 21.0
-
-set before [lead]
-set best [list $own_feed $first_size $before]
-foreach feed $feeds {
-    $clock_pin disconnect
-    $clock_pin connect $feed
-    foreach size $sizes {
-        replace_cell [$landing_gate getName] $size
-        set value [lead]
-        puts [format "east_clock: feed %s, %s: landing entry %.1f ps ahead of the older entry at SS" [$feed getName] $size $value]
-        if {$value <= $lead_bound_ss && $value > [lindex $best 2]} {
-            set best [list $feed $size $value]
-        }
-    }
-}
-lassign $best feed size value
-$clock_pin disconnect
-$clock_pin connect $feed
-replace_cell [$landing_gate getName] $size
-puts [format "east_clock: landing gate %s on %s, %.1f -> %.1f ps ahead of the older entry at SS (at most %.1f)" \
-    $size [$feed getName] $before [lead] $lead_bound_ss]

@@ -36,6 +36,25 @@ kalonji_occ-dg,setup_slack_ns,0.036708
 kalonji_occ-dg,synth_cells,28356
 kalonji_occ-dg,timed_endpoints,41605
 kalonji_occ-dg,wire_length_um,259440
+kalonji_occ-east,bench_block_cycles,64
+kalonji_occ-east,bench_latency_max_cycles,13
+kalonji_occ-east,bench_latency_min_cycles,13
+kalonji_occ-east,blocks_per_us,16.5695
+kalonji_occ-east,cell_area_um2,5706.87
+kalonji_occ-east,cell_power_mw,12.3117
+kalonji_occ-east,core_area_um2,31867.4
+kalonji_occ-east,die_area_um2,33450.2
+kalonji_occ-east,excepted_endpoints,4
+kalonji_occ-east,exceptions,6
+kalonji_occ-east,hold_slack_ns,0.010801
+kalonji_occ-east,latency_spread_cycles,0
+kalonji_occ-east,max_delays_ns,10.943
+kalonji_occ-east,period_ns,0.943
+kalonji_occ-east,power_mw,69.4118
+kalonji_occ-east,setup_slack_ns,0.035867
+kalonji_occ-east,synth_cells,28356
+kalonji_occ-east,timed_endpoints,41605
+kalonji_occ-east,wire_length_um,270935
 kalonji_occ-eco,bench_block_cycles,64
 kalonji_occ-eco,bench_latency_max_cycles,13
 kalonji_occ-eco,bench_latency_min_cycles,13

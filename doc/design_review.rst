@@ -113,3 +113,42 @@ S5    medium    A pending row that matches every item of    The locked pending l
                 without a lock failure.                     goal, and the proof's condition on
                                                             register copies.
 ====  ========  ==========================================  ==========================================  ===============================
+
+The plan of release 1.6, release 1.4's function on an outline turned
+for an east-facing slot, was read against its budgets with cases
+worked from the records of releases 1.0 to 1.5. The table gives each
+finding with the fix taken into the derivative's plan, limits and
+targets, and the check or run of release 1.6 that covers it.
+
+====  ========  ==========================================  ==========================================  ===============================
+ID    Severity  Failing case                                Fix or reason for none                      Covered by
+====  ========  ==========================================  ==========================================  ===============================
+T1    high      The SRAM halos leave 150 rows (40.5 um) in  The band is planned over its full width     ``make east-band-density`` at
+                the middle band, about 3,850 um2 beside     (6,176 um2, 44%), with the filters of       global placement, placement
+                the SRAM pairs. The four lanes' filters     lanes 1 and 2 and the centre SAD east of    and global route against a
+                and three SADs need about 2,690 um2 once    the pairs, and the band's density is        bound of 50% (run H1); the
+                placed, 70% against a placement density     bounded from the synthesized units placed   congestion report of global
+                of 62%, so the spill would push lanes 1     there (plan, section 14.3).                 route
+                and 2 and the centre SAD into the east
+                strip.
+T2    medium    With every lower edge on a multiple of      The snap rule by orientation: R0 and MY on  The floorplan stage and ``make
+                0.048 um, an MX south-row SRAM puts         a multiple of 0.048 um, MX and R180 on      east-check-floorplan`` (every
+                rd_out[0] at 86.100 um, between two M4      0.024 um plus a multiple of 0.048 um.       SRAM signal pin on an M4 track,
+                tracks: all 1,068 signal pins of the south                                              and its fault with a south-row
+                row half a pitch off.                                                                   SRAM 0.024 um off); router
+                                                                                                        markers at detailed route
+T3    medium    Moving the landing entry's clock to the     The landing entry clocks at most 13 ps      ``make east-skid-arrivals``
+                mean takes 23 ps off its launch and sends   ahead of the older entry at FF, and the     (lead at FF on the sign-off
+                the landing-to-older-entry hold to -4.2 ps  move is judged on the whole skid-buffer     parasitics) and ``make
+                on all 267 older-entry inputs: the delay    class at FF with its hold buffers counted   east-skid-class``, before and
+                cells move inside the skid buffer instead   as one class.                               after (run H1)
+                of going away.
+T4    low       35 clock, reset and scan pins at 1.92 um    The 35 pins lie on the west edge in the     ``make east-check-floorplan``
+                span 65.3 um against 40.5 um of middle      middle band at 1.056 um (35.9 um in all).   (side, band and pitch); router
+                band, so six pins at each end would face                                                markers
+                SRAMs that stand against that edge.
+T5    low       A throughput goal on the steady rate alone  The derivative's locked goal is at least    Sign-off goal ``blocks_per_us``
+                passes a 67-cycle block, which needs        16.038 M blocks/s in steady state.          of ``kalonji_occ-east``
+                8,942,400 cycles a frame against the                                                    (16.569, run H1)
+                8,837,044 of 120 Hz.
+====  ========  ==========================================  ==========================================  ===============================

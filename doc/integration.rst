@@ -690,3 +690,162 @@ only while the beats rotate over the four windows (Kalonji-OCC
 interface, section 3), so the frame cache must keep that order through
 each block row. A stall of the fill stream or of the result stream
 comes out of the 1.46% that is left.
+
+15 Release 1.6: east-facing derivative
+======================================
+
+Release 1.6 is release 1.4's function for a second chip, whose frame
+cache and interpolator lie east of the block across a short channel, in
+a slot that is taller than it is wide. It has release 1.4's ports,
+result format, configuration registers, latency (13 cycles) and rate
+(64 cycles a block), cycle for cycle, from the same RTL, and runs at
+1.06 GHz (943 ps) with the same port budgets (Kalonji-OCC plan,
+section 14; Kalonji-OCC runs, runs H1 and F11). Its outline, pins and
+abstract are its own; releases 1.0 to 1.5 keep theirs.
+
+========================  ==============================================
+Item                      Release 1.6
+========================  ==============================================
+Die                       155.250 x 215.460 um (33,450.2 um2), long
+                          edges north to south
+Core                      150.930 x 211.140 um at 2.16 um from each die
+                          edge
+Signal layers             M1 to M7
+Supply pins               VDD and VSS as 12 and 13 M9 straps running
+                          north to south over the whole height
+========================  ==============================================
+
+15.1 Pins
+---------
+
+All 441 stream pins lie on the east edge on M4, from south to north
+with the LSB first, in release 1.0's order, 0.432 or 0.480 um apart
+(two M4 tracks' worth of rounding about a mean of 0.475 um). The
+table gives each group's span as pin centres above the die's south
+edge:
+
+==========================================  ======  ===================
+Group (south to north)                      Pins    Span on the east
+                                                    edge
+==========================================  ======  ===================
+fill_valid, fill_ready, fill_last,          269     3.180 to 130.524 um
+fill_frame[1:0], fill_addr[7:0],
+fill_data[255:0]
+vec_valid, vec_ready, vec_data[63:0]        66      131.004 to
+                                                    161.916 um
+res_valid, res_ready, res_data[103:0]       106     162.396 to
+                                                    212.316 um
+==========================================  ======  ===================
+
+The clock, reset and scan pins lie on the west edge on M4, 1.056 um
+apart, in the band between the two SRAM rows, from north to south:
+
+============================  =====================
+Pins                          Span on the west edge
+============================  =====================
+scan_in[0] to scan_in[15]     125.676 to 109.836 um
+scan_en, clk, rst_n           108.780, 107.724,
+                              106.668 um
+scan_out[0] to scan_out[15]   105.612 to 89.772 um
+============================  =====================
+
+``views/kalonji_occ_east.lef`` is the committed abstract; ``make
+east-check-lef`` holds it equal to the built one below its comment
+lines, and the views check holds its pins to the east edge in order.
+
+15.2 What changes for the top
+-----------------------------
+
+Against release 1.4, the top level takes new views of every kind.
+``make signoff`` writes them under ``build/east/kalonji_occ``:
+
+======================================  ===============================================
+File                                    Change from release 1.4
+======================================  ===============================================
+``views/kalonji_occ_east.lef``          New abstract: the turned outline, the stream
+(committed), views/kalonji_occ.lef      pins on the east edge, the clock, reset and
+                                        scan pins on the west edge, M9 straps north to
+                                        south
+views/kalonji_occ_{ss,tt,ff}.lib        Timed on the new layout at 943 ps, each corner
+                                        written in a session of its own
+views/kalonji_occ_{ss,tt,ff}.spef       Extracted from the new layout
+final/final.v                           New netlist: 32,448 placed cells (28,356
+                                        synthesized), 65.0% RVT, 1.6% SLVT, 288 spare
+                                        cells and their 32 tie cells
+final/final.gds                         New layout, new masks on every layer
+views/kalonji_occ_{func,shift}.sdc      Release 1.4's constraints, unchanged: the same
+                                        budgets from the mean clock arrival (fill
+                                        470 ps, vectors 425 ps, results 380 ps)
+======================================  ===============================================
+
+The figures that the top level balances and budgets against (run F11):
+
+===================================  ===============  ===============
+Figure                               Release 1.4      Release 1.6
+===================================  ===============  ===============
+Mean clock arrival, registers, SS    252.9 ps         249.5 ps
+Mean clock arrival, registers, FF    154.3 ps         150.9 ps
+Worst clock slew at TT               32.2 ps          42.7 ps
+Power at the workload                69.3 mW          69.4 mW
+Standard cells in it                 12.2 mW          12.3 mW
+Static IR drop inside the block      1.02% (7.1 mV)   1.21% (8.5 mV)
+===================================  ===============  ===============
+
+15.3 The block model at the ports
+---------------------------------
+
+The views check (``make east-checks``) times a small top that holds
+the block's Liberty model with neighbour registers clocked at the
+block's own arrival, and sets each port group's worst slack against
+the flat block's on the sign-off parasitics. Release 1.6 agrees within
+the check's 10 ps at SS and 5 ps at FF:
+
+==============  ================  ================
+Port group      Setup at SS,      Hold at FF,
+                model less flat   model less flat
+==============  ================  ================
+fill in         -4.1 ps           +1.2 ps
+fill out        -7.0 ps           +2.6 ps
+vec in          -6.9 ps           -0.4 ps
+vec out         -3.9 ps           +1.1 ps
+res in          -3.6 ps           +2.1 ps
+res out         -4.0 ps           -0.2 ps
+scan in         +0.6 ps           +2.0 ps
+scan out        -5.2 ps           -1.1 ps
+==============  ================  ================
+
+The model reads setup up to 7.0 ps worse than the flat block, so it is
+the safe side at the top. The reset input is timed by a delay bound
+alone and is not compared.
+
+15.4 Scan and spare cells
+-------------------------
+
+The 16 scan chains run between the same ports and hold 9,709
+registers, FORCE_NORMAL among them, stitched anew by clock leaf
+(``build/east/kalonji_occ/cts/chains.txt``), so test patterns must be
+generated again from the new netlist. The 288 spare cells are the 32
+groups of section 11.1 with the same cells, names, tie cells and rules,
+on a grid of 4 columns and 8 rows over the whole core; a grid point on
+a window SRAM moves to the nearest lane channel or just east of the
+SRAM rows, and one on the vector SRAM to its nearer side. All are free.
+The group origins (``build/east/kalonji_occ/spares/spares.txt``), in
+um:
+
+==========  ========  ========  ========  ========
+Row, y      Column 1  Column 2  Column 3  Column 4
+==========  ========  ========  ========  ========
+200.104     25.910    73.420    101.180   134.224
+173.711     25.910    73.420    101.180   137.090
+147.319     25.910    73.420    101.180   137.090
+120.926     21.026    58.759    96.491    134.224
+94.534      21.026    58.759    96.491    134.224
+68.141      25.910    73.420    101.180   134.224
+41.749      25.910    73.420    101.180   134.224
+15.356      25.910    73.420    101.180   134.224
+==========  ========  ========  ========  ========
+
+Groups are numbered from the south-west, west to east and then
+north: spare_00 at (25.910, 15.356) to spare_31 at (134.224,
+200.104). The two middle rows lie in the band between the SRAM rows;
+the others stand in the lane channels and the east strip.

@@ -826,3 +826,188 @@ Release 1.5 is a new base with release 1.4's flow variant: 288 spare
 cells in the 32 groups of section 10.3 on the same grid, all free, SRAM
 clocks fed by arrival, scan order by clock leaf, the scan_en drivers of
 release 1.4, and hold repaired once.
+
+14 Release 1.6: east-facing derivative
+======================================
+
+Release 1.6 is release 1.4's function at 1.06 GHz (943 ps), unchanged
+at every port cycle for cycle and built from the same RTL, on an outline
+turned for a slot that is taller than it is wide. The frame cache and
+the interpolator lie east of the block, so fill, vectors and results
+leave by the east edge. The limits are locked in
+``signoff/kalonji_occ_east.limits.toml``: every limit of the block, a
+die of at most 33,460 um2 and a throughput goal that carries the window
+refill of each block row (16.038 M blocks/s; 64 cycles a block give
+16.569). The sources are a copy of release 1.4's patched sources under
+``build/east/src``, and ``make east-rtl-tree`` shows the two trees
+equal file for file. The flow selects the derivative's scripts with
+``FLOORPLAN=east`` (``flow/east.mk``). Run record H1 holds the
+measurements.
+
+14.1 Outline
+------------
+
+The core keeps release 1.0's area at the same 54% starting utilization
+(5,286 um2 of cells with scan flops and 11,938 um2 of SRAM) and turns
+it, so that the long edges run north to south:
+
+============  ==================  ===============  ==================
+Item          Grid                Size             Area
+============  ==================  ===============  ==================
+Core          2,795 sites x 782   150.930 x        31,867 um2
+              rows                211.140 um       (1:1.399)
+Die           2.16 um margins     155.250 x        33,450.2 um2
+                                  215.460 um       (limit 33,460)
+============  ==================  ===============  ==================
+
+The rows stay horizontal and every SRAM stays upright.
+
+14.2 Macros
+-----------
+
+A window SRAM is 16.72 x 84.00 um with every signal pin on one vertical
+edge on M4: read data in the lower 37 um, write data above it, and the
+address, enables and clock at the top. The eight window SRAMs form two
+rows of four against the west edge of the core. Each lane keeps its
+mirrored pair with the 14.04 um lane channel between the pins, so a row
+is 2 x (2 x 16.74 + 14.04) = 95.02 um wide, and an east strip of
+55.9 um runs the full height beside the rows.
+
+========  ============  =============  ==================================
+Row       Lanes         Orientation    Lower edge
+========  ============  =============  ==================================
+North     0 (n-1) west  even MY, odd   129.264 um, a multiple of 0.048 um,
+          1 (n) east    R0             the top 0.036 um under the core
+South     3 (n+2) west  even R180,     2.184 um, 0.024 um plus a multiple
+          2 (n+1) east  odd MX         of 0.048 um
+========  ============  =============  ==================================
+
+Lanes 1 and 2, which the centre SAD compares, stand one above the other,
+and each SAD's pair of lanes is adjacent. The south row is mirrored in
+y, so its read pins face the middle band as the north row's do, and R180
+keeps the even SRAM's pins facing the odd one's. The SRAM pins lie
+0.060 + 0.288k um above an upright macro's lower edge and the M4 tracks
+at 0.012 + 0.048k um, and the macro is 84.000 um tall. An R0 or MY
+macro therefore stands on a multiple of 0.048 um, and an MX or R180
+macro on 0.024 um plus a multiple of 0.048 um. Otherwise all 1,068
+signal pins of the south row would lie half a track off. The floorplan
+stage checks every SRAM signal pin on a track and stops otherwise.
+
+The vector SRAM stands upright in the east strip at x = 116.370 um,
+just north of the middle band (lower edge 129.600 um, a multiple of
+2.16 um where rows and tracks meet), beside the vector pins, with its
+pins facing west to the scheduler and 20 um left to the east edge for
+the port registers. The halos are those of release 1.0: 1.08 um, and
+one site on the window SRAMs' pin sides.
+
+14.3 Regions
+------------
+
+Between the rows lies a middle band of 211.14 - 2 x 84.0 = 43.1 um.
+Inside the halos it holds 150 full rows (40.5 um, from 87.264 to
+128.184 um), 6,176 um2 over the full width, of which 3,888 um2 lie
+beside the SRAM pairs. Synthesis gives the units' cell areas below,
+with each unnamed gate counted with the registers that it feeds
+(``make east-unit-areas``):
+
+=================================  ==========  =====================
+Unit                               Area um2    Planned region
+=================================  ==========  =====================
+Filters of one lane (x 4)          578 - 586   Middle band
+SAD units (x 3)                    50 each     Middle band
+Lane read path, shifter (x 4)      342 - 343   Lane channels
+Fill skid buffer, lane buffers     652         Fill pins, channels
+Offset, scheduler, vector FIFO     600         Around the vector SRAM
+Classifier and result buffer       124         North of the east strip
+=================================  ==========  =====================
+
+The four lanes' filters and the three SADs come to 2,483 um2 at
+synthesis, about 2,730 um2 once placed with release 1.4's growth of
+10%. Beside the pairs alone that would be 70% of the band, against a
+placement density of 62%, so the band is planned over its full width at
+about 44%: the filters of lanes 0 and 3 beside their pairs, those of
+lanes 1 and 2 and the centre SAD east of the pairs, the past SAD under
+the north row and the future SAD over the south row. The band's density
+is reported at global placement, placement and global route
+(``make east-band-density``) against a bound of 50%, which leaves room
+for the glue logic and buffers that placement adds. The standard-cell
+rows hold about 19,900 um2, so cells fill about 30% of them on average.
+
+14.4 Pins
+---------
+
+The 441 stream pins lie on the east edge on M4, the horizontal layer
+that a vertical edge needs, from south to north with the LSB first in
+release 1.0's order. They spread from 1 um inside the core's south end
+to 1 um inside its north end (3.16 um from each corner), 0.475 um apart
+on average, each on the nearest M4 track:
+
+===========================  ======  ===================
+Group                        Pins    Span on the east edge
+===========================  ======  ===================
+fill_valid to fill_data      269     3.2 to 130.5 um
+vec_valid to vec_data        66      131.0 to 161.9 um
+res_valid to res_data        106     162.4 to 212.3 um
+===========================  ======  ===================
+
+The 35 clock, reset and scan pins lie on the west edge in the middle
+band on M4, 22 tracks (1.056 um) apart, so that they span 35.9 um
+inside the band's 40.9 um between the SRAM halos: scan_in[0] to
+scan_in[15] from the north, then scan_en, clk and rst_n, then
+scan_out[0] to scan_out[15]. ``make east-check-floorplan`` holds the
+stream pins to the east edge on M4 in order, every other pin to the
+west edge in the band at 1.08 um or less, and signals to M1 to M7.
+
+14.5 Data paths
+---------------
+
+A fill beat enters the skid buffer from the east edge and reaches its
+lane's write buffer in the lane channel through two register stages, as
+in release 1.0, so the long hop from the skid buffer to the write
+buffers is one register-to-register cycle. The write data pins lie 40
+to 76 um from the band on both rows, so each of the 267 head bits
+reaches both rows: about 330 um from the fill pins to lane 0's write
+buffer, against about 320 um in release 1.4, which met it with
++282.7 ps. Vectors enter by the skid buffer at the vector pins and the
+FIFO beside the vector SRAM; the scheduler and the offset unit around
+it reach the lanes' read paths (about 240 um). The result buffer and
+the classifier sit near the result pins, and res_ready reaches the
+output buffer's pop from the east edge through its buffer tree.
+
+14.6 Power grid and clock
+-------------------------
+
+The grid is release 1.0's: M1 and M2 rails, M5 to M9 straps, M5
+crossing the SRAMs' M4 supply pins in every orientation, and the M9
+straps as the block's supply pins, judged at the same 3% drop. The
+clock enters on the west edge in the middle band, where the tree's root
+stands. The SRAM clock pins hang on the ungated tree as in release 1.4,
+each lane fed from the free-clock buffer that gives the earliest edge
+at its pins, with repeaters up the lane channel. In the derivative the
+landing entry of the fill skid buffer, whose port paths need the most
+hold buffers, is clocked earlier by one size of its clock gate, bounded
+so that it clocks at most 13 ps ahead of the older entry at FF
+(``make east-skid-arrivals``), and the move is judged on the whole
+skid-buffer class at FF with its hold buffers counted as one class
+(``make east-skid-class``).
+
+14.7 Targets
+------------
+
+Set in the sign-off configuration ``kalonji_occ-east`` before the
+first layout run:
+
+===========================  ============  ==============================
+Figure                       Target        Reason
+===========================  ============  ==============================
+Setup at SS                  >= +25 ps     As for release 1.4
+Hold at FF                   >= +5 ps      As for release 1.4
+Standard-cell power          <= 12.4 mW    As for release 1.4, at the
+                                           same workload power test
+Cell area, spares included   <= 5,962 um2  As for release 1.4
+Hold buffers                 <= 2,200      As for release 1.4
+Spare cells                  288, free     As for release 1.4
+===========================  ============  ==============================
+
+Every own check of release 1.4 runs on the derivative, adapted to its
+outline where it must be.

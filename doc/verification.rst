@@ -810,3 +810,82 @@ an end point that falls into no class and on one cut inside a line
 (``make sg-path-classes-fault``), and the Vt report (``make
 sg-vt-classes``) fails on a power table without one of its SLVT cells
 (``make sg-vt-classes-fault``); both were seen to fail so.
+
+13 Release 1.6
+==============
+
+13.1 Function
+-------------
+
+Release 1.6 is release 1.4's function on the east-facing outline
+(Kalonji-OCC plan, section 14). Its sources are a copy of release 1.4's
+patched sources under ``build/east/src`` whose design.json names the
+copy's files; ``make east-rtl-tree`` shows the two RTL trees equal file
+for file, and its fault, a copy with the spare entry taken out of
+``res_valid``, was seen to fail the comparison. No RTL change was made,
+since no report of the layout named a cause that the floorplan, sizing,
+Vt or the clock tree could not remove. The bench's twelve runs pass on
+the RTL with the design's assertions on after the reset, with line and
+branch coverage of 100% (349 lines, 114 branches), both faults of
+section 11.1 are caught on the copy, and the mutation draw caught 28 of
+30 mutants and 20 of 20 control mutants, with the same two survivors as
+in section 4 (run F11).
+
+13.2 Sign-off, proofs and own checks
+------------------------------------
+
+The sign-off configuration ``kalonji_occ-east`` ran the bench on the
+RTL, both netlists and in gate simulation, coverage, mutants and the
+two faults, and gave SIGNOFF PASS in run F11 and with its release bars
+in run R7. The routed netlist was proved equal to the RTL in the two
+steps of section 5, each with exit code 0, with the spare cells taken
+out as in section 9; the placement stage made 351 copies of 123
+registers, so the condition on their power-up state holds for this
+proof too.
+
+Every own check of release 1.4 runs on release 1.6, adapted to its
+outline where it must be (run F11):
+
+==================  =============================================================
+Check               Result on the release 1.6 layout
+==================  =============================================================
+floorplan           Every item passes on the placed layout: core 150.93 x
+                    211.14 um taller than wide (1.399), die 33,450.2 um2, the
+                    SRAM rows in their orientations on their snap rule with all
+                    2,136 window-SRAM signal pins on M4 tracks, the vector SRAM
+                    in the east strip, 441 stream pins on the east edge on M4 in
+                    order, the 35 other pins on the west edge in the middle band
+                    at 1.056 um, signals on M1 to M7, 16 scan chains
+abstract            The committed abstract equals the built one below its comment
+                    lines and differs from release 1.0's
+check-reset-x       No unknown control output after the minimum reset
+check-reset-start   16 runs pass, the 8 RTL runs with the design's assertions on
+check-scan          16 chains, 9,709 flip-flops, FORCE_NORMAL among them, 32
+                    spare flip-flops left out
+check-fanout        9,738 registers (32 spare), worst ``u_lane0.read_shift[10]``
+                    with 32 leaf loads
+check-vt            SLVT is 1.6% and RVT 65.0% of 32,448 cells
+check-clock-slew    Every clock pin within 60 ps in all six corner and mode runs
+                    (52.4 ps at worst, a tree buffer at SS)
+check-views         Every item passes, with the derivative's pin rules
+hold buffers        1,071 within the bound of 2,200
+clock-levels        Means within -0.9 and +6.0 ps, pairs -22.1 to +22.5 ps at SS
+                    and -14.2 to +16.5 ps at FF, under 88 clock gates
+power-breakdown     12.312 mW in 32,448 standard cells
+band density        45.2% at global placement, 46.8% placed, 47.5% at global
+                    route, within the bound of 50%
+skid-buffer class   531 hold buffers of 1,071, worst hold +14.9 ps at FF
+landing entry lead  1.3 ps ahead of the older entry at FF, within 13 ps
+==================  =============================================================
+
+The floorplan check of release 1.6 was seen to fail on four bad copies
+of the placed layout, each with its own FAIL line (``make
+east-check-floorplan-fault``): one stream pin moved to the south edge,
+one on M5, two stream pins swapped, and a south-row SRAM 0.024 um off
+its snap rule. The views check's pin fault moves ``vec_valid`` 2 um
+west of the east edge in a copy of the abstract, and the check failed
+on it. The band-density report fails at a bound below the placed
+density, the skid-buffer report on a path report at SS, the landing
+lead report at a bound below the measured lead, and the abstract
+comparison on a copy with one pin renamed; each was seen to fail so.
+The hold-buffer check's fault ran on release 1.6's report too.

@@ -114,6 +114,23 @@ F10    Six releases, clean         ff72d95       +64.1 /   0       +8.6 /    0  
                                                                                               34,585
 R6     Release bars on 1.5,        ff72d95       +25.1     0       +10.0 FF  0         0      34,585
        SIGNOFF PASS
+H1a    Release 1.6, release 1.4's  df9cb07       +42.5     0       +9.9 FF   0         0      32,604
+       flow on the turned
+       outline: power 12.61 mW
+       (open)
+H1b    H1a with the landing gate   f553400       +49.0     0       +4.1 FF   0         0      32,489
+       one size up: hold and
+       power open
+H1c    H1b at placement density    f553400       +34.3     0       +10.3 FF  0         0      32,609
+       0.90: power 12.46 mW
+       (open)
+H1d    H1c with leaf clusters of   4d767a4       +35.9     0       +10.4 FF  0         0      32,448
+       32 in 80 um: all goals met
+H1e    H1d with the Vt recovery:   0b1b9b3       +35.9     0       +10.8 FF  0         0      32,448
+       release 1.6
+H1f    H1e with the landing gate   ce216ec       +35.3     0       +1.2 FF   0         0      32,447
+       on the net above (not
+       kept)
 =====  ==========================  ============  ========  ======  ========  ========  =====  ===========
 
 The records are:
@@ -159,6 +176,10 @@ The records are:
   and the run F9 that it replaced.
 * ``r6-release.rst``: the sign-off command's release bars on the
   release 1.5 layout of run F10.
+* ``h1-east.rst``: release 1.6, the east-facing derivative, with the
+  floorplan, runs H1a to H1f, power and wire against release 1.4, the
+  skid-buffer class, the trace of release 1.5's SLVT and port hold
+  buffers, and the worst paths.
 
 ``signoff.csv`` holds the main figures of the layout of run F2, under
 the name ``kalonji_occ-eco`` those of the release 1.1 layout of run E2,
@@ -168,6 +189,8 @@ those of the release 1.3 layout of run E3, and under ``kalonji_occ-dg``
 those of the release 1.4 layout of run D1c with the scan_en drivers
 resized (the layout that run F8 built again with the same figures),
 and under ``kalonji_occ-sg`` those of the release 1.5 layout of run
-G1e (the layout that runs F9 and F10 built again),
+G1e (the layout that runs F9 and F10 built again), and under
+``kalonji_occ-east`` those of the release 1.6 layout of run H1e (the
+layout that run F11 built again),
 written by the sign-off command, against which later runs are
 compared.

@@ -104,10 +104,20 @@ Band density at       40.5%      not        47.4%      47.5%      47.5%      48.
 global route                     counted
 Global route          0          0          0          0          0          0
 overflow
+Tightest global-      122%,      123%,      115%,      115%,      115%,      115%,
+route area, share     1.7%       1.5%       0.8%       0.7%       0.7%       0.8%
+of die above 100%
 Goals met             setup,     setup,     all but    all        all        setup,
                       hold,      area       power                            area
                       area
 ====================  =========  =========  =========  =========  =========  =========
+
+Each run was judged at global placement and global route before the
+rest was read: its worst paths, the band's density and the global
+route's congestion report, whose tightest area lay over the even SRAMs
+of lanes 1 and 2 next to their pin edges, where their address, enable
+and clock pins meet the north and south core edges, and never in the
+band. No run overflowed.
 
 Run H1a met setup, hold and area at once and missed power by 0.21 mW.
 The cause was in the wires, not in the cells: against release 1.4 its

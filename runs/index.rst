@@ -131,6 +131,15 @@ H1e    H1d with the Vt recovery:   0b1b9b3       +35.9     0       +10.8 FF  0  
 H1f    H1e with the landing gate   ce216ec       +35.3     0       +1.2 FF   0         0      32,447
        on the net above (not
        kept)
+F11    Seven releases, clean       d86a821       +64.1 /   0       +8.6 /    0         0      34,742 /
+       checkout: PASS, PASS,                     +38.0 /           +5.3 /                     34,782 /
+       OPEN on 1.2's power, PASS,                +36.7 /           +6.7 /                     32,593 /
+       PASS, PASS, PASS (a first                 +25.1 /           +10.0 /                    32,593 /
+       try at c9cd766 ran out of                 +35.9             +10.8 FF                   32,884 /
+       memory)                                                                                34,585 /
+                                                                                              32,448
+R7     Release bars on 1.6,        d86a821       +35.9     0       +10.8 FF  0         0      32,448
+       SIGNOFF PASS
 =====  ==========================  ============  ========  ======  ========  ========  =====  ===========
 
 The records are:
@@ -176,6 +185,10 @@ The records are:
   and the run F9 that it replaced.
 * ``r6-release.rst``: the sign-off command's release bars on the
   release 1.5 layout of run F10.
+* ``f11-signoff.rst``: run F11, the seven releases from a clean
+  checkout, and its first try that ran out of memory.
+* ``r7-release.rst``: the sign-off command's release bars on the
+  release 1.6 layout of run F11.
 * ``h1-east.rst``: release 1.6, the east-facing derivative, with the
   floorplan, runs H1a to H1f, power and wire against release 1.4, the
   skid-buffer class, the trace of release 1.5's SLVT and port hold

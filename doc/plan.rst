@@ -1011,3 +1011,17 @@ Spare cells                  288, free     As for release 1.4
 
 Every own check of release 1.4 runs on the derivative, adapted to its
 outline where it must be.
+
+14.8 Flow settings
+------------------
+
+The first layout on this floorplan (run H1a) met setup, hold and area
+and missed power by 0.21 mW, since the turned outline lengthens the
+wires: 281.5 mm routed against release 1.4's 259.4 mm. The derivative's
+flow therefore differs from release 1.4's in three settings, each
+chosen in run record H1 on the cause that its reports named:
+placement at a target density of 0.90 where the logic gathers (the
+band stays under its bound), leaf clusters of up to 32 registers within
+80 um so that the denser placement keeps a tree of release 1.4's size,
+and a Vt recovery after the route stage's repair that takes SLVT cells
+back to LVT where every path through them keeps 40 ps.

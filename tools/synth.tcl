@@ -27,6 +27,13 @@ read_liberty [glob $lib_dir/asap7sc7p5t_INVBUF_RVT_SS_nldm_*.lib.gz]
 read_liberty $lib_dir/fakeram_256x128.lib
 read_liberty $lib_dir/fakeram_256x64.lib
 
+# Release 1.7 adds the one-word-a-window SRAM
+if {[info exists ::env(SYNTH_EXTRA_LIBS)]} {
+    foreach lib $::env(SYNTH_EXTRA_LIBS) {
+        read_liberty $lib_dir/$lib.lib
+    }
+}
+
 read_lef -tech $lef_dir/asap7_tech_1x_201209.lef
 read_lef $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef
 read_lef $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef

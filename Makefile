@@ -33,6 +33,7 @@ function-ci:
 -include flow/sg.mk
 -include flow/east.mk
 -include flow/east_checks.mk
+-include flow/m256.mk
 
 # Own checks and reports
 -include scripts/checks.mk

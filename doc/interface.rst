@@ -380,3 +380,106 @@ behind the packet wait for the mark, and beats behind the mark wait for
 the packet and the reads ahead of it, so ``fill_ready`` can fall after
 a marked beat. The frame cache uses this to fill the next region while
 the present one is read.
+
+8 Release 1.7: one SRAM a window
+================================
+
+Release 1.7 has release 1.4's function, ports, port timing, modes and
+scan, and holds each frame window in one 256x256 SRAM instead of two
+256x128 SRAMs. Every result equals release 1.4's for every stream, T
+stays 64 and L stays 13. This section gives what differs inside and at
+the ports. Sections 1 to 7 hold wherever it says nothing else.
+
+8.1 Word map
+------------
+
+Word {y[5:0], a[1:0]} of a window holds window columns 32a to 32a + 31
+of row y, pixel i at bits 8i+7:8i, which are release 1.4's bank-0 word
+in the low half and its bank-1 word in the high half. A fill beat is one
+word and is written whole at ``fill_addr``.
+
+8.2 Straddled rows
+------------------
+
+A patch row at window column x0 (0 to 127) and row y starts at byte
+s = x0[4:0] of word w0 = x0[6:5]. When s is 21 or less the row lies in
+word {y, w0}, which is read once (the main read). When s is 22 or more
+the row straddles two words. Word {y, w0} is read first and its bytes 22
+to 31 are kept, and word {y, (w0 + 1) mod 4} is the main read. The row's
+32-byte value has bytes 0 to 21 from the main word, and bytes 22 to 31
+from the kept bytes of a straddled row or from the main word otherwise.
+Pixel j of the row is byte (s + j) mod 32 of that value, so it is window
+column (x0 + j) mod 128 as in section 5.3. Each vector straddles or not
+in each frame on its own, so a window is read 22, 33 or 44 times a
+block.
+
+8.3 Slot schedule
+-----------------
+
+Let I be the rising edge at which a block issues. Its 22 patch rows (fg
+rows 0 to 10, then bg rows 0 to 10) are read in slots 0 to 21, the same
+in every window and every block. Slots 10 and 21 last two cycles and the
+others three, so the slots take 20 x 3 + 2 x 2 = 64 cycles and the two
+short slots stand 11 slots apart either way round. Slot k starts at
+edge c(k) = I + 6 + 3k for k up to 10 and at I + 5 + 3k from slot 11 on.
+The table below gives the reads of a slot. A read at edge c is sampled
+by the SRAM at that edge.
+
+==========  =========================================================
+Edge        Read
+==========  =========================================================
+c(k)        First word of a straddled row, in that window only
+c(k) + 1    Main word, in every window at once
+c(k) + 2    None (three-cycle slots)
+==========  =========================================================
+
+The main reads fall at I + 7, I + 10 to I + 37 (slot 10), I + 39 and so
+on to I + 69 (slot 21). A block's final read is its slot-21 main read at
+I + 69, and L is counted from it, so with an empty output buffer and
+``res_ready`` high ``res_valid`` rises with the result after I + 82. The
+next block can issue at I + 64, and its slot 0 starts at I + 70.
+
+8.4 Fill writes
+---------------
+
+A window writes a beat in any cycle in which it is not read. Each
+window has a write buffer of two beats behind the port's two-beat skid
+buffer, and beats to one window are written in the order in which they
+are accepted. With every row straddled a window has 20 free cycles a
+block, three apart, and five apart across slots 10 and 11 and across
+slot 21 and the next block's slot 0. With the beats in the rotation
+order each window gets one beat in four cycles, so the port takes a beat
+in every cycle of a row sweep whether or not rows straddle. When every
+beat goes to one window, that window takes a beat only in its free
+cycles, at least 20 in 64 cycles while blocks are read.
+
+``fill_ready`` can fall in other cycles than in release 1.4 when beats
+contend with reads. The beats written and their order in each window are
+the same.
+
+8.5 Barriers, configuration and results
+---------------------------------------
+
+The two rules of section 7.1 stand. A barrier packet leaves the FIFO as
+soon as its marked beat and every beat ahead of it have been written,
+without waiting for the reads of the blocks ahead, so the block behind
+it can issue 64 cycles after the block ahead. Beats behind the mark can
+enter the write buffers, and none of them is written before the final
+read of every block that issued before the barrier packet left.
+
+A config packet still waits until every block ahead has its result in
+the output buffer. The results now come 82 cycles after issue instead of
+61, so a config packet behind a block costs about 18 cycles more than in
+release 1.4.
+
+The output buffer has three entries. A block starts only when the
+output buffer has room for its result and for every result still in
+flight, so with ``res_ready`` held low the buffer holds three results. A
+result can stay in the buffer for 67 cycles without delaying a block at
+the full rate, as in release 1.4.
+
+8.6 Sizing
+----------
+
+Release 1.7 is built with FILTER_COLS at 4 alone, and its RTL stops at
+elaboration for any other value.

@@ -1,0 +1,72 @@
+# ------------------------------------------------------------------
+# kalonji_occ_m256.toml   Sign-off of release 1.7: release 1.4's
+#                         function with one SRAM a window
+# ------------------------------------------------------------------
+
+include = "signoff/kalonji_occ_m256.limits.toml"
+name    = "kalonji_occ-m256"
+design  = "build/m256/src/design.json"
+
+[files]
+synth = "build/m256/kalonji_occ/synth/synth.v"
+def   = "build/m256/kalonji_occ/final/final.def"
+gds   = "build/m256/kalonji_occ/final/final.gds"
+
+# ------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram7_256x256"
+model = ["build/m256/src/tb/models/fakeram7_256x256.sv"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+# ------------------------------------------------------------------
+# Reset and scan
+# ------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "asynchronous reset pin into the two-stage synchronizer of occ_reset_sync"
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+
+# ------------------------------------------------------------------
+# Faults in the holds, each caught by the bench
+# ------------------------------------------------------------------
+
+# The older skid entry's hold left out: its input follows the landing
+# entry while its clock gate is shut, which only its assertion sees.
+[[fault]]
+name  = "older_entry_hold_left_out"
+build = "sed -i 's/assign old_d    = old_load ? land : .0;/assign old_d    = land;/' build/m256/src/rtl/occ_fill_in.sv"
+fails = "bench"
+
+# The older entry's hold also holds in the cycle in which its gate
+# opens, so that the older entry takes zeros: the results show it.
+[[fault]]
+name  = "older_entry_hold_blocks_load"
+build = "sed -i 's/assign old_d    = old_load ? land : .0;/assign old_d    = '\\''0;/' build/m256/src/rtl/occ_fill_in.sv"
+fails = "bench"

@@ -34,12 +34,14 @@ function-ci:
 -include flow/east.mk
 -include flow/east_checks.mk
 -include flow/m256.mk
+-include tools/plan.mk
 
 # Own checks and reports
 -include scripts/checks.mk
 -include scripts/views.mk
 -include scripts/reports.mk
 -include scripts/recovery.mk
+-include scripts/trace.mk
 -include tools/checks.mk
 
 # ------------------------------------------------------------------

@@ -17,9 +17,9 @@ workload's power test, and cell area at most 5,962 um2, with at most
 H1f laid out release 1.4's sources (``make east-rtl-tree``: equal file
 for file) with release 1.4's flow variant on the derivative's
 floorplan, each in a build folder of its own from the commit named and
-each judged by a whole sign-off run. Run H1f is the release's flow,
+each judged by a whole sign-off run. Run H1e is the release's flow,
 and run F11 (``make signoff`` on a clean checkout, its own record) built
-it again.
+it again. Run H1f tried a further change, which was not kept.
 
 1 Floorplan
 ===========
@@ -236,54 +236,165 @@ H1e's setting is kept: the landing entry clocks at the register mean
 5 Trace of release 1.5's SLVT and port hold buffers
 ===================================================
 
-Both traces read run F10's build of release 1.5 and, for comparison,
-release 1.4's, with analysis scripts in OpenROAD's timer on each stage's
-DEF and the sign-off parasitics; the scripts are not part of the
-repository. Timing on the final layout reproduced sign-off's +25.12 ps.
+Both traces read run F11's build of release 1.5 and, for comparison,
+release 1.4's, whose final DEFs are those of run F10. ``make
+trace-slvt`` and ``make trace-ports`` (``scripts/trace.mk``, with the
+build folder given as ``TRACE_BUILD``) read the stage DEFs, netlists
+and logs, and time in OpenROAD's timer on each stage's DEF with that
+stage's wire estimate and on the final DEF with the sign-off
+parasitics. Timing on the final layouts gives sign-off's +25.12 ps of
+setup at SS and its hold of +9.99 ps (release 1.4 +6.70 ps) at FF.
+Each timing step is checked against the stage's log or against
+sign-off, and gives no figure where the two part. The figures below
+are those that the two targets printed on run F11's build. An earlier
+version of this section rested on scripts that were not kept, and the
+last table gives its figures beside the new ones.
 
-SLVT. Synthesis of release 1.5 maps to LVT alone, so every SLVT cell
-came from repair. Of the 1,246 SLVT cells at sign-off, 308 became SLVT
-in timing-driven global placement, 196 in the placement repair, 48 in
-the tree stage's repair and 694 in the route stage's repair. The 432
-from before the tree were not needed even at the end of their own
-stage: with all of them back to LVT on that stage's layout no path went
-negative (worst slack 18.2 to 15.9 ps at global placement, 56.7 to
-39.8 ps after placement). A repair that prices slack and area alone
-finds a Vt swap free, and the route stage's power recovery, the only
-step that could take Vt back, was undone whole in release 1.5. Of the
-694 from the route stage, about 458 sat at 40 ps or more on the flow's
-own estimate right after the repair and 236 below, and sign-off then
-read 10.8 ps (median) more than that estimate. So repair does leave
-SLVT where the slack returned later. The cells sit many in series on a
-few paths (302 endpoints, up to 21 on one path): with all 1,069 timed
-cells back to LVT the worst slack is -49.8 ps, while taken back one at a
-time, richest first, 617 of them keep every path at 40 ps (setup
-unchanged at +25.12 ps) and save 2.58 uW of leakage, 843 keep 25 ps and
-save 3.71 uW. The standard cells leak 26.1 uW of the block's 1,186 uW.
+SLVT. Synthesis of release 1.5 maps to LVT alone (its netlist holds no
+SLVT cell), so every SLVT cell came from repair. Of the 1,246 SLVT
+logic cells at sign-off (two SLVT registers aside), 308 stayed SLVT
+from timing-driven global placement on, 196 from the placement repair,
+48 from the tree stage's repair and 694 from the route stage's repair.
+Each cell counts for the last stage that made it SLVT, since the
+repair of every stage also takes SLVT cells back to LVT: 122 in the
+placement repair, 502 in the tree stage and 578 in the route stage,
+with 46 more to RVT there. The route stage's power recovery was taken
+back whole in release 1.5 (``The repair is taken back (WNS 16.749,
+TNS -4.5, area -1.6%)``), while release 1.4 kept its own, which removed
+107 buffers and inserted 460 and logs no resized cell.
+
+The 504 cells from before the tree were not needed even at the end of
+their own stage. With a stage's own swaps back to LVT on that stage's
+layout no path went negative: 308 at global placement took the worst
+slack from 18.2 to 15.9 ps, 196 after placement from 56.7 to 39.8 ps,
+and all 504 after placement to 16.4 ps. The estimates rebuilt on the
+saved DEFs are within 0.3 ps of the slack that each stage logged.
+
+The slack of the 694 route-stage swaps on the route stage's own
+estimate after repair cannot be recomputed. That estimate rests on the
+stage's global routes, which only its database holds, and the saved
+DEF routed anew in OpenROAD reads -25.8 ps against the +19.34 ps that
+the stage logged. At sign-off, 594 of the 694 keep 40 ps or more and
+100 do not. The SLVT cells sit many in series on a few paths: 1,068 of
+the 1,233 timed cells keep 40 ps, on 300 endpoints with up to 21 at
+one endpoint, and with all 1,068 back to LVT the worst slack is
+-49.8 ps. Taken back one at a time, richest first, as the Vt recovery
+of the route stage does, 632 keep every path through them at 40 ps
+(setup unchanged at +25.12 ps) and save 2.73 uW of leakage, and 913
+keep 25 ps (+25.06 ps) and save 4.23 uW. The standard cells leak
+26.1 uW of the block's 1,186 uW.
 
 The Vt recovery step was added to the derivative's route stage on
 that finding (``VT_RECOVERY=1``) and priced in run H1e: 370 of 899
 SLVT cells back to LVT, cell power 12.326 to 12.312 mW, setup +35.90 to
 +35.87 ps, hold +10.36 to +10.80 ps. It is kept for the derivative.
 
-Port hold buffers. Release 1.5's port-input hold buffers rose from 554
-to 816. At FF the capture clocks of the port registers are within 3 ps
-of release 1.4's and the port launch within 1.1 ps, the tree's latency
-range is the same (75 to 186 ps against 73 to 190 ps), the hold
-deficit before buffers is the same (fill_data 25.0 against 24.9 ps,
-vec_data 28.4 against 31.0 ps), no port path carries SLVT and the
-repair margin is the same 10 ps. What changed is the repair: release
-1.5 puts 8 to 16 ps more buffer delay on each port path (median final
-hold slack 33 ps against 22 ps), and on vec_data, whose every bit
-feeds two skid entries, 78 of release 1.4's 136 buffers sat on the
-shared stem while release 1.5 gave each entry a chain of its own (288
-buffers, none shared). vec_data gained 152 buffers, fill_data 104. In
-release 1.4 the route stage repaired hold in two passes, first to
-0 ps (174 buffers) and then to +10 ps (1,114); in release 1.5 the first
-pass found 2 endpoints and the second took the rest from -42.5 ps in
-one go with 1,530 buffers. That order is the likely cause; why the
-first pass found so few was not determined, since the route stage's
-state before repair is not saved.
+Port hold buffers. The hold-buffer report counts 554 port-input hold
+buffers in release 1.4 and 816 in release 1.5. Along the trees of the
+fill and vector ports, through buffers and inverters, the final
+layouts carry 550 and 809 hold cells, since the report classes a cell
+by the endpoints it serves rather than by its port. vec_data gained
+152 of them and fill_data 104. Every vec_data bit feeds two skid
+entries. In release 1.4, 78 of its 136 cells sat on the stem that both
+entries share, while release 1.5 gave each entry a chain of its own
+(288 cells, none shared). The figures at FF on the sign-off
+parasitics are medians over the endpoints of each port group (``make
+trace-ports``):
+
+==========================  =============  =============  =============  =============
+Figure at FF (ps)           fill_data 1.4  fill_data 1.5  vec_data 1.4   vec_data 1.5
+==========================  =============  =============  =============  =============
+Endpoints                   256            256            128            128
+Launch at the port          141.5          140.4          141.5          140.4
+Capture clock               164.8          164.1          165.6          168.1
+Delay of the hold cells     45.1           57.4           48.7           63.4
+Hold slack                  +22.8          +33.5          +21.5          +33.3
+Worst hold slack            +8.0           +16.6          +9.9           +21.0
+Slack less the hold cells   -24.9          -25.0          -31.0          -28.4
+Paths with an SLVT cell     0              0              0              0
+==========================  =============  =============  =============  =============
+
+Clocks and deficits are alike in the two releases. The port registers
+capture within 2.5 ps of release 1.4's, the ports launch within
+1.1 ps, and the tree's latency at FF after the tree stage spans 75.3
+to 186.4 ps against 73.0 to 189.9 ps. The slack less the delay of the
+hold cells stands in for the deficit before repair, whose layout was
+not saved, and it leaves the wire of the chains in. Both releases
+repair hold with the same 10 ps margin (the route stage's script).
+What changed is the repair. Release 1.5 puts 12.3 ps more hold-cell
+delay on a fill_data path and 14.7 ps more on a vec_data path, and
+its port paths end about 11 ps above release 1.4's. No fill_data or
+vec_data path carries an SLVT cell. The paths from the other ports run
+through logic that holds SLVT in both releases, and on their port
+trees only fill_valid's input buffer is SLVT, in release 1.5.
+
+The stage logs give every hold repair pass (``make trace-ports``), with
+the worst hold slack before and after it:
+
+=======  ======  ===================================  =========  ===================  =======
+Release  Stage   Call                                 Endpoints  Worst hold (ps)      Buffers
+=======  ======  ===================================  =========  ===================  =======
+1.4      tree    setup repair                         55         -41.76 to -41.76     84
+1.4      route   setup repair to the recovery margin  27         -32.10 to -32.10     49
+1.4      route   setup repair after the recovery      15         -35.97 to -35.97     7
+1.4      route   setup repair after the recovery      372        -35.97 to +0.10      174
+1.4      route   hold repair                          368        +0.10 to +10.44      1,114
+1.5      tree    setup repair                         27         -37.20 to -37.20     47
+1.5      route   setup repair to the recovery margin  28         -41.99 to -41.99     56
+1.5      route   setup repair after the recovery      2          -42.47 to -42.47     2
+1.5      route   hold repair                          586        -42.47 to +13.34     1,530
+=======  ======  ===================================  =========  ===================  =======
+
+In release 1.4 the setup repair after the recovery repaired hold to
+0 ps in two passes, and the hold repair then took the rest to +10 ps.
+In release 1.5 the same setup repair found 2 endpoints, and the hold
+repair took 586 from -42.5 ps in one go. That order is the likely
+cause. Why the setup repair's pass found so few endpoints was not
+determined, since the route stage's state before repair was not
+saved.
+
+The earlier version of this section gave the figures below. Where they
+differ, the text above takes the new ones.
+
+==================================  ======================  ======================  ===========
+Figure                              Earlier version         Printed now             Target
+==================================  ======================  ======================  ===========
+SLVT cells by stage                 308, 196, 48, 694       308, 196, 48, 694       trace-slvt
+Cells from before the tree          432                     504                     trace-slvt
+Stage's own swaps back to LVT       18.2 to 15.9 ps and     18.2 to 15.9 ps and     trace-slvt
+                                    56.7 to 39.8 ps         56.7 to 39.8 ps
+Steps that take Vt back             the power recovery      every stage's repair    trace-slvt
+                                    alone                   (122, 502, 578)
+Route swaps at 40 ps, own estimate  458 (236 below)         not recomputable        trace-slvt
+Sign-off over that estimate         +10.8 ps (median)       not recomputable        trace-slvt
+Route swaps at 40 ps, sign-off      not given               594 (100 below)         trace-slvt
+Cells at 40 ps at sign-off          1,069 on 302            1,068 on 300            trace-slvt
+                                    endpoints, up to 21     endpoints, up to 21
+All of them back to LVT             -49.8 ps                -49.8 ps                trace-slvt
+One at a time at 40 ps              617, 2.58 uW            632, 2.73 uW            trace-slvt
+One at a time at 25 ps              843, 3.71 uW            913, 4.23 uW            trace-slvt
+Leakage, cells and block            26.1 of 1,186 uW        26.1 of 1,186 uW        trace-slvt
+Port-input hold buffers             554 to 816              554 to 816              trace-ports
+vec_data and fill_data              +152, +104              +152, +104              trace-ports
+vec_data cells on a shared stem     78 of 136, then none    78 of 136, then none    trace-ports
+Capture clocks and launch           within 3 ps and 1.1 ps  within 2.5 ps and       trace-ports
+                                                            1.1 ps
+Tree latency at FF                  75 to 186 ps against    75.3 to 186.4 ps        trace-ports
+                                    73 to 190 ps            against 73.0 to 189.9
+Deficit, fill_data and vec_data     25.0 against 24.9 ps,   the same figures, as    trace-ports
+                                    28.4 against 31.0 ps,   slack less the hold
+                                    before buffers          cells at sign-off
+More hold-cell delay a path         8 to 16 ps              12.3 and 14.7 ps        trace-ports
+                                                            (medians)
+Median hold slack of port paths     33 against 22 ps        33.5 and 33.3 against   trace-ports
+                                                            22.8 and 21.5 ps
+SLVT on port paths                  none                    none on fill_data and   trace-ports
+                                                            vec_data, fill_valid's
+                                                            input buffer in 1.5
+Hold repair passes                  174, then 1,114 (1.4),  as the table above,     trace-ports
+                                    2, then 1,530 (1.5)     with 7 cells before
+                                                            the 174 in 1.4
+==================================  ======================  ======================  ===========
 
 6 Worst paths of the final layout
 =================================
@@ -332,5 +443,8 @@ The SADs were left where placement put them rather than held to the
 plan's regions under and over the SRAM rows, since the band stayed
 within its bound and their paths keep over 35 ps. No placement region
 or soft blockage was used. Run H1b's SLVT count and its band density
-at global route were not taken before its build was reused. The trace
-scripts of section 5 were not committed.
+at global route were not taken before its build was reused. The route
+stage keeps its estimate after repair only in its database, and its
+state before hold repair is not saved at all, so section 5 gives
+neither the slack of the route-stage swaps on that estimate nor the
+deficit before repair itself.

@@ -55,6 +55,7 @@ module kalonji_occ
   logic [3:0][7:0]   wr_addr;
   logic [3:0][255:0] wr_data;
   logic [3:0]        wr_take;
+  logic [3:0]        wr_staged;
   logic              mark_done;
   logic              barrier_release;
   logic              write_fence;
@@ -74,6 +75,7 @@ module kalonji_occ
     .wr_addr         (wr_addr),
     .wr_data         (wr_data),
     .wr_take         (wr_take),
+    .wr_staged       (wr_staged),
     .mark_done       (mark_done),
     .barrier_release (barrier_release)
   );
@@ -187,6 +189,7 @@ module kalonji_occ
     .wr_addr     (wr_addr[0]),
     .wr_data     (wr_data[0]),
     .wr_take     (wr_take[0]),
+    .wr_staged   (wr_staged[0]),
     .write_fence (write_fence),
     .row_valid   (row_valid[0]),
     .row_pixels  (row_pixels[0]),
@@ -238,6 +241,7 @@ module kalonji_occ
     .wr_addr     (wr_addr[1]),
     .wr_data     (wr_data[1]),
     .wr_take     (wr_take[1]),
+    .wr_staged   (wr_staged[1]),
     .write_fence (write_fence),
     .row_valid   (row_valid[1]),
     .row_pixels  (row_pixels[1]),
@@ -289,6 +293,7 @@ module kalonji_occ
     .wr_addr     (wr_addr[2]),
     .wr_data     (wr_data[2]),
     .wr_take     (wr_take[2]),
+    .wr_staged   (wr_staged[2]),
     .write_fence (write_fence),
     .row_valid   (row_valid[2]),
     .row_pixels  (row_pixels[2]),
@@ -340,6 +345,7 @@ module kalonji_occ
     .wr_addr     (wr_addr[3]),
     .wr_data     (wr_data[3]),
     .wr_take     (wr_take[3]),
+    .wr_staged   (wr_staged[3]),
     .write_fence (write_fence),
     .row_valid   (row_valid[3]),
     .row_pixels  (row_pixels[3]),

@@ -19,6 +19,7 @@ module occ_fill_in
   output logic [3:0][7:0]   wr_addr,
   output logic [3:0][255:0] wr_data,
   input  logic [3:0]        wr_take,
+  input  logic [3:0]        wr_staged,
   output logic              mark_done,
   input  logic              barrier_release
 );
@@ -115,13 +116,12 @@ module occ_fill_in
   logic       mark_pending_next;
   logic [3:0] load;
   logic [3:0] wr_valid_next;
-  logic [3:0] buffer_full;
 
   assign head = old_valid ? older : land;
 
-  // A full lane buffer takes a beat at the edge at which the lane takes one
+  // A lane's buffer can be refilled at the edge at which the lane takes it
   assign dispatch = land_valid
-                  & (~buffer_full[head.frame] | wr_take[head.frame])
+                  & (~wr_valid[head.frame] | wr_take[head.frame])
                   & (~mark_pending | barrier_release);
 
   always_comb begin
@@ -133,54 +133,28 @@ module occ_fill_in
   // Lane write buffers
   // ------------------------------------------------------------------
 
-  // Two entries a lane, written and taken in turn. wr_valid shows that
-  // the buffer holds a beat and buffer_full that it holds two.
   for (genvar l = 0; l < LANES; l++) begin : g_lane
-    logic              write_ptr;
-    logic              read_ptr;
-    logic              full;
-    logic [1:0][7:0]   buffer_addr;
-    logic [1:0][255:0] buffer_data;
+    logic         buffer_clk;
+    logic [7:0]   buffer_addr;
+    logic [255:0] buffer_data;
 
-    for (genvar e = 0; e < 2; e++) begin : g_entry
-      logic         entry_clk;
-      logic [7:0]   entry_addr;
-      logic [255:0] entry_data;
+    occ_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (load[l]),
+      .test_enable (scan_en),
+      .gated_clk   (buffer_clk)
+    );
 
-      occ_clock_gate u_gate (
-        .clk         (clk),
-        .enable      (load[l] & (write_ptr == 1'(e))),
-        .test_enable (scan_en),
-        .gated_clk   (entry_clk)
-      );
-
-      always_ff @(posedge entry_clk) begin
-        entry_addr <= head.addr;
-        entry_data <= head.data;
-      end
-
-      assign buffer_addr[e] = entry_addr;
-      assign buffer_data[e] = entry_data;
+    always_ff @(posedge buffer_clk) begin
+      buffer_addr <= head.addr;
+      buffer_data <= head.data;
     end
 
-    assign wr_addr[l] = buffer_addr[read_ptr];
-    assign wr_data[l] = buffer_data[read_ptr];
-    assign buffer_full[l] = full;
-
-    always_ff @(posedge clk) begin
-      if (core_reset) begin
-        write_ptr <= 1'b0;
-        read_ptr  <= 1'b0;
-        full      <= 1'b0;
-      end else begin
-        write_ptr <= write_ptr ^ load[l];
-        read_ptr  <= read_ptr ^ wr_take[l];
-        full      <= (full & (load[l] | ~wr_take[l])) | (wr_valid[l] & load[l] & ~wr_take[l]);
-      end
-    end
+    assign wr_addr[l] = buffer_addr;
+    assign wr_data[l] = buffer_data;
   end
 
-  assign wr_valid_next = load | buffer_full | (wr_valid & ~wr_take);
+  assign wr_valid_next = (wr_valid & ~wr_take) | load;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -196,13 +170,16 @@ module occ_fill_in
 
   assign mark_pending_next = (mark_pending & ~barrier_release) | (dispatch & head.last);
 
+  // The mark is met once the lane buffers and the beats staged in the
+  // lanes are all written, so that no beat behind it is staged when the
+  // barrier passes.
   always_ff @(posedge clk) begin
     if (core_reset) begin
       mark_pending <= 1'b0;
       mark_done    <= 1'b0;
     end else begin
       mark_pending <= mark_pending_next;
-      mark_done    <= mark_pending_next & ~|wr_valid_next;
+      mark_done    <= mark_pending_next & ~|wr_valid_next & ~|wr_staged;
     end
   end
 

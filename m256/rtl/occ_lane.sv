@@ -14,6 +14,7 @@ module occ_lane
   input  logic [7:0]       wr_addr,
   input  logic [255:0]     wr_data,
   output logic             wr_take,
+  output logic             wr_staged,
   input  logic             write_fence,
   output logic             row_valid,
   output logic [10:0][7:0] row_pixels,
@@ -57,10 +58,9 @@ module occ_lane
 
   // The first-word read is made only for a straddled row. Its decision
   // is registered for every slot but the block's first, to keep the
-  // path through wr_take to the fill buffers short.
+  // path through the write commit to the address gate short.
   assign first_read = (lane_start & vector_straddle[0]) | first_next;
   assign read_load = first_read | main_load;
-  assign wr_take = wr_valid & ~read_load & ~write_fence;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -97,30 +97,28 @@ module occ_lane
   end
 
   // ================================================================
-  // SRAM input registers
+  // Write staging
   // ================================================================
 
-  logic [5:0]   read_y;
-  logic [1:0]   read_word;
-  logic         access;
-  logic         sram_enable;
-  logic         sram_write;
-  logic [7:0]   sram_addr;
+  // The write-data register is the second entry of the lane write
+  // buffer. A beat that arrives in a cycle without a read address is
+  // written at once from the buffer's address, so that the lane can write
+  // in every free cycle. Otherwise it waits here with its address. The
+  // entry frees at the edge at which the SRAM samples the write, because
+  // wd_in must hold until then.
+  logic         staged;
+  logic         staged_next;
+  logic         write_free;
+  logic         commit;
+  logic [7:0]   staged_addr;
   logic [255:0] write_data;
-  logic         address_clk;
   logic         write_clk;
 
-  // The main read of a straddled row takes the next word
-  assign read_y = read_origin.y + 6'(row);
-  assign read_word = read_origin.x[6:5] + {1'b0, main_load & straddle};
-  assign access = read_load | wr_take;
-
-  occ_clock_gate u_gate_address (
-    .clk         (clk),
-    .enable      (access),
-    .test_enable (scan_en),
-    .gated_clk   (address_clk)
-  );
+  assign wr_take = wr_valid & ~staged;
+  assign write_free = ~read_load & ~write_fence;
+  assign commit = (staged | wr_take) & write_free;
+  assign staged_next = (staged | wr_take) & ~write_free;
+  assign wr_staged = staged_next;
 
   occ_clock_gate u_gate_write (
     .clk         (clk),
@@ -129,17 +127,50 @@ module occ_lane
     .gated_clk   (write_clk)
   );
 
+  always_ff @(posedge write_clk) begin
+    staged_addr <= wr_addr;
+    write_data <= wr_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      staged <= 1'b0;
+    end else begin
+      staged <= staged_next;
+    end
+  end
+
+  // ================================================================
+  // SRAM input registers
+  // ================================================================
+
+  logic [5:0] read_y;
+  logic [1:0] read_word;
+  logic       access;
+  logic       sram_enable;
+  logic       sram_write;
+  logic [7:0] sram_addr;
+  logic       address_clk;
+
+  // The main read of a straddled row takes the next word
+  assign read_y = read_origin.y + 6'(row);
+  assign read_word = read_origin.x[6:5] + {1'b0, main_load & straddle};
+  assign access = read_load | commit;
+
+  occ_clock_gate u_gate_address (
+    .clk         (clk),
+    .enable      (access),
+    .test_enable (scan_en),
+    .gated_clk   (address_clk)
+  );
+
   always_ff @(posedge clk) begin
     sram_enable <= ~core_reset & access;
   end
 
   always_ff @(posedge address_clk) begin
     sram_write <= ~read_load;
-    sram_addr <= read_load ? {read_y, read_word} : wr_addr;
-  end
-
-  always_ff @(posedge write_clk) begin
-    write_data <= wr_data;
+    sram_addr <= read_load ? {read_y, read_word} : staged ? staged_addr : wr_addr;
   end
 
   // Row position, held until the data leave the SRAM
@@ -199,31 +230,14 @@ module occ_lane
   end
 
   // ================================================================
-  // First-word holding register
-  // ================================================================
-
-  // Bytes 22 to 31 of a straddled row's first word, taken at the edge
-  // that samples the main read, while the SRAM still drives the first word
-  localparam int FIRST_BYTE = int'(STRADDLE_FROM);
-  localparam int HELD_BYTES = 32 - FIRST_BYTE;
-
-  logic                       hold_clk;
-  logic [HELD_BYTES-1:0][7:0] held_bytes;
-
-  occ_clock_gate u_gate_hold (
-    .clk         (clk),
-    .enable      (main_read & issue_straddle),
-    .test_enable (scan_en),
-    .gated_clk   (hold_clk)
-  );
-
-  always_ff @(posedge hold_clk) begin
-    held_bytes <= sram_rdata[255:8*FIRST_BYTE];
-  end
-
-  // ================================================================
   // Read registers
   // ================================================================
+
+  // Bytes 22 to 31 of a straddled row come from its first word. They
+  // load at the edge that samples the main read, while the SRAM still
+  // drives the first word, and skip the next edge, at which bytes 0 to 21
+  // take the main word.
+  localparam int FIRST_BYTE = int'(STRADDLE_FROM);
 
   // The rotate selects drive several hundred mux inputs, so they are
   // held in one copy for every two bit slices of the shifter.
@@ -231,9 +245,10 @@ module occ_lane
   localparam int SLICES_PER_COPY = 8 / SELECT_COPIES;
 
   logic                          read_clk;
-  logic [255:0]                  read_data;
+  logic                          read_top_clk;
+  logic [FIRST_BYTE-1:0][7:0]    read_low;
+  logic [31:FIRST_BYTE][7:0]     read_top;
   logic [SELECT_COPIES-1:0][4:0] read_shift;
-  logic [SELECT_COPIES-1:0]      read_straddle;
   logic [3:0]                    read_row;
   logic                          read_vector;
   logic                          read_half_x;
@@ -246,33 +261,39 @@ module occ_lane
     .gated_clk   (read_clk)
   );
 
+  occ_clock_gate u_gate_read_top (
+    .clk         (clk),
+    .enable      ((main_read & issue_straddle) | (read_ready & ~issue_straddle)),
+    .test_enable (scan_en),
+    .gated_clk   (read_top_clk)
+  );
+
   always_ff @(posedge read_clk) begin
-    read_data <= sram_rdata;
+    read_low <= sram_rdata[8*FIRST_BYTE-1:0];
     read_shift <= {SELECT_COPIES{issue_shift}};
-    read_straddle <= {SELECT_COPIES{issue_straddle}};
     read_row <= issue_row;
     read_vector <= issue_vector;
     read_half_x <= issue_half_x;
     read_half_y <= issue_half_y;
   end
 
+  always_ff @(posedge read_top_clk) begin
+    read_top <= sram_rdata[255:8*FIRST_BYTE];
+  end
+
   // ================================================================
-  // Source select and byte shifter
+  // Byte shifter
   // ================================================================
 
-  // The row's 32 bytes are the main word, with bytes 22 to 31 taken from
-  // the first word when the row straddles. Pixel j is byte
-  // (x0[4:0] + j) mod 32, so the bytes are rotated by 16, 8, 4, 2 and 1,
-  // one bit slice at a time.
-  logic [31:0][7:0] main_bytes;
+  // Pixel j is byte (x0[4:0] + j) mod 32 of the row's 32 bytes, so they
+  // are rotated by 16, 8, 4, 2 and 1 bytes, one bit slice at a time.
+  logic [31:0][7:0] row_bytes;
   logic [10:0][7:0] shifted;
 
-  assign main_bytes = read_data;
+  assign row_bytes = {read_top, read_low};
 
   for (genvar b = 0; b < 8; b++) begin : g_slice
     logic [4:0]  select;
-    logic        straddled;
-    logic [31:0] source;
     logic [25:0] by16;
     logic [17:0] by8;
     logic [13:0] by4;
@@ -280,18 +301,9 @@ module occ_lane
     logic [10:0] by1;
 
     assign select = read_shift[b / SLICES_PER_COPY];
-    assign straddled = read_straddle[b / SLICES_PER_COPY];
-
-    for (genvar k = 0; k < 32; k++) begin : g_source
-      if (k < FIRST_BYTE) begin : g_main
-        assign source[k] = main_bytes[k][b];
-      end else begin : g_held
-        assign source[k] = straddled ? held_bytes[k - FIRST_BYTE][b] : main_bytes[k][b];
-      end
-    end
 
     for (genvar k = 0; k < 26; k++) begin : g_by16
-      assign by16[k] = select[4] ? source[(k + 16) % 32] : source[k];
+      assign by16[k] = select[4] ? row_bytes[(k + 16) % 32][b] : row_bytes[k][b];
     end
 
     for (genvar k = 0; k < 18; k++) begin : g_by8

@@ -13,6 +13,35 @@ def   = "build/m256/kalonji_occ/final/final.def"
 gds   = "build/m256/kalonji_occ/final/final.gds"
 
 # ------------------------------------------------------------------
+# Targets, set before the first layout run from the synthesis of the
+# derivative against release 1.4's (make m256-synth-power; plan,
+# section 15.6): release 1.4's figure plus 1.03 times the change
+# ------------------------------------------------------------------
+
+# Standard-cell power at the workload: 12.21 + 1.03 x 0.0322 mW
+# (synthesized cells 2.6146 mW in release 1.4, 2.6468 in 1.7)
+[[goal]]
+figure = "cell_power_mw"
+value  = "power_mw - macro_power_mw"
+max    = 12.243
+
+# Standard-cell area, spare cells included: 5,794 + 1.03 x 63.3 um2
+# (synthesized cells 4,603.8 um2 in release 1.4, 4,667.1 in 1.7)
+[[goal]]
+figure = "cell_area_um2"
+max    = 5859.2
+
+# Setup at SS
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min    = 0.025
+
+# Hold at FF
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min    = 0.005
+
+# ------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------
 

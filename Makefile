@@ -42,6 +42,7 @@ function-ci:
 -include scripts/reports.mk
 -include scripts/recovery.mk
 -include scripts/trace.mk
+-include scripts/m256_bench.mk
 -include tools/checks.mk
 
 # ------------------------------------------------------------------

@@ -889,3 +889,102 @@ density, the skid-buffer report on a path report at SS, the landing
 lead report at a bound below the measured lead, and the abstract
 comparison on a copy with one pin renamed; each was seen to fail so.
 The hold-buffer check's fault ran on release 1.6's report too.
+
+14 Release 1.7
+==============
+
+14.1 Bench
+----------
+
+Release 1.7 holds each frame window in one 256x256 SRAM (Kalonji-OCC
+interface, section 8). The locked bench expects eight window SRAMs, 22
+reads of each in every block and every lane reading in the same cycles,
+so the derivative has a bench of its own under ``m256/tb``, a copy of
+release 1.4's bench whose differences are limited to what the memory
+change forces. ``make m256-bench-diff`` prints it against the locked
+bench and against release 1.4's, whose own differences from the locked
+bench come from releases 1.1 to 1.4 (several cases a run and the tie
+case). The differences of release 1.7 are listed below with their
+reasons.
+
+=====================  ===========================================  ==========================================
+Item                   Difference                                   Reason
+=====================  ===========================================  ==========================================
+SRAM count and model   Four window SRAMs, one a lane at             One 256x256 SRAM a window; a lane reads
+                       ``u_laneN.u_sram.u_ram``, with no fixed      22, 33 or 44 times a block
+                       count of reads; a model of
+                       fakeram7_256x256 that records reads with
+                       their address and writes with address and
+                       data
+Read record            A block's reads are taken apart by slot. A   Lanes no longer make the same number of
+                       block starts at its slot-0 main read, which  reads, and a split read would fail the
+                       every lane makes at the same edge, and ends  locked record's read-by-index match
+                       62 cycles later at its slot-21 main read. A
+                       read followed by one in the next cycle is a
+                       first-word read. Each lane is held to
+                       interface section 8.3 and its addresses to
+                       sections 8.1 and 8.2, with each origin
+                       worked out from the packet and PHASE
+Output buffer          Three entries wherever the bench checks      Interface section 8.5
+                       depth or credits: a block needs result
+                       b - 3 taken, the fifo run expects three
+                       blocks to start with ``res_ready`` low, the
+                       reset run allows four packets outstanding
+Barrier rules          Both rules of interface section 7.1 checked  Reads no longer hold a barrier packet back,
+                       on the SRAM model's write edges: every       so the rules must be seen at the SRAMs
+                       accepted beat written once, in order for
+                       its window, with its address and data;
+                       beats up to mark k written before the first
+                       read of any block behind packet k; beats
+                       behind mark k written after the final read
+                       of every block ahead of it
+Head starts            A block with two or more barriers before it  Its beats can be held until the final read
+                       is not counted as started on its packet      of the block ahead, so its start has no
+                                                                    fixed delay
+Reset run              Offsets from block 0's slot-0 main read:     Final read at I + 69 (interface section
+                       T - 3, T + 1, T + 32 and T + 63 to T + 75;   8.3)
+                       each pass prints its offset from block 1's
+                       final read
+Sizing                 FILTER_COLS must be 4, with T = 64 and       Interface section 8.6
+                       L = 13
+One-window fill rate   The rate while the window is read is set     A lone window is read in one or two of
+                       against the share of cycles its SRAM is      every three cycles
+                       free in the record (-0.10 to +0.15), not
+                       against one half
+New cases              Four cases folded into existing runs, with   The bench keeps twelve runs
+                       reports of the worst-case rate and of
+                       result holds
+=====================  ===========================================  ==========================================
+
+Every other check of the locked bench stands as it is. The new cases
+are written by ``model/gen_m256_cases.py`` from release 1.4's model,
+which also sets the one-word read of interface section 8.2 against the
+bank read of section 5.3 at all 32,768 row positions:
+
+===========  ===============  ===================================================
+Case         Run              What it holds
+===========  ===============  ===================================================
+straddle     one_lane         PHASE 8 with x vectors of 0 or 128 quarter samples
+                              by bx mod 4, so that every row of both vectors
+                              straddles in all four frames (88 first-word reads a
+                              block), with a full row sweep of fill (64 beats a
+                              block in the rotation order) offered in every cycle
+                              of the reads; prints FIGURE straddle_block_cycles
+                              and FIGURE straddle_fill_beats_per_cycle
+rows         filter           bx 3 with fg (8, 0), which puts the origins at x 20,
+                              22, 24 and 26 in frames n-1 to n+2; bx 4 and 5 with
+                              fg (0, 0); x0 at 21, 22, 31, 106, 120, 125, 127 and
+                              -4 in every window; half of the blocks across row 63
+fence        barriers (both   One block behind every barrier, whose beats rewrite
+             orders)          the last two bg rows of the block ahead
+pace         config           ``res_ready`` low for 46, 47 and 67 cycles after a
+                              result with no block delayed, two holds of 150
+                              cycles that make the third block behind wait for
+                              room, then a barrier after every block
+===========  ===============  ===================================================
+
+The sustained workload run is release 1.4's and stays the power run,
+named in the configuration's power section. On release 1.4's RTL all
+twelve runs of the derivative's bench fail on the read timing (a result
+before its block's final read at I + 69, and main reads two cycles
+apart), as they must.

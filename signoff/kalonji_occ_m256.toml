@@ -42,6 +42,13 @@ figure = "hold_slack_func_FF_ns"
 min    = 0.005
 
 # ------------------------------------------------------------------
+# Power run: the sustained workload, release 1.4's traffic
+# ------------------------------------------------------------------
+
+[power]
+workload = "+test=workload +cases=build/m256/src/tests/cases/"
+
+# ------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------
 

@@ -1025,3 +1025,171 @@ band stays under its bound), leaf clusters of up to 32 registers within
 80 um so that the denser placement keeps a tree of release 1.4's size,
 and a Vt recovery after the route stage's repair that takes SLVT cells
 back to LVT where every path through them keeps 40 ps.
+
+15 Release 1.7: one SRAM a window
+=================================
+
+Release 1.7 is release 1.4's function at 1.06 GHz (943 ps) on release
+1.4's outline and release 1.0's pins, a drop-in for the first chip's
+slot, with each frame window in one fakeram7_256x256 instead of two
+fakeram_256x128. It has five macros: four window SRAMs and the vector
+SRAM. The limits are locked in ``signoff/kalonji_occ_m256.limits.toml``
+and the sign-off configuration is ``kalonji_occ-m256``. The sources are
+release 1.4's patched sources with the files of ``m256/`` laid over
+them (``make m256-src``), so releases 1.0 to 1.6 build as before. The
+interface of the derivative is section 8 of the Kalonji-OCC interface
+and run record J1 holds the measurements.
+
+15.1 Macro and word map
+-----------------------
+
+The 256x256 SRAM is 33.250 x 84.000 um with its 525 pins on the west
+edge on M4 at a pitch of 0.144 um: read data in the lower 36.8 um,
+write data from 39.7 to 76.5 um, and the address, enables and clock in
+the top 4.6 um. It has no write mask, and its timing and clock-pin
+energy are those of the 256x128 SRAM. Word {y, a} holds window columns
+32a to 32a + 31 of row y, release 1.4's bank-0 word in the low half and
+its bank-1 word in the high half, so a fill beat is one word written
+whole.
+
+15.2 Read path
+--------------
+
+A row at x0 needs bytes s = x0[4:0] to s + 10 of a 32-byte value. When
+s is 21 or less they lie in one word. Otherwise the row straddles words
+w0 and w0 + 1, and bytes 22 to 31 of w0 are needed with bytes 0 to 9
+of w0 + 1 at most. The lane reads w0 first and w0 + 1 (the main word)
+in the next cycle. Release 1.4's 32-byte read register is split into
+bytes 0 to 21 and bytes 22 to 31, each behind its own clock gate. For a
+straddled row bytes 22 to 31 load from the SRAM at the edge that
+samples the main read, while the SRAM still drives w0, and keep their
+value when bytes 0 to 21 take the main word one edge later. For any
+other row all 32 bytes load together. Release 1.4's five-level rotate
+then reads the register as before, so the main word keeps release 1.4's
+path and the first word needs neither a register nor a byte select of
+its own. A separate 10-byte holding register with a select in front of
+the shifter, the first form of the RTL, cost 80 registers and 80
+multiplexers a lane.
+
+15.3 Slot schedule and write buffers
+------------------------------------
+
+Release 1.4 reads every window once in every other cycle for 44 cycles.
+With every row straddled a lane would be read in all 44 cycles, so the
+derivative spreads the 22 row slots over the whole block: 20 slots of
+three cycles and two of two, T = 64 in every block whether rows
+straddle or not (interface, section 8.3). The short slots are slots 10
+and 21, the last row of each vector, 11 slots apart either way round,
+so that the block's final read falls on its last cycle (I + 69) and a
+block's slots end where the next block's may start. A lane reads its
+first word, if any, in the first cycle of a slot and its main word in
+the second. The third cycle is free in every lane.
+
+With every row straddled a lane has 20 free cycles a block: three
+apart, and five apart across slots 10 and 11 and across slot 21 and
+the next slot 0. Its beats come four cycles apart in the rotation order,
+16 a block for a full row sweep. A cycle model of the port, the
+two-beat skid buffer, the lane's buffer and its free cycles gives
+these rates with every row straddled:
+
+==================================================  ==================
+Lane write buffer                                   Beats a cycle
+==================================================  ==================
+One beat, release 1.4's                             62 / 64 = 0.969
+One beat and a staged beat in the write registers   1.000
+Two beats and release 1.4's write registers         1.000
+==================================================  ==================
+
+A one-beat buffer holds the skid head at each short slot, and the
+other lanes' beats wait behind it. The derivative keeps release 1.4's
+one-beat buffer and makes the lane's 256-bit write-data register the
+second entry, with an 8-bit staged address and a valid flag. A beat
+reaching a lane in a cycle without a read is written at once, as in
+release 1.4. One that arrives while the lane reads waits in the write
+registers, which free at the edge at which the SRAM samples the write.
+A second 264-bit buffer entry with its read select, the first form,
+cost 264 registers and 256 multiplexers a lane.
+
+15.4 Barriers, configuration and results
+----------------------------------------
+
+A block's final read falls at I + 69, after the next block may issue
+at I + 64, so a barrier can no longer wait for the reads ahead of it
+within one block time. The barrier is split. The packet leaves the FIFO
+once every beat up to its mark is written (the lane buffers and the
+staging entries empty), and a fence counter, loaded from the slot
+counter when the packet passes, holds every lane write until the final
+read of the last block issued before it. The block behind the packet
+reloads the slot counter at I + 64, before the final read ahead, which
+is why the fence has a counter of its own. The block position and
+range flag of the offset unit are loaded at I + 63, in the last cycle
+before the next block may issue, since a block's result (I + 82) now
+comes after the next block's origins (I + 68).
+
+A config packet still waits for the results of the blocks ahead, which
+come at I + 82 instead of I + 61, so a config behind a block costs
+about 18 cycles more. With two output entries a result would have to
+leave within 46 cycles of its arrival (I + 82 to I + 128) where release
+1.4 allowed 67. The third entry and its credit (results buffered plus
+blocks in flight below three) let a result wait for about 109 cycles
+without delaying a block.
+
+15.5 Size at synthesis
+----------------------
+
+The same synthesis script gives, with the four window SRAMs at the
+Liberty area of the eight they replace:
+
+============================  ========  ==========  ==============  ===========
+Netlist                       Cells     Registers   Standard cells  Worst slack
+                                                    (um2)           (ps)
+============================  ========  ==========  ==============  ===========
+Release 1.4                   28,365    9,358       4,603.8         -63.5
+Release 1.7, first form       30,306    10,867      5,206.4         -54.9
+Release 1.7                   28,814    9,499       4,667.1         -88.0
+============================  ========  ==========  ==============  ===========
+
+Release 1.7 adds 141 registers to release 1.4: six a lane (slot state,
+the staged address and flag, less the second bank address and the row
+phase), 107 for the third output entry and 10 in the scheduler. The
+worst synthesis path of release 1.7 lies in release 1.4's unchanged
+filter logic (``u_hfilter2`` to ``u_vfilter2``), and every path into
+changed logic keeps 175 ps or more at synthesis.
+
+15.6 Targets
+------------
+
+The targets follow release 1.4's figures plus 1.03 times what synthesis
+prices the change at. ``make m256-synth-power`` prices each
+synthesized netlist on its own workload run's port activity, with no
+wires and ideal clocks:
+
+=================================  ===========  ===========  ==========
+Standard cells at synthesis        Release 1.4  Release 1.7  Change
+=================================  ===========  ===========  ==========
+Registers (mW)                     1.9575       1.9892       +0.0317
+Other logic (mW)                   0.4533       0.4518       -0.0015
+Clock gates (mW)                   0.2038       0.2058       +0.0020
+All (mW)                           2.6146       2.6468       +0.0322
+Area (um2)                         4,603.8      4,667.1      +63.3
+=================================  ===========  ===========  ==========
+
+Set in the configuration before the first layout run of this RTL:
+
+===========================  ==============  ==================================
+Figure                       Target          Derivation
+===========================  ==============  ==================================
+Standard-cell power          <= 12.243 mW    12.21 + 1.03 x 0.0322 mW, under
+                                             the cap of 12.8
+Cell area, spares included   <= 5,859.2 um2  5,794 + 1.03 x 63.3 um2, under
+                                             the cap of 6,200
+Setup at SS                  >= +25 ps       As for release 1.4
+Hold at FF                   >= +5 ps        As for release 1.4
+Hold buffers                 <= 2,200        As for release 1.4
+Spare cells                  288, free       As for release 1.4
+===========================  ==============  ==================================
+
+The first form's synthesis would have priced the change at +0.7655 mW
+and +602.6 um2, and its targets would have been the caps, 12.8 mW and
+6,200 um2, but at release 1.4's growth from synthesis to layout (1.26
+in area) its cells would have come to about 6,550 um2.

@@ -265,6 +265,23 @@ $(SG_POWER): $(SG_ROOT)/power/inputs.sha $(SG_SRC)/design.json
 sg-power-test: $(SG_POWER)
 .PHONY: sg-power-test
 
+# The same workload run on release 1.7's sources, for its layout
+$(M256_ROOT)/power/inputs.sha: $(M256_ROOT)/src.sha flow/port_dump.sv $(CHECKS)/cells/asap7_L.v FORCE
+	$(content_stamp)
+
+$(M256_POWER): $(M256_ROOT)/power/inputs.sha $(M256_SRC)/design.json
+	rm -f $@
+	cd $(@D) && $(POPPY_SIM) --top kalonji_occ_tb --top port_dump -v $(abspath $(CHECKS)/cells/asap7_L.v) \
+	  $(abspath $(M256_RTL_FILES) $(M256_SRC)/tb/occ_tb_pkg.sv $(wildcard $(M256_SRC)/tb/models/*.sv) \
+	             $(M256_SRC)/tb/kalonji_occ_tb.sv flow/port_dump.sv) \
+	  +test=workload +cases=$(abspath $(M256_SRC)/tests/cases)/ > sim.log 2>&1 \
+	  || { echo "power test: the workload run failed, log in $(@D)/sim.log"; exit 1; }
+	@grep -q '^BENCH PASS' $(@D)/sim.log || { echo "power test: no BENCH PASS in $(@D)/sim.log"; exit 1; }
+	@test -s $@ || { echo "power test: no VCD at $@"; exit 1; }
+
+m256-power-test: $(M256_POWER)
+.PHONY: m256-power-test
+
 # ------------------------------------------------------------------
 # Bench runs across releases 1.2 and 1.3
 # ------------------------------------------------------------------

@@ -29,16 +29,21 @@ run_stage = laypnr -exit flow/$(1).tcl > $(2) 2>&1
 # Equivalence
 # ------------------------------------------------------------------
 
+# EQUIV_EXTRA_LIBS names further macro libraries that a release's
+# proofs read, such as release 1.7's window SRAM.
+equiv_extra_libs = $(foreach lib,$(EQUIV_EXTRA_LIBS),$(PLATFORM_DIR)/lib/NLDM/$(lib).lib)
+
 # $(call run_reference,OUT_DIR): RTL reference without the scan outputs
 run_reference = gatesyn ref --top $(TOP) --lib $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
     --lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
-    --lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib --remove-port scan_out \
+    --lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(foreach lib,$(equiv_extra_libs),--lib $(lib)) --remove-port scan_out \
     -o $(1)/ref.v --findings $(1)/findings.txt $(RTL_FILES) > $(1)/ref.log 2>&1
 
 # The checker refuses paths through links and inputs in its own folder,
 # so it runs in the real build folder with its inputs one level down.
 EQUIV_DIR = $(realpath $(BUILD))/$(TOP)/$(1)
-EQUIV_JOB = sed -e 's|@LIB_DIR@|$(PLATFORM_DIR)/lib/NLDM|g' -e 's|@MODE@|reset|' tools/$(1).yaml > $(2)
+EQUIV_JOB = sed $(foreach lib,$(EQUIV_EXTRA_LIBS),-e "s|fakeram_256x64.lib']|fakeram_256x64.lib', '@LIB_DIR@/$(lib).lib']|") \
+    -e 's|@LIB_DIR@|$(PLATFORM_DIR)/lib/NLDM|g' -e 's|@MODE@|reset|' tools/$(1).yaml > $(2)
 
 # $(call equiv_inputs,NAME,NETLIST,FILE): reference, stages and the netlist.
 # Spare cells are not in the RTL and drive nothing, so they are taken
@@ -117,7 +122,8 @@ PROOF_LIBS = $(foreach group,AO INVBUF OA SIMPLE,$(foreach vt,LVT SLVT,\
              $(foreach vt,LVT SLVT,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
              $(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_RVT_SS_nldm_*.lib.gz)) \
              $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
-             $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+             $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+             $(equiv_extra_libs)
 
 # $(call run_netlist_proof,GOLDEN,CANDIDATE,OUT_DIR,NAME): register by
 # register, in functional mode; the exit status is the checker's. The

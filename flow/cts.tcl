@@ -106,6 +106,17 @@ foreach sram $srams {
     }
 }
 
+# Release 1.7 (FLOORPLAN=m256) has one window SRAM a lane, with the lane
+# channel on its pin side: west in R0, east in MY.
+if {$floorplan eq "m256"} {
+    foreach sram $srams {
+        if {![regexp {^u_lane\d} [$sram getName]]} continue
+        set box [$sram getBBox]
+        set inside [expr {round(3.0 * $dbu)}]
+        lappend channels [expr {[$sram getOrient] eq "MY" ? [$box xMax] + $inside : [$box xMin] - $inside}]
+    }
+}
+
 proc channel_x {x y} {
     foreach sram $::srams {
         set box [$sram getBBox]

@@ -31,6 +31,9 @@ options = tech.load_layout_options
 lef_names = (["asap7_tech_1x_201209.lef"]
              + [f"asap7sc7p5t_28_{flavour}_1x_220121a.lef" for flavour in flavours]
              + ["fakeram_256x128.lef", "fakeram_256x64.lef"])
+# Release 1.7 (FLOORPLAN=m256) adds its window SRAM
+if os.environ.get("FLOORPLAN") == "m256":
+    lef_names.append("fakeram7_256x256.lef")
 options.lefdef_config.lef_files = [os.path.join(lef_dir, name) for name in lef_names]
 
 layout = db.Layout()
@@ -56,8 +59,9 @@ for name in (f"asap7sc7p5t_28_{flavour}_220121a.gds" for flavour in flavours):
             target.copy_tree(source)
             filled.add(source.name)
 
+sram_prefixes = ("fakeram_", "fakeram7_") if os.environ.get("FLOORPLAN") == "m256" else ("fakeram_",)
 missing = sorted(name for name in placed - filled
-                 if not name.startswith(("VIA_", "fakeram_")))
+                 if not name.startswith(("VIA_", *sram_prefixes)))
 if missing:
     sys.exit("gds: no layout for " + ", ".join(missing[:10]))
 

@@ -44,8 +44,13 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # SRAM supply pins
 # ------------------------------------------------------------------
 
-# The M5 straps cross the SRAMs' M4 supply pins.
-define_pdn_grid -macro -name sram -cells {fakeram_256x128 fakeram_256x64} -voltage_domains CORE
+# The M5 straps cross the SRAMs' M4 supply pins, those of release 1.7's
+# window SRAMs (FLOORPLAN=m256) too.
+set sram_masters {fakeram_256x128 fakeram_256x64}
+if {$floorplan eq "m256"} {
+    lappend sram_masters fakeram7_256x256
+}
+define_pdn_grid -macro -name sram -cells $sram_masters -voltage_domains CORE
 add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen

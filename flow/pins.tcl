@@ -50,9 +50,15 @@ foreach name $south {
 # ------------------------------------------------------------------
 
 # Both sides sit at the middle of the logic band under the SRAM row.
+# Release 1.7 (FLOORPLAN=m256) has its window SRAMs on release 1.0's
+# lower edge, so its pins come out as release 1.0's.
+set window_masters fakeram_256x128
+if {$floorplan eq "m256"} {
+    lappend window_masters fakeram7_256x256
+}
 set sram_bottom [expr {[$core yMax] / double($dbu)}]
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
+    if {[[$inst getMaster] getName] in $window_masters} {
         set sram_bottom [expr {min($sram_bottom, [[$inst getBBox] yMin] / double($dbu))}]
     }
 }

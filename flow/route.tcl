@@ -40,6 +40,62 @@ if {$fixed_violations} {
 }
 
 # ------------------------------------------------------------------
+# Hold deficit by class
+# ------------------------------------------------------------------
+
+# Endpoints whose hold slack lies under the repair margin, by the
+# classes of the hold-buffer report: SRAM inputs, scan inputs, paths
+# from input ports (output ports with them), and register to register.
+# The deficit is what repair must add to reach the margin.
+proc report_hold_deficit {title margin file} {
+    set classes {sram scan port register}
+    set titles  {sram "SRAM inputs" scan "Scan inputs" port "Port paths" register "Register to register"}
+    foreach class $classes {
+        set count($class) 0
+        set failing($class) 0
+        set deficit($class) 0.0
+        set worst($class) ""
+    }
+    foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 1000000 -endpoint_path_count 1] {
+        set slack [get_property $path slack]
+        set end   [get_property $path endpoint]
+        set start [get_property $path startpoint]
+        if {[$end is_top_level_port] || [$start is_top_level_port]} {
+            set class port
+        } elseif {[[[sta::sta_to_db_inst [$end instance]] getMaster] isBlock]} {
+            set class sram
+        } elseif {[$end port_name] eq "SI"} {
+            set class scan
+        } else {
+            set class register
+        }
+        incr count($class)
+        if {$slack < 0} { incr failing($class) }
+        set deficit($class) [expr {$deficit($class) + $margin - $slack}]
+        if {$worst($class) eq "" || $slack < $worst($class)} { set worst($class) $slack }
+    }
+    set out [open $file w]
+    puts $out "$title, hold margin $margin ps"
+    puts $out ""
+    puts $out [format "%-22s %9s %9s %10s %12s" Class Endpoints "Below 0" "Worst ps" "Deficit ps"]
+    set total_count 0
+    set total_failing 0
+    set total_deficit 0.0
+    foreach class $classes {
+        set text [expr {$worst($class) eq "" ? "-" : [format "%+.1f" $worst($class)]}]
+        puts $out [format "%-22s %9d %9d %10s %12.1f" [dict get $titles $class] $count($class) $failing($class) $text $deficit($class)]
+        incr total_count $count($class)
+        incr total_failing $failing($class)
+        set total_deficit [expr {$total_deficit + $deficit($class)}]
+    }
+    puts $out [format "%-22s %9d %9d %10s %12.1f" Total $total_count $total_failing "" $total_deficit]
+    close $out
+    set report [open $file]
+    puts [read $report]
+    close $report
+}
+
+# ------------------------------------------------------------------
 # Global route
 # ------------------------------------------------------------------
 
@@ -55,6 +111,16 @@ report_tns -max
 report_worst_slack -min
 report_tns -min
 write_path_list route path_list_global.txt 400
+
+# Release 1.7 (SAVE_PRE_HOLD=1) keeps the design as the repairs below
+# find it, with the hold deficit by class. The setup repairs of this
+# stage mend hold too, so the closing hold repair gets only what they
+# leave, which is reported again before it.
+set save_pre_hold [expr {[info exists ::env(SAVE_PRE_HOLD)] && $::env(SAVE_PRE_HOLD) eq "1"}]
+if {$save_pre_hold} {
+    write_db $build_dir/route/pre_hold.odb
+    report_hold_deficit "Hold at global route, before repair" 10 $build_dir/route/hold_deficit.txt
+}
 
 # Setup and hold are repaired on the routes' own parasitics. Cells that
 # move are routed again at the end of the incremental session.
@@ -166,6 +232,9 @@ if {$variant ne "lp"} {
         puts "route: $resized drivers of scan_en nets into clock gates to the x4 size"
     }
     repair_timing -setup -setup_margin $recovery_margin -skip_remap
+    if {$save_pre_hold} {
+        report_hold_deficit "Hold left for the closing hold repair" 10 $build_dir/route/hold_deficit_left.txt
+    }
     repair_timing -hold -hold_margin 10 -max_buffer_percent 40
 
     # Vt recovery (VT_RECOVERY=1): repair leaves SLVT on paths whose

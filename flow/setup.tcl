@@ -45,6 +45,14 @@ read_rvt SS
 read_liberty $lib_dir/fakeram_256x128.lib
 read_liberty $lib_dir/fakeram_256x64.lib
 
+# Release 1.7 (FLOORPLAN=m256) holds each frame window in one 256x256
+# SRAM, whose one view serves every corner as the other SRAMs' do.
+set floorplan [expr {[info exists ::env(FLOORPLAN)] && $::env(FLOORPLAN) ne "" ? $::env(FLOORPLAN) : "base"}]
+if {$floorplan eq "m256"} {
+    read_lef $platform_dir/lef/fakeram7_256x256.lef
+    read_liberty $lib_dir/fakeram7_256x256.lib
+}
+
 # ------------------------------------------------------------------
 # Cells and wires
 # ------------------------------------------------------------------

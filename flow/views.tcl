@@ -28,6 +28,12 @@ if {$variant eq "lp"} {
 read_lef $platform_dir/lef/fakeram_256x128.lef
 read_lef $platform_dir/lef/fakeram_256x64.lef
 
+# Release 1.7's window SRAM (FLOORPLAN=m256)
+set window_m256 [expr {[info exists ::env(FLOORPLAN)] && $::env(FLOORPLAN) eq "m256"}]
+if {$window_m256} {
+    read_lef $platform_dir/lef/fakeram7_256x256.lef
+}
+
 # ------------------------------------------------------------------
 # Corner libraries
 # ------------------------------------------------------------------
@@ -48,6 +54,9 @@ foreach vt $flavours {
     if {$vt eq "LVT"} {
         read_liberty $lib_dir/fakeram_256x128.lib
         read_liberty $lib_dir/fakeram_256x64.lib
+        if {$window_m256} {
+            read_liberty $lib_dir/fakeram7_256x256.lib
+        }
     }
 }
 

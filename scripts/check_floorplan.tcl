@@ -4,8 +4,9 @@
 
 # Runs in OpenROAD on a DEF (env CHECK_DEF, default the placed one) and
 # exits 1 on any failure. FLOORPLAN=east selects the rules of the
-# east-facing derivative, release 1.6; unset or base, those of releases
-# 1.0 to 1.5.
+# east-facing derivative, release 1.6, and FLOORPLAN=m256 those of
+# release 1.7, with one window SRAM a lane; unset or base, those of
+# releases 1.0 to 1.5.
 set platform_dir [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "$::env(FLOW_HOME)/platforms/asap7"}]
 set def_file [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "build/kalonji_occ/place/place.def"}]
 set floorplan [expr {[info exists ::env(FLOORPLAN)] && $::env(FLOORPLAN) ne "" ? $::env(FLOORPLAN) : "base"}]
@@ -20,14 +21,17 @@ proc check {ok text} {
     }
 }
 
-if {$floorplan ni {base east}} {
-    puts "FAIL  no rules for floorplan $floorplan (base or east)"
+if {$floorplan ni {base east m256}} {
+    puts "FAIL  no rules for floorplan $floorplan (base, east or m256)"
     exit 1
 }
 
 foreach lef {asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef
              asap7sc7p5t_28_R_1x_220121a.lef fakeram_256x128.lef fakeram_256x64.lef} {
     read_lef $platform_dir/lef/$lef
+}
+if {$floorplan eq "m256"} {
+    read_lef $platform_dir/lef/fakeram7_256x256.lef
 }
 if {![file exists $def_file]} {
     puts "FAIL  no DEF at $def_file"
@@ -47,7 +51,7 @@ proc um {value} { expr {$value / $::dbu} }
 
 set core_width  [um [$core dx]]
 set core_height [um [$core dy]]
-if {$floorplan eq "base"} {
+if {$floorplan in {base m256}} {
     set ratio [expr {$core_width / $core_height}]
     check [expr {abs($ratio - 1.4) <= 0.02}] [format "core %.2f x %.2f um, aspect ratio %.3f (1.4)" $core_width $core_height $ratio]
 } else {
@@ -280,6 +284,106 @@ if {$floorplan eq "east"} {
 }
 
 # ------------------------------------------------------------------
+# Window SRAM row, release 1.7
+# ------------------------------------------------------------------
+
+if {$floorplan eq "m256"} {
+    set window {}
+    set vector ""
+    foreach inst $macros {
+        set name   [$inst getName]
+        set master [[$inst getMaster] getName]
+        if {$master eq "fakeram7_256x256" && [regexp {^u_lane(\d+)\W+u_sram\W+u_ram$} $name -> lane]} {
+            dict set window $lane $inst
+        } elseif {$master eq "fakeram_256x64" && [regexp {^u_vec_fifo\W+u_sram\W+u_ram$} $name]} {
+            set vector $inst
+        }
+    }
+    set found [llength [lmap lane {0 1 2 3} { if {![dict exists $window $lane]} continue; set lane }]]
+    check [expr {[llength $macros] == 5 && $found == 4 && $vector ne ""}] "five SRAMs found by name and master"
+    if {[llength $macros] != 5 || $found != 4 || $vector eq ""} {
+        puts "check_floorplan: the SRAMs cannot be judged, [llength $macros] macros and $found window SRAMs found"
+        puts "check_floorplan: $failures failures in $def_file"
+        exit 1
+    }
+
+    # M4 track grid
+    set m4_grid [$block findTrackGrid [[[ord::get_db] getTech] findLayer M4]]
+    set m4_tracks [expr {$m4_grid eq "NULL" ? {} : [$m4_grid getGridY]}]
+    check [expr {[llength $m4_tracks] >= 2}] "[llength $m4_tracks] horizontal M4 tracks in the DEF"
+    if {[llength $m4_tracks] < 2} {
+        puts "check_floorplan: $failures failures in $def_file"
+        exit 1
+    }
+    set track_origin [lindex $m4_tracks 0]
+    set track_pitch  [expr {[lindex $m4_tracks 1] - $track_origin}]
+
+    # Each upright SRAM stands on a multiple of the M4 pitch above the
+    # die's south edge, so that its pins, 0.060 + 0.144k um above its
+    # lower edge, lie on the tracks.
+    set orientations {MY R0 MY R0}
+    set previous_right [$core xMin]
+    foreach lane {0 1 2 3} orientation $orientations {
+        set inst [dict get $window $lane]
+        set box  [$inst getBBox]
+        check [expr {[$inst getOrient] eq $orientation}] "lane $lane: window SRAM in [$inst getOrient] ($orientation)"
+
+        set gap [expr {[$core yMax] - [$box yMax]}]
+        check [expr {$gap >= 0 && $gap < $track_pitch}] [format "lane %d: SRAM on the north edge of the core, %.3f um below it" $lane [um $gap]]
+        check [expr {([$box yMin] - [$die yMin]) % $track_pitch == 0}] \
+            [format "lane %d: lower edge at %.3f um, on a multiple of %.3f um" $lane [um [$box yMin]] [um $track_pitch]]
+
+        set count 0
+        set off_track {}
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+            incr count
+            set pin [$iterm getBBox]
+            set twice [expr {[$pin yMin] + [$pin yMax]}]
+            if {$twice % 2 || ($twice / 2 - $track_origin) % $track_pitch} {
+                lappend off_track [[$iterm getMTerm] getName]
+            }
+        }
+        check [expr {$count > 0 && [llength $off_track] == 0}] \
+            "lane $lane: [expr {$count - [llength $off_track]}] of $count SRAM signal pins centred on M4 tracks [lrange $off_track 0 4]"
+
+        check [expr {[$box xMin] >= $previous_right}] "lane $lane: west to east in lane order"
+        set previous_right [$box xMax]
+    }
+
+    # Each mirrored pair faces its two lane channels, and the pairs meet
+    # back to back.
+    foreach {west east} {0 1 2 3} {
+        set gap [um [expr {[[[dict get $window $east] getBBox] xMin] - [[[dict get $window $west] getBBox] xMax]}]]
+        check [expr {$gap >= 27.0 && $gap <= 33.0}] [format "lanes %d and %d: pin edges %.2f um apart, two lane channels" $west $east $gap]
+    }
+    set back [expr {[[[dict get $window 2] getBBox] xMin] - [[[dict get $window 1] getBBox] xMax]}]
+    check [expr {$back == 0}] [format "lanes 1 and 2 back to back, %.3f um apart" [um $back]]
+
+    set outside {}
+    foreach inst $macros {
+        set box [$inst getBBox]
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            lappend outside [$inst getName]
+        }
+    }
+    check [expr {[llength $outside] == 0}] "all five SRAMs inside the core [lrange $outside 0 4]"
+
+    # The vector SRAM keeps release 1.4's place in the logic band.
+    set vector_box [$vector getBBox]
+    set row_bottom [[[dict get $window 0] getBBox] yMin]
+    set planned_x [expr {[$core xMin] + round(($core_width / 2 + 8.0) / 0.054) * round(0.054 * $dbu)}]
+    set planned_y [expr {[$core yMin] + round(($core_height - 84.0 - 42.0) / 2 / 2.16) * round(2.16 * $dbu)}]
+    check [expr {[$vector getOrient] eq "R0" && [$vector_box xMin] == $planned_x && [$vector_box yMin] == $planned_y && [$vector_box yMax] < $row_bottom}] \
+        [format "vector SRAM in %s at (%.3f, %.3f) um, release 1.4's place in the logic band" [$vector getOrient] [um [$vector_box xMin]] [um [$vector_box yMin]]]
+
+    foreach inst $macros {
+        set halo [$inst getHalo]
+        check [expr {$halo ne "NULL"}] "keep-out around [$inst getName]"
+    }
+}
+
+# ------------------------------------------------------------------
 # Pins
 # ------------------------------------------------------------------
 
@@ -307,8 +411,8 @@ for {set bit 0} {$bit < 104} {incr bit} { lappend stream "res_data\[$bit\]" }
 set side {clk rst_n scan_en}
 for {set bit 0} {$bit < 16} {incr bit} { lappend side "scan_in\[$bit\]" "scan_out\[$bit\]" }
 
-# Base outline
-if {$floorplan eq "base"} {
+# Base outline, release 1.7's too
+if {$floorplan in {base m256}} {
     set misplaced {}
     set previous_x -1
     set out_of_order {}

@@ -12,7 +12,7 @@ CORNERS = ("ss", "tt", "ff")
 SIGNAL_LAYERS = {f"M{n}" for n in range(1, 8)}
 STREAM_LAYER = "M5"
 EAST_STREAM_LAYER = "M4"
-FLOORPLANS = ("base", "east")
+FLOORPLANS = ("base", "east", "m256")
 SUPPLY_LAYER = "M9"
 SUPPLY_SPAN = 0.95
 ASYNCHRONOUS = {"clk", "rst_n", "scan_en"}
@@ -176,6 +176,24 @@ def side_pins():
     for bit in range(16):
         names += [f"scan_in[{bit}]", f"scan_out[{bit}]"]
     return names
+
+
+# Release 1.7 (m256) keeps release 1.0's outline and pins, so its
+# abstract is judged by the base rules and compared with release 1.0's.
+def compare_lef(verdict, lef_path, reference_path):
+    lef = read_lef(lef_path)
+    reference = read_lef(reference_path)
+    verdict.check(lef["size"] == reference["size"],
+                  "LEF size {:.3f} x {:.3f} um, release 1.0's {:.3f} x {:.3f} um".format(*lef["size"], *reference["size"]))
+    missing = [name for name in reference["pins"] if name not in lef["pins"]]
+    extra = [name for name in lef["pins"] if name not in reference["pins"]]
+    verdict.check(not missing and not extra, f"{len(lef['pins'])} LEF pins, release 1.0's {len(reference['pins'])} {sample(missing + extra)}")
+    moved = [name for name, pin in reference["pins"].items()
+             if name in lef["pins"] and sorted(lef["pins"][name]["shapes"]) != sorted(pin["shapes"])]
+    verdict.check(not moved, f"every pin on release 1.0's layer and shapes {sample(moved)}")
+    changed = [name for name, pin in reference["pins"].items()
+               if name in lef["pins"] and (lef["pins"][name]["direction"], lef["pins"][name]["use"]) != (pin["direction"], pin["use"])]
+    verdict.check(not changed, f"pin directions and uses as release 1.0's {sample(changed)}")
 
 
 def check_lef(verdict, lef_path, def_path, bits, floorplan="base"):
@@ -499,6 +517,12 @@ def judge(arguments):
 
     print("LEF abstract")
     check_lef(verdict, arguments.lef, arguments.layout, bits, floorplan)
+    if floorplan == "m256":
+        reference = os.environ.get("VIEWS_REFERENCE_LEF")
+        if not reference:
+            raise Failure("no release 1.0 abstract named in VIEWS_REFERENCE_LEF to compare with")
+        print("LEF abstract against release 1.0's")
+        compare_lef(verdict, arguments.lef, reference)
 
     print("Liberty models")
     delays = {}

@@ -56,6 +56,12 @@ if {$design eq "block"} {
     read_liberty $lib_dir/fakeram_256x128.lib
     read_liberty $lib_dir/fakeram_256x64.lib
 
+    # Release 1.7's window SRAM (FLOORPLAN=m256)
+    if {[info exists ::env(FLOORPLAN)] && $::env(FLOORPLAN) eq "m256"} {
+        read_lef $platform_dir/lef/fakeram7_256x256.lef
+        read_liberty $lib_dir/fakeram7_256x256.lib
+    }
+
     read_def $::env(CHECK_DEF)
     read_spef $::env(VIEWS_SPEF)
 } else {

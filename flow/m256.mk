@@ -13,6 +13,11 @@ M256_CONFIG  := signoff/$(TOP)_m256.toml
 M256_SIGNOFF := $(M256_ROOT)/signoff/$(TOP)
 M256_FILES   := $(sort $(shell find m256 -type f 2>/dev/null))
 
+# The SRAMs have a typical view only, and the derivative's constraints
+# derate its window SRAM as release 1.4's derate theirs.
+M256_SDC       := constraints/func_m256.sdc
+M256_SHIFT_SDC := constraints/shift_m256.sdc
+
 M256_RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(M256_SRC)/design.json"))["files"]))')
 
 .PHONY: m256-src m256-function m256-bench m256-synth
@@ -44,13 +49,13 @@ m256-function: m256-src
 # Synthesis
 # ------------------------------------------------------------------
 
-$(M256_BUILD)/synth/inputs.sha: $(M256_SRC)/design.json tools/synth.tcl constraints/func.sdc FORCE
+$(M256_BUILD)/synth/inputs.sha: $(M256_SRC)/design.json tools/synth.tcl $(M256_SDC) FORCE
 	@mkdir -p $(@D)
-	@cat $(M256_SRC)/rtl/*.sv tools/synth.tcl constraints/func.sdc | sha256sum > $@.new$$$$; \
+	@cat $(M256_SRC)/rtl/*.sv tools/synth.tcl $(M256_SDC) | sha256sum > $@.new$$$$; \
 	if cmp -s $@.new$$$$ $@; then rm $@.new$$$$; else mv $@.new$$$$ $@; fi
 
 $(M256_BUILD)/synth/synth.v: $(M256_BUILD)/synth/inputs.sha
-	RTL_FILES="$(M256_RTL_FILES)" SYNTH_EXTRA_LIBS=fakeram7_256x256 $(call run_synth,$(@D))
+	RTL_FILES="$(M256_RTL_FILES)" SYNTH_EXTRA_LIBS=fakeram7_256x256 FUNC_SDC=$(M256_SDC) $(call run_synth,$(@D))
 
 m256-synth: $(M256_BUILD)/synth/synth.v
 
@@ -65,10 +70,11 @@ m256-synth: $(M256_BUILD)/synth/synth.v
 # own workload run.
 M256_POWER := $(M256_ROOT)/power/ports.vcd
 M256_ENV   := FLOW_BUILD=$(M256_BUILD) FLOW_VARIANT=lp POWER_TEST_VCD=$(M256_POWER) SCAN_EN_DRIVERS=1 \
-              FLOORPLAN=m256 SAVE_PRE_HOLD=1
+              FLOORPLAN=m256 SAVE_PRE_HOLD=1 FUNC_SDC=$(M256_SDC) SHIFT_SDC=$(M256_SHIFT_SDC)
 
 # Every own check of the layout, run on the release 1.7 build folder
 M256_MAKE = $(MAKE) --no-print-directory BUILD=$(M256_ROOT) RTL_FILES="$(M256_RTL_FILES)" FLOORPLAN=m256 \
+            FUNC_SDC=$(M256_SDC) SHIFT_SDC=$(M256_SHIFT_SDC) \
             EQUIV_EXTRA_LIBS=fakeram7_256x256
 
 M256_STAGES := floorplan pins grid taps scan global stitch place spares cts route
@@ -96,7 +102,7 @@ m256_route_inputs     := $(M256_BUILD)/cts/cts.odb $(M256_POWER)
 # ------------------------------------------------------------------
 
 define m256_stage
-$(M256_BUILD)/$(1)/inputs.sha: $(m256_$(1)_inputs) flow/$(call m256_script,$(1)).tcl flow/lp.mk flow/m256.mk $(FLOW_COMMON) FORCE
+$(M256_BUILD)/$(1)/inputs.sha: $(m256_$(1)_inputs) flow/$(call m256_script,$(1)).tcl flow/lp.mk flow/m256.mk $(FLOW_COMMON) $(M256_SDC) $(M256_SHIFT_SDC) FORCE
 	$$(content_stamp)
 
 $(M256_BUILD)/$(1)/$(1).odb: $(M256_BUILD)/$(1)/inputs.sha
@@ -110,7 +116,7 @@ m256-place: $(M256_BUILD)/spares/spares.odb
 m256-cts: $(M256_BUILD)/cts/cts.odb
 m256-route: $(M256_BUILD)/route/route.odb
 
-$(M256_BUILD)/final/inputs.sha: $(M256_BUILD)/route/route.odb flow/finish.tcl $(FLOW_COMMON) FORCE
+$(M256_BUILD)/final/inputs.sha: $(M256_BUILD)/route/route.odb flow/finish.tcl $(FLOW_COMMON) $(M256_SDC) FORCE
 	$(content_stamp)
 
 $(M256_BUILD)/final/final.odb: $(M256_BUILD)/final/inputs.sha
@@ -129,13 +135,13 @@ $(M256_BUILD)/final/final.gds: $(M256_BUILD)/final/gds.sha
 
 m256-gds: $(M256_BUILD)/final/final.gds
 
-$(M256_BUILD)/views/inputs.sha: $(M256_BUILD)/final/final.odb $(M256_BUILD)/final/final.sdc flow/views.tcl $(FLOW_COMMON) FORCE
+$(M256_BUILD)/views/inputs.sha: $(M256_BUILD)/final/final.odb $(M256_BUILD)/final/final.sdc flow/views.tcl $(FLOW_COMMON) $(M256_SDC) FORCE
 	$(content_stamp)
 
 $(M256_BUILD)/views/$(TOP)_%.lib: $(M256_BUILD)/views/inputs.sha
 	$(M256_ENV) VIEW_CORNER=$* $(call run_stage,views,$(M256_BUILD)/views/views_$*.log)
 
-$(M256_BUILD)/views/$(TOP)_%.sdc: $(M256_BUILD)/views/inputs.sha flow/mode_sdc.tcl constraints/%.sdc
+$(M256_BUILD)/views/$(TOP)_%.sdc: $(M256_BUILD)/views/inputs.sha flow/mode_sdc.tcl constraints/%_m256.sdc
 	$(M256_ENV) VIEW_MODE=$* $(call run_stage,mode_sdc,$(M256_BUILD)/views/sdc_$*.log)
 
 .NOTPARALLEL: m256-views

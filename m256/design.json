@@ -67,7 +67,7 @@
   "flow": {
     "config": "flow/flow.mk",
     "sdc": [
-      "constraints/func.sdc"
+      "constraints/func_m256.sdc"
     ]
   },
   "goal": {

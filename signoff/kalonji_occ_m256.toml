@@ -54,11 +54,11 @@ workload = "+test=workload +cases=build/m256/src/tests/cases/"
 
 [[mode]]
 name = "func"
-sdc  = ["constraints/func.sdc"]
+sdc  = ["constraints/func_m256.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/shift.sdc"]
+sdc  = ["constraints/shift_m256.sdc"]
 
 # ------------------------------------------------------------------
 # Macros

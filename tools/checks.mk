@@ -9,6 +9,14 @@ RTL_FILES     ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(ope
 SRAM_MODELS    = $(if $(wildcard tb/models/*.sv),tb/occ_tb_pkg.sv $(wildcard tb/models/*.sv),\
                    $(PLATFORM_DIR)/verilog/fakeram_256x128.v $(PLATFORM_DIR)/verilog/fakeram_256x64.v)
 
+# A derivative with SRAMs of its own names its testbench folder
+# (SIM_TB_DIR), whose models stand in for these, and the RTL folder that
+# the faults copy from (FAULT_RTL_DIR).
+ifneq ($(SIM_TB_DIR),)
+SRAM_MODELS    = $(SIM_TB_DIR)/occ_tb_pkg.sv $(wildcard $(SIM_TB_DIR)/models/*.sv)
+endif
+FAULT_RTL_DIR ?= rtl
+
 # Empty for the RTL, or a gate-level netlist such as the synthesized one
 RESET_NETLIST ?=
 SCAN_DEF      ?= $(LAYOUT_DEF)
@@ -34,9 +42,9 @@ RESET_FAULT_FILE := $(CHECKS)/reset_fault/occ_res_out.sv
 
 check-reset-x-fault: $(CELL_MODELS)
 	@rm -rf $(CHECKS)/reset_fault && mkdir -p $(CHECKS)/reset_fault
-	@sed "s/res_valid <= 1'b0;/res_valid <= res_valid_next;/" rtl/occ_res_out.sv > $(RESET_FAULT_FILE)
-	@! cmp -s rtl/occ_res_out.sv $(RESET_FAULT_FILE) || { echo "check-reset-x-fault: fault not placed"; exit 1; }
-	@$(call reset_sim,$(patsubst rtl/occ_res_out.sv,$(RESET_FAULT_FILE),$(RTL_FILES))) \
+	@sed "s/res_valid <= 1'b0;/res_valid <= res_valid_next;/" $(FAULT_RTL_DIR)/occ_res_out.sv > $(RESET_FAULT_FILE)
+	@! cmp -s $(FAULT_RTL_DIR)/occ_res_out.sv $(RESET_FAULT_FILE) || { echo "check-reset-x-fault: fault not placed"; exit 1; }
+	@$(call reset_sim,$(patsubst $(FAULT_RTL_DIR)/occ_res_out.sv,$(RESET_FAULT_FILE),$(RTL_FILES))) \
 	  > $(CHECKS)/reset_fault/check.log 2>&1; \
 	$(call check_caught,check-reset-x,$(CHECKS)/reset_fault/check.log)
 
@@ -96,10 +104,10 @@ START_FAULT_FILE := $(CHECKS)/reset_start_fault/occ_vec_fifo.sv
 check-reset-start-fault: $(CELL_MODELS)
 	@$(start_inputs)
 	@rm -rf $(CHECKS)/reset_start_fault && mkdir -p $(CHECKS)/reset_start_fault
-	@sed "s/vec_ready <= 1'b0;/vec_ready <= ~\&skid_valid_next;/" rtl/occ_vec_fifo.sv > $(START_FAULT_FILE)
-	@! cmp -s rtl/occ_vec_fifo.sv $(START_FAULT_FILE) || { echo "check-reset-start-fault: fault not placed"; exit 1; }
+	@sed "s/vec_ready <= 1'b0;/vec_ready <= ~\&skid_valid_next;/" $(FAULT_RTL_DIR)/occ_vec_fifo.sv > $(START_FAULT_FILE)
+	@! cmp -s $(FAULT_RTL_DIR)/occ_vec_fifo.sv $(START_FAULT_FILE) || { echo "check-reset-start-fault: fault not placed"; exit 1; }
 	@( runs=0; fails=0; \
-	  $(call start_runs,rtl,$(patsubst rtl/occ_vec_fifo.sv,$(START_FAULT_FILE),$(RTL_FILES)),$(CHECKS)/reset_start_fault,$(START_RTL_OPTIONS)); \
+	  $(call start_runs,rtl,$(patsubst $(FAULT_RTL_DIR)/occ_vec_fifo.sv,$(START_FAULT_FILE),$(RTL_FILES)),$(CHECKS)/reset_start_fault,$(START_RTL_OPTIONS)); \
 	  $(call start_verdict,8,check-reset-start) ) > $(CHECKS)/reset_start_fault/check.log 2>&1; \
 	$(call check_caught,check-reset-start,$(CHECKS)/reset_start_fault/check.log)
 
@@ -115,10 +123,10 @@ check-reset-start-assert-fault: $(CELL_MODELS)
 	@$(start_inputs)
 	@rm -rf $(START_ASSERT_DIR) && mkdir -p $(START_ASSERT_DIR)
 	@sed "s/\.later_row      (sample_row\[3\]),/.later_row      (sample_row[3] + 3'd1),/" \
-	  rtl/kalonji_occ.sv > $(START_ASSERT_FILE)
-	@! cmp -s rtl/kalonji_occ.sv $(START_ASSERT_FILE) || { echo "check-reset-start-assert-fault: fault not placed"; exit 1; }
+	  $(FAULT_RTL_DIR)/kalonji_occ.sv > $(START_ASSERT_FILE)
+	@! cmp -s $(FAULT_RTL_DIR)/kalonji_occ.sv $(START_ASSERT_FILE) || { echo "check-reset-start-assert-fault: fault not placed"; exit 1; }
 	@( runs=0; fails=0; \
-	  $(call start_runs,rtl,$(patsubst rtl/kalonji_occ.sv,$(START_ASSERT_FILE),$(RTL_FILES)),$(START_ASSERT_DIR),$(START_RTL_OPTIONS)); \
+	  $(call start_runs,rtl,$(patsubst $(FAULT_RTL_DIR)/kalonji_occ.sv,$(START_ASSERT_FILE),$(RTL_FILES)),$(START_ASSERT_DIR),$(START_RTL_OPTIONS)); \
 	  $(call start_verdict,8,check-reset-start-assert) ) > $(START_ASSERT_DIR)/check.log 2>&1; \
 	$(call check_caught,check-reset-start-assert,$(START_ASSERT_DIR)/check.log)
 	@for seed in $(RESET_START_SEEDS); do \

@@ -25,6 +25,10 @@ run_synth_units = gatesyn tools/synth.tcl $(1) units > $(1)/units.log 2>&1
 # $(call run_stage,STAGE,LOG)
 run_stage = laypnr -exit flow/$(1).tcl > $(2) 2>&1
 
+# $(call router_congestion,LOG): the global router's tightest area and
+# share of the die above capacity, as "tightest" and "die_over_100" lines
+router_congestion = sed -n 's/.*Tightest area .*: \([0-9.]*\)% of what .*; \([0-9.]*\)% of the die is above 100%.*/tightest \1\ndie_over_100 \2/p' $(1)
+
 # ------------------------------------------------------------------
 # Equivalence
 # ------------------------------------------------------------------

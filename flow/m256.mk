@@ -191,6 +191,7 @@ m256-picture: $(M256_BUILD)/final/final.def
 
 m256-checks: m256-src
 	$(MAKE) m256-check-floorplan m256-check-floorplan-fault m256-flow-fault-snap
+	$(MAKE) m256-layout-checks
 
 # The abstract keeps release 1.0's outline and pins, and the grid and
 # its obstructions are release 1.0's too, so the whole file equals
@@ -223,6 +224,7 @@ m256-check-views:
 m256-after-1.0:
 	$(MAKE) m256-check-lef m256-check-lef-fault
 	$(MAKE) m256-check-views
+	$(M256_CHECK_MAKE) check-hold-buffers-fault BASELINE_REPORTS=$(M256_BASELINE_REPORTS)
 
 m256-all: m256-signoff
 	$(MAKE) m256-equiv-routed

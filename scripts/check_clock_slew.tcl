@@ -96,6 +96,9 @@ set mode      $::env(CHECK_MODE)
 set lib_dir   $platform_dir/lib/NLDM
 set spef_file $spef_dir/$corner.spef
 set sdc_file  [expr {$mode eq "func" && [info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "constraints/$mode.sdc"}]
+if {$mode eq "shift" && [info exists ::env(SHIFT_SDC)]} {
+    set sdc_file $::env(SHIFT_SDC)
+}
 
 foreach path [list $def_file $spef_file $sdc_file] {
     if {![file isfile $path]} {
@@ -110,6 +113,12 @@ read_lef $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef
 read_lef $platform_dir/lef/fakeram_256x128.lef
 read_lef $platform_dir/lef/fakeram_256x64.lef
 
+# Release 1.7's window SRAM (FLOORPLAN=m256)
+set m256 [expr {[info exists ::env(FLOORPLAN)] && $::env(FLOORPLAN) eq "m256"}]
+if {$m256} {
+    read_lef $platform_dir/lef/fakeram7_256x256.lef
+}
+
 # The SRAM views are typical only and stand in at every corner. RVT
 # gives the port drivers of the constraints and the cells of release 1.2.
 foreach vt {LVT SLVT RVT} {
@@ -120,6 +129,9 @@ foreach vt {LVT SLVT RVT} {
 }
 read_liberty $lib_dir/fakeram_256x128.lib
 read_liberty $lib_dir/fakeram_256x64.lib
+if {$m256} {
+    read_liberty $lib_dir/fakeram7_256x256.lib
+}
 
 read_def $def_file
 read_spef $spef_file
@@ -268,8 +280,9 @@ foreach {class label} $classes {
     lappend report [format "%-20s %6d %9.1f  %s" $label [llength $members] $slew $name]
 }
 
-# Nine SRAMs, each with its own driver
-foreach {class expected} {sram 9 driver 18} {
+# Nine SRAMs, each with its own driver, or five in release 1.7
+set sram_count [expr {$m256 ? 5 : 9}]
+foreach {class expected} [list sram $sram_count driver [expr {2 * $sram_count}]] {
     set count [llength [lsearch -all -index 1 -exact $results $class]]
     if {$count != $expected} {
         error "clock slew: $count [dict get $classes $class] pins found where $expected belong"

@@ -3,6 +3,7 @@
 # check_vt.py   SLVT and RVT shares of a placed layout
 # ==================================================================
 
+import os
 import re
 import sys
 
@@ -10,6 +11,10 @@ SLVT_LIMIT = 0.32
 STANDARD = re.compile(r".+_ASAP7_75t_(R|L|SL)$")
 PHYSICAL = {"TAPCELL": "tap", "FILLER": "fill", "DECAP": "decap"}
 MACROS = ("fakeram_256x128", "fakeram_256x64")
+
+# Release 1.7's window SRAM (FLOORPLAN=m256)
+if os.environ.get("FLOORPLAN") == "m256":
+    MACROS += ("fakeram7_256x256",)
 FLAVOURS = {"R": "RVT", "L": "LVT", "SL": "SLVT"}
 
 

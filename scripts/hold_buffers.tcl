@@ -30,6 +30,11 @@ foreach lef {
 } {
     read_lef $platform_dir/lef/$lef
 }
+
+# Release 1.7's window SRAM (FLOORPLAN=m256)
+if {[info exists ::env(FLOORPLAN)] && $::env(FLOORPLAN) eq "m256"} {
+    read_lef $platform_dir/lef/fakeram7_256x256.lef
+}
 read_def $def_file
 set block [ord::get_db_block]
 
@@ -47,6 +52,9 @@ foreach vt {LVT SLVT RVT} {
 }
 read_liberty $lib_dir/fakeram_256x128.lib
 read_liberty $lib_dir/fakeram_256x64.lib
+if {[info exists ::env(FLOORPLAN)] && $::env(FLOORPLAN) eq "m256"} {
+    read_liberty $lib_dir/fakeram7_256x256.lib
+}
 read_spef $spef_file
 
 set ::clock_tree_built 1

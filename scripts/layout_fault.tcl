@@ -21,6 +21,11 @@ foreach lef {
 } {
     read_lef $platform_dir/lef/$lef
 }
+
+# Release 1.7's window SRAM (FLOORPLAN=m256)
+if {[info exists ::env(FLOORPLAN)] && $::env(FLOORPLAN) eq "m256"} {
+    read_lef $platform_dir/lef/fakeram7_256x256.lef
+}
 read_def $def_file
 set block [ord::get_db_block]
 
@@ -83,6 +88,27 @@ switch $fault {
         set old_master [[$chosen getMaster] getName]
         $chosen swapMaster [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
         puts "fault: [$chosen getName] ($old_master, $most loads) swapped for BUFx2_ASAP7_75t_L"
+    }
+    spare_use {
+        # The NAND2 of spare group 12 takes over the D input of the
+        # first register by name, as a metal-only change would wire it.
+        set registers {}
+        foreach inst [$block getInsts] {
+            set name [$inst getName]
+            if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]] && ![string match spare_* $name]} {
+                lappend registers $name
+            }
+        }
+        set register [$block findInst [lindex [lsort $registers] 0]]
+        set spare [$block findInst spare_12_nand]
+        if {$spare eq "NULL"} {
+            error "fault: no spare cell spare_12_nand"
+        }
+        set net [odb::dbNet_create $block fault_spare]
+        [$register findITerm D] disconnect
+        [$register findITerm D] connect $net
+        [$spare findITerm Y] connect $net
+        puts "fault: spare_12_nand drives [$register getName]/D"
     }
     default {
         error "fault: unknown fault $fault"

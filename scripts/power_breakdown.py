@@ -6,11 +6,16 @@
 import argparse
 import json
 import math
+import os
 import re
 import sys
 
 HEADER = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
 SRAM = re.compile(r"fakeram_")
+
+# Release 1.7's window SRAM (FLOORPLAN=m256)
+if os.environ.get("FLOORPLAN") == "m256":
+    SRAM = re.compile(r"fakeram(7)?_")
 PHYSICAL = re.compile(r"(FILLER|TAPCELL|DECAP)")
 FLOP = re.compile(r"(SDF|DFF|ASYNC_DFF|DHL|DLL)")
 CLOCK_NAME = re.compile(r"(clkbuf|clkload).*|.*_clock.*")

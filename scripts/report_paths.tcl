@@ -16,6 +16,9 @@ set path_count   $::env(REPORT_COUNT)
 set out_file     $::env(REPORT_OUT)
 set work_dir     $::env(REPORT_WORK)
 set sdc_file     [expr {$mode eq "func" && [info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "constraints/$mode.sdc"}]
+if {$mode eq "shift" && [info exists ::env(SHIFT_SDC)]} {
+    set sdc_file $::env(SHIFT_SDC)
+}
 
 foreach file [list $def_file $spef_file $signoff_file $sdc_file] {
     if {![file isfile $file]} {
@@ -40,6 +43,11 @@ foreach lef {
     fakeram_256x64.lef
 } {
     read_lef $platform_dir/lef/$lef
+}
+
+# Release 1.7's window SRAM (FLOORPLAN=m256)
+if {[info exists ::env(FLOORPLAN)] && $::env(FLOORPLAN) eq "m256"} {
+    read_lef $platform_dir/lef/fakeram7_256x256.lef
 }
 read_def $def_file
 
@@ -89,6 +97,9 @@ foreach vt {LVT SLVT RVT} {
 }
 read_liberty $lib_dir/fakeram_256x128.lib
 read_liberty $lib_dir/fakeram_256x64.lib
+if {[info exists ::env(FLOORPLAN)] && $::env(FLOORPLAN) eq "m256"} {
+    read_liberty $lib_dir/fakeram7_256x256.lib
+}
 
 read_spef $spef_file
 

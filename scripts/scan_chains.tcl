@@ -21,6 +21,11 @@ foreach lef {
 } {
     read_lef $platform_dir/lef/$lef
 }
+
+# Release 1.7's window SRAM (FLOORPLAN=m256)
+if {[info exists ::env(FLOORPLAN)] && $::env(FLOORPLAN) eq "m256"} {
+    read_lef $platform_dir/lef/fakeram7_256x256.lef
+}
 read_def $def_file
 set block [ord::get_db_block]
 

@@ -102,8 +102,25 @@ proc next_site {x} {
 # each channel west of its SRAM, global routes crowded over the SRAM
 # tops. A channel of 52 sites, release 1.4's, is filled to about 40%;
 # narrower ones sent more routes over the SRAM tops.
-set channel      14.04
-set orientations {MY R0 MY R0}
+set channel 14.04
+
+# M256_ARRANGEMENT=r0 lays out that earlier arrangement, all four in R0,
+# for the comparison of the two at global route. The release keeps the
+# pairs.
+set arrangement [expr {[info exists ::env(M256_ARRANGEMENT)] && $::env(M256_ARRANGEMENT) ne "" ? $::env(M256_ARRANGEMENT) : "pairs"}]
+switch $arrangement {
+    pairs {
+        set orientations {MY R0 MY R0}
+        set west_channels 2
+    }
+    r0 {
+        set orientations {R0 R0 R0 R0}
+        set west_channels 1
+    }
+    default {
+        error "floorplan: M256_ARRANGEMENT is $arrangement, not pairs or r0"
+    }
+}
 
 # The pins lie 0.060 + 0.144k um above the lower edge and the M4
 # tracks at 0.012 + 0.048k um, so an upright macro (R0 or MY) stands on
@@ -120,7 +137,7 @@ if {$end_room < 2 * $halo} {
 set x [expr {$core_left + round($end_room / $site_width) * $site_width}]
 foreach lane {0 1 2 3} orientation $orientations {
     if {$orientation eq "R0"} {
-        set x [expr {[next_site $x] + 2 * $channel}]
+        set x [expr {[next_site $x] + $west_channels * $channel}]
     }
     place_macro -macro_name [$window($lane) getName] -location [list $x $y] -orientation $orientation -exact
     set planned([$window($lane) getName]) $orientation

@@ -92,6 +92,29 @@ kalonji_occ-lp,setup_slack_ns,0.038
 kalonji_occ-lp,synth_cells,28082
 kalonji_occ-lp,timed_endpoints,41525
 kalonji_occ-lp,wire_length_um,268548
+kalonji_occ-m256,bench_block_cycles,64
+kalonji_occ-m256,bench_latency_max_cycles,13
+kalonji_occ-m256,bench_latency_min_cycles,13
+kalonji_occ-m256,bench_straddle_block_cycles,64
+kalonji_occ-m256,bench_straddle_fill_beats_per_cycle,1
+kalonji_occ-m256,blocks_per_us,16.5695
+kalonji_occ-m256,cell_area_um2,5804.12
+kalonji_occ-m256,cell_power_mw,12.155
+kalonji_occ-m256,core_area_um2,31875.5
+kalonji_occ-m256,die_area_um2,33458.5
+kalonji_occ-m256,excepted_endpoints,4
+kalonji_occ-m256,exceptions,6
+kalonji_occ-m256,hold_slack_ns,0.010678
+kalonji_occ-m256,latency_spread_cycles,0
+kalonji_occ-m256,max_delays_ns,10.943
+kalonji_occ-m256,period_ns,0.943
+kalonji_occ-m256,power_mw,73.7162
+kalonji_occ-m256,setup_slack_ns,0.030817
+kalonji_occ-m256,straddle_blocks_per_us,16.5695
+kalonji_occ-m256,straddle_fill_blocks_per_us,16.5695
+kalonji_occ-m256,synth_cells,28809
+kalonji_occ-m256,timed_endpoints,42067
+kalonji_occ-m256,wire_length_um,239799
 kalonji_occ-mo,bench_block_cycles,64
 kalonji_occ-mo,bench_latency_max_cycles,13
 kalonji_occ-mo,bench_latency_min_cycles,13

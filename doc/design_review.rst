@@ -152,3 +152,37 @@ T5    low       A throughput goal on the steady rate alone  The derivative's loc
                 8,942,400 cycles a frame against the                                                    (16.569, run H1)
                 8,837,044 of 120 Hz.
 ====  ========  ==========================================  ==========================================  ===============================
+
+The plan of release 1.7, release 1.4's function with each frame window
+in one 256x256 SRAM on release 1.4's outline and pins, was read against
+the requirements, the plan, release 1.4's specification and RTL, the
+locked bench and the macro views, with cases worked by hand. The table
+gives each finding with its fix and the check or run of release 1.7
+that covers it.
+
+====  ========  ==========================================  ==========================================  ===============================
+ID    Severity  Failing case                                Fix or reason for none                      Covered by
+====  ========  ==========================================  ==========================================  ===============================
+U1    high      A barrier released by the spacing count at  The barrier is split: the packet leaves     Bench cases fence (both barrier
+                48 cycles lets the beats behind its mark    once every beat up to its mark is written,  orders, beats that rewrite the
+                overwrite bg rows 4 to 10 of the block      and a fence counter holds every lane write  block ahead's last bg rows)
+                ahead, which are read up to I + 69;         until the final read of the last block      and pace (a barrier after every
+                waiting for the final read instead holds    issued before it (interface, section        block), both rules checked on
+                the next block to I + 70 (15.15 M           8.5).                                       the SRAM model's write edges
+                blocks/s).
+U2    medium    Lanes that straddle differently read at     The derivative's bench takes a block's      Bench case rows (bx 3 with fg
+                different cycles, and the locked bench's    start and end from its main reads in slots  (8, 0); bx 4 and 5), reset run
+                read record and start check fail a          0 and 21, tags first-word reads and takes   offsets from the final read;
+                correct design; the timed resets miss the   its reset offsets from the slot schedule    ``make m256-bench-diff``
+                13 cycles after the final read.             (verification, section 14.1).
+U3    medium    With one-entry lane write buffers a beat    Two beats a lane: release 1.4's buffer and  Goals straddle_blocks_per_us
+                blocks the skid head at each short slot:    the lane's write-data register as a staged  and straddle_fill_blocks_per_us
+                62 beats in 64 cycles, or 67 cycles a       entry, with the short slots 11 apart        (16.569 each, 1.000 beats a
+                block with the short slots adjacent.        (plan, section 15.3).                       cycle, run J1a)
+U4    low       A result reaches the output buffer at       A third output entry and its credit; a      Bench case pace (res_ready low
+                I + 82, so with two entries it must leave   result can wait about 109 cycles.           for 46, 47 and 67 cycles, no
+                within 46 cycles where release 1.4                                                      block delayed)
+                allowed 67.
+U5    low       The plan counted four macro clock pins in   Text corrected: five.                       None needed; the sign-off
+                the timing view; there are five.                                                        timing runs charge all five
+====  ========  ==========================================  ==========================================  ===============================

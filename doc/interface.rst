@@ -465,7 +465,10 @@ soon as its marked beat and every beat ahead of it have been written,
 without waiting for the reads of the blocks ahead, so the block behind
 it can issue 64 cycles after the block ahead. Beats behind the mark can
 enter the write buffers, and none of them is written before the final
-read of every block that issued before the barrier packet left.
+read of every block that issued before the barrier packet left. A
+straddled row reads two words in consecutive cycles, and it can see one
+word old and the other new only where section 7 already leaves the
+order of a beat and a read free.
 
 A config packet still waits until every block ahead has its result in
 the output buffer. The results now come 82 cycles after issue instead of

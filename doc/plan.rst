@@ -1193,3 +1193,66 @@ The first form's synthesis would have priced the change at +0.7655 mW
 and +602.6 um2, and its targets would have been the caps, 12.8 mW and
 6,200 um2, but at release 1.4's growth from synthesis to layout (1.26
 in area) its cells would have come to about 6,550 um2.
+
+15.7 Floorplan
+--------------
+
+The outline and the pins are release 1.4's, so the abstract keeps
+release 1.0's outline and pins: core 211.194 x 150.930 um, die 215.514
+x 155.250 um (33,458.5 um2), the stream pins on the south edge on M5.
+The four window SRAMs stand upright along the north edge in lane order
+from west to east. Each is 616 sites wide (33.264 um), and its 525 pins
+face its lane channel, which holds the read register, the SRAM input
+and write registers and the shifter of that lane:
+
+=====  ===========  =============  ================================
+Lane   Orientation  x (um)         Pins
+=====  ===========  =============  ================================
+0      MY           13.122         East, into the channel of 0 and 1
+1      R0           74.466         West, into the same channel
+2      MY           107.716        East, into the channel of 2 and 3
+3      R0           169.074        West, into the same channel
+=====  ===========  =============  ================================
+
+Lanes 1 and 2 stand back to back, and each pair's two 14.04 um channels
+form one 28 um channel, so the row is 4 x 33.264 + 4 x 14.04 =
+189.216 um and leaves 10.989 um at each end of the core. The pins lie
+0.060 + 0.144k um above the macro's lower edge and the M4 tracks at
+0.012 + 0.048k um, so an R0 or MY macro stands on a multiple of
+0.048 um: every lower edge is at 69.072 um, and the macro top lies
+0.018 um under the core's north edge. The floorplan stage stops unless
+every SRAM signal pin lies on an M4 track (``make
+m256-flow-fault-snap`` shows it refuse a row half a track off).
+
+A channel now takes 512 data pins from one edge at 0.144 um, where
+release 1.4's took 256 from each of two. At the first global route of
+the kept layout the 3 um strips along the pin edges carry 24% of their
+tracks on M2 to M7 on average, 60% in the fullest, and the tightest
+area of the die is 96% of what detailed routing fills easily, with no
+part above capacity (``make m256-arrangements``). All four SRAMs in R0,
+each channel west of its macro, routed 120% at the tightest with 2.0%
+of the die above capacity, most of it on M6 over the SRAM tops (run
+record J1, section 2), so the mirrored pairs were kept at release 1.4's
+channel width.
+
+The logic band south of the row is 66.9 um tall (2.16 to 69.072 um)
+and holds the filters and the SADs under the row, as in release 1.4
+(``make m256-placed-picture``). The vector SRAM stands where release 1.4
+put it, upright at (115.776, 15.120) um with its pins facing west to
+the scheduler. The halos are release 1.4's: 1.08 um, and one site on
+the window SRAMs' pin sides. At 55.8% the placed utilization is
+release 1.4's (56.0%).
+
+15.8 Power grid, clock and SRAM power
+-------------------------------------
+
+The grid is release 1.4's: M1 and M2 rails, M5 to M9 straps, M5
+crossing each window SRAM's M4 supply pins, and the M9 straps as the
+block's supply pins. For the IR analysis a window SRAM carries its
+window's two stated SRAMs, 2 x 3.5 mW, scaled by its worst-case bits
+moved a block: release 1.4 moves 2 x 22 x 128 + 16 x 256 = 9,728 bits
+a window, the derivative at most 44 x 256 + 16 x 256 = 15,360, so
+7.0 x 1.58 = 11.1 mW a window SRAM and 2.0 mW for the vector SRAM,
+46.4 mW in all against release 1.4's 30.0 mW. The drop is judged at the
+same 3%. The five SRAM clock pins hang on the ungated register tree as
+release 1.4's nine do.

@@ -180,7 +180,7 @@ U3    medium    With one-entry lane write buffers a beat    Two beats a lane: re
                 62 beats in 64 cycles, or 67 cycles a       entry, with the short slots 11 apart        (16.569 each, 1.000 beats a
                 block with the short slots adjacent.        (plan, section 15.3).                       cycle, run J1a)
 U4    low       A result reaches the output buffer at       A third output entry and its credit; a      Bench case pace (res_ready low
-                I + 82, so with two entries it must leave   result can wait about 109 cycles.           for 46, 47 and 67 cycles, no
+                I + 82, so with two entries it must leave   result can wait about 108 cycles.           for 46, 47 and 67 cycles, no
                 within 46 cycles where release 1.4                                                      block delayed)
                 allowed 67.
 U5    low       The plan counted four macro clock pins in   Text corrected: five.                       None needed; the sign-off

@@ -849,3 +849,155 @@ Groups are numbered from the south-west, west to east and then
 north: spare_00 at (25.910, 15.356) to spare_31 at (134.224,
 200.104). The two middle rows lie in the band between the SRAM rows;
 the others stand in the lane channels and the east strip.
+
+16 Release 1.7: one SRAM a window
+=================================
+
+Release 1.7 is a drop-in for release 1.4 in the first chip's slot, for
+a chip whose memory list offers each frame window as one 256x256 SRAM.
+It has release 1.4's ports, pins, outline, constraints and port
+budgets, result format, configuration registers, latency (13 cycles)
+and rate (64 cycles a block) at 1.06 GHz (943 ps) (Kalonji-OCC plan,
+section 15; Kalonji-OCC interface, section 8; Kalonji-OCC runs, run
+J1). Releases 1.0 to 1.6 keep their views.
+
+16.1 What stays and what changes for the top
+--------------------------------------------
+
+The abstract equals release 1.0's byte for byte (``make
+m256-check-lef``), and the views check holds its pins and outline to
+release 1.0's item by item. The constraints of the two modes are
+release 1.4's, but for the derate of the window SRAM's typical view,
+which names the new macro. ``make signoff`` writes the views under
+``build/m256/kalonji_occ``:
+
+======================================  ===============================================
+File                                    Change from release 1.4
+======================================  ===============================================
+views/kalonji_occ.lef                   None: release 1.0's outline, pins and supply
+                                        straps
+views/kalonji_occ_func.sdc,             Release 1.4's budgets (fill 470 ps, vectors
+views/kalonji_occ_shift.sdc             425 ps, results 380 ps); the SRAM derate names
+                                        fakeram7_256x256
+views/kalonji_occ_{ss,tt,ff}.lib        Timed on the new layout at 943 ps, each corner
+                                        in a session of its own
+views/kalonji_occ_{ss,tt,ff}.spef       Extracted from the new layout
+final/final.v                           New netlist: 32,737 placed cells (28,809
+                                        synthesized), 67.0% RVT, 2.4% SLVT, 288 spare
+                                        cells and their 32 tie cells
+final/final.gds                         New layout: five SRAM macros in place of nine
+======================================  ===============================================
+
+The macros that the top level's memory test and its macro list must
+carry:
+
+==========================  =================  =====  ==================================
+Instance                    Macro              Size   Content
+==========================  =================  =====  ==================================
+u_lane0.u_sram.u_ram        fakeram7_256x256   33.25  Window of frame n-1
+                                               x 84
+u_lane1.u_sram.u_ram        fakeram7_256x256   as     Window of frame n
+                                               above
+u_lane2.u_sram.u_ram        fakeram7_256x256   as     Window of frame n+1
+                                               above
+u_lane3.u_sram.u_ram        fakeram7_256x256   as     Window of frame n+2
+                                               above
+u_vec_fifo.u_sram.u_ram     fakeram_256x64     16.72  Vector FIFO, release 1.4's
+                                               x 42
+==========================  =================  =====  ==================================
+
+Word {y, a} of a window SRAM holds window columns 32a to 32a + 31 of
+row y, release 1.4's two bank words side by side. Each SRAM's chip
+enable is held off while scan_en is high, as in release 1.4.
+
+16.2 Power and IR drop
+----------------------
+
+The SRAMs are charged for the IR analysis with the locked figures:
+11.1 mW for each window SRAM (its two stated 3.5 mW SRAMs scaled by
+15,360 against 9,728 bits moved a block at worst) and 2.0 mW for the
+vector SRAM, 46.4 mW in all. The figures that the top level budgets
+against (sign-off of run J1a):
+
+===================================  ===============  ===============
+Figure                               Release 1.4      Release 1.7
+===================================  ===============  ===============
+Mean clock arrival, registers, SS    252.9 ps         262.3 ps
+Mean clock arrival, registers, FF    154.3 ps         164.3 ps
+Worst clock slew at TT               32.2 ps          44.8 ps
+Power at the workload                69.3 mW          73.7 mW
+Standard cells in it                 12.2 mW          12.2 mW
+SRAMs in it                          57.1 mW          61.6 mW
+Static IR drop inside the block      1.02% (7.1 mV)   0.71% (5.0 mV)
+===================================  ===============  ===============
+
+The clock arrives about 10 ps later than in release 1.4, which the top
+level's clock balancing must take.
+
+16.3 Fill port, configuration and results
+-----------------------------------------
+
+Every result equals release 1.4's for every stream. Three behaviours
+at the ports differ in timing (interface, section 8):
+
+* ``fill_ready`` can fall in other cycles when beats contend with
+  reads. With every row straddled and beats in the rotation order the
+  port still takes a beat in every cycle. A window that gets every beat
+  takes one in each of its free cycles, at least 20 in 64 while blocks
+  are read, where release 1.4's took one in every other cycle.
+* A barrier packet no longer waits for the reads of the blocks ahead;
+  the beats behind its mark wait instead, until the final read of every
+  block ahead. A config packet still waits for the results of the
+  blocks ahead, which come 82 cycles after issue instead of 61, about
+  18 cycles more for a config behind a block.
+* The output buffer holds three results, so with ``res_ready`` low
+  three blocks can finish before blocks stop starting. A result can
+  wait for 67 cycles, as in release 1.4, without delaying the next
+  block, and in fact about 108: in the bench's pace case a 150-cycle
+  hold delayed the next block by 42 cycles.
+
+16.4 The block model at the ports
+---------------------------------
+
+The views check times a small top with the block's Liberty model and
+sets each port group's worst slack against the flat block's on the
+sign-off parasitics (run J1a). Release 1.7 agrees within the check's
+10 ps at SS and 5 ps at FF:
+
+==============  ================  ================
+Port group      Setup at SS,      Hold at FF,
+                model less flat   model less flat
+==============  ================  ================
+fill in         -2.9 ps           +0.5 ps
+fill out        +0.7 ps           -1.0 ps
+vec in          -2.8 ps           +1.8 ps
+vec out         -2.4 ps           +0.2 ps
+res in          -8.8 ps           +1.8 ps
+res out         -1.5 ps           -0.7 ps
+scan in         -5.9 ps           +1.5 ps
+scan out        -8.2 ps           -0.8 ps
+==============  ================  ================
+
+16.5 Scan and spare cells
+-------------------------
+
+The 16 scan chains run between the same ports and hold 9,841
+registers, FORCE_NORMAL among them, stitched anew, so test patterns
+must be generated again from the new netlist. The 288 spare cells are
+the 32 groups of section 11.1 with the same cells, names, tie cells and
+rules, on a grid of 8 columns and 4 rows over the logic band south of
+the SRAM row; the grid points on the vector SRAM move to its west side.
+All are free (``make m256-checks``). The group origins
+(``build/m256/kalonji_occ/spares/spares.txt``), in um:
+
+==========  ======  ======  ======  =======  =======  =======  =======  =======
+Row, y      Col 1   Col 2   Col 3   Col 4    Col 5    Col 6    Col 7    Col 8
+==========  ======  ======  ======  =======  =======  =======  =======  =======
+58.818      15.360  41.759  68.158  94.557   111.776  147.356  173.755  200.154
+42.630      15.360  41.759  68.158  94.557   111.776  147.356  173.755  200.154
+26.442      15.360  41.759  68.158  94.557   111.776  147.356  173.755  200.154
+10.254      15.360  41.759  68.158  94.557   120.957  147.356  173.755  200.154
+==========  ======  ======  ======  =======  =======  =======  =======  =======
+
+Groups are numbered from the south-west, west to east and then north:
+spare_00 at (15.360, 10.254) to spare_31 at (200.154, 58.818).

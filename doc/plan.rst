@@ -1131,8 +1131,9 @@ come at I + 82 instead of I + 61, so a config behind a block costs
 about 18 cycles more. With two output entries a result would have to
 leave within 46 cycles of its arrival (I + 82 to I + 128) where release
 1.4 allowed 67. The third entry and its credit (results buffered plus
-blocks in flight below three) let a result wait for about 109 cycles
-without delaying a block.
+blocks in flight below three) let a result wait for about 108 cycles
+without delaying a block (in the bench's pace case a 150-cycle hold
+delayed the next block by 42 cycles).
 
 15.5 Size at synthesis
 ----------------------

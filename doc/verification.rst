@@ -988,3 +988,93 @@ named in the configuration's power section. On release 1.4's RTL all
 twelve runs of the derivative's bench fail on the read timing (a result
 before its block's final read at I + 69, and main reads two cycles
 apart), as they must.
+
+14.2 Function on the derivative's RTL
+-------------------------------------
+
+The twelve runs of the derivative's bench pass on its RTL with the
+design's assertions on after the reset, with line and branch coverage
+of 100% (386 lines, 119 branches). Release 1.4's two faults of section
+11.1 are caught on the derivative's copy: the older entry's hold left
+out by its assertion, and a hold that blocks the load by the results.
+The mutation draw on the 1.7 RTL caught 28 of 30 mutants and 20 of 20
+control mutants, with the same two survivors as in section 4
+(``occ_classify.sv`` line 56 and ``occ_hfilter.sv`` line 58 of
+``u_hfilter3``), which section 4 shows not to reach a port. Gate
+simulation passes all twelve runs on the synthesized and the routed
+netlist from three random starts and from all ones. The first form of
+the RTL (plan, section 15.5) passed the same bench, and its mutation
+draws left one survivor besides those two, in the scheduler's slot
+counter; the kept form has no such survivor.
+
+Seven faults of the derivative's logic, each placed by hand in a
+scratch copy of the RTL, were each seen to fail the bench: mark_done
+without the staging entries (a block read before a beat up to its mark
+was written), a write committed through the fence (the fence rule),
+a beat taken while one is staged, the read register's top bytes loaded
+with the low bytes or at both edges, a lost staged address (wrong
+results), and every beat staged for a cycle before its write (the
+one-window fill rate). They are not part of the sign-off configuration, whose
+faults are release 1.4's two. The bench's barrier rules were also seen
+to fail on marks that reach the design one beat late or early, and its
+read record on a straddle threshold of 21 or 23.
+
+14.3 Sign-off, proofs and own checks
+------------------------------------
+
+The sign-off configuration ``kalonji_occ-m256`` ran the bench on the
+RTL, both netlists and in gate simulation, coverage, mutants and the
+two faults, with the three throughput goals, and gave SIGNOFF PASS in
+run J1a (29 checks passed). The routed netlist was proved equal to the
+RTL in the two steps of section 5, each with exit code 0, with the five
+SRAMs compared at their pins and the spare cells taken out as in
+section 9; the placement stage made 342 copies of 125 registers, so the
+condition on their power-up state holds for this proof too.
+
+Every own check of release 1.4 runs on release 1.7 with release 1.4's
+bounds, adapted to the four window SRAMs where it must be (run J1a):
+
+==================  =============================================================
+Check               Result on the release 1.7 layout
+==================  =============================================================
+floorplan           Every item passes on the placed layout: release 1.4's
+                    outline, the four window SRAMs in lane order from west to
+                    east (MY, R0, MY, R0) inside the core with every signal pin
+                    on an M4 track, the vector SRAM in place, release 1.0's pins
+                    on the south edge on M5
+abstract            Equal byte for byte to release 1.0's, and its pins and
+                    outline equal item by item in the views check
+check-reset-x       No unknown control output after the minimum reset
+check-reset-start   16 runs pass, the 8 RTL runs with the design's assertions on
+check-scan          16 chains of 593 to 709 flip-flops, 9,841 in all,
+                    FORCE_NORMAL among them, 32 spare flip-flops left out
+check-fanout        9,870 registers (32 spare), worst ``u_lane0.read_shift[0]``
+                    with 32 leaf loads
+check-vt            SLVT is 2.4% and RVT 67.0% of 32,737 cells
+check-clock-slew    Every clock pin within 60 ps in all six corner and mode runs
+                    (49.7 ps at worst, a leaf buffer at SS), five SRAMs
+check-views         Every item passes, 59 of 59
+hold buffers        1,455 within the bound of 2,200 (scan 66, port 650,
+                    register to register 739, SRAM inputs 0)
+clock-levels        Means within -2.4 and +4.4 ps at SS and -0.7 and +2.9 ps at
+                    FF, pairs -13.5 to +23.4 ps at SS and -10.8 to +19.5 ps at
+                    FF, under 93 clock gates
+power-breakdown     12.155 mW in 32,737 standard cells
+spare cells         288 in 32 groups on an 8 x 4 grid over the band, all free
+                    and fixed
+==================  =============================================================
+
+The floorplan check of release 1.7 was seen to fail on three bad
+copies of the placed layout, each with its own FAIL line (``make
+m256-check-floorplan-fault``): lane 2's SRAM 0.024 um off its snap
+rule, lanes 0 and 2 swapped in lane order, and ``vec_data[5]`` moved
+off the south edge. The floorplan stage itself refuses a row set half
+a track off (``make m256-flow-fault-snap``). The views check failed on
+a copy of the abstract with ``vec_valid`` moved, both on its own pin
+rule and on the comparison with release 1.0's abstract, and the
+abstract comparison failed on a copy with one pin moved. The spare
+check failed on a spare in use and on a group's flip-flop moved 20 um,
+and the arrangement map (``make m256-arrangements-fault``) on a DEF
+without one window SRAM, an empty guide file, the wrong orientations
+and an unknown arrangement. The hold-buffer check's fault ran on
+release 1.7's report too.

@@ -1005,7 +1005,11 @@ simulation passes all twelve runs on the synthesized and the routed
 netlist from three random starts and from all ones. The first form of
 the RTL (plan, section 15.5) passed the same bench, and its mutation
 draws left one survivor besides those two, in the scheduler's slot
-counter; the kept form has no such survivor.
+counter; the kept form has no such survivor. A build of the RTL at
+FILTER_COLS 3, made in a scratch folder, stopped at elaboration in the
+simulator, in synthesis and in Verilator on the module that the RTL
+instantiates for any FILTER_COLS other than 4, and the same tools
+accepted the RTL at FILTER_COLS 4.
 
 Seven faults of the derivative's logic, each placed by hand in a
 scratch copy of the RTL, were each seen to fail the bench: mark_done

@@ -140,6 +140,19 @@ F11    Seven releases, clean       d86a821       +64.1 /   0       +8.6 /    0  
                                                                                               32,448
 R7     Release bars on 1.6,        d86a821       +35.9     0       +10.8 FF  0         0      32,448
        SIGNOFF PASS
+J1a    Release 1.7, release 1.4's  ff8b20e       +30.8     0       +10.7 FF  0         0      32,737
+       flow on the one-SRAM
+       floorplan: all goals met
+F12    Eight releases, clean       9fba26e       +64.1 /   0       +8.6 /    0         0      34,742 /
+       checkout: PASS, PASS,                     +38.0 /           +5.3 /                     34,782 /
+       OPEN on 1.2's power, PASS,                +36.7 /           +6.7 /                     32,593 /
+       PASS, PASS, PASS, PASS                    +25.1 /           +10.0 /                    32,593 /
+                                                 +35.9 /           +10.8 /                    32,884 /
+                                                 +30.8             +10.7 FF                   34,585 /
+                                                                                              32,448 /
+                                                                                              32,737
+R8     Release bars on 1.7,        9fba26e       +30.8     0       +10.7 FF  0         0      32,737
+       SIGNOFF PASS
 =====  ==========================  ============  ========  ======  ========  ========  =====  ===========
 
 The records are:
@@ -193,6 +206,14 @@ The records are:
   floorplan, runs H1a to H1f, power and wire against release 1.4, the
   skid-buffer class, the trace of release 1.5's SLVT and port hold
   buffers, and the worst paths.
+* ``j1-m256.rst``: release 1.7, one SRAM a window, with both forms of
+  the RTL at synthesis, the two SRAM arrangements at global route, run
+  J1a against release 1.4, the hold deficit by class before repair,
+  throughput, power, wire and IR drop, and the worst paths.
+* ``f12-signoff.rst``: run F12, the eight releases from a clean
+  checkout.
+* ``r8-release.rst``: the sign-off command's release bars on the
+  release 1.7 layout of run F12.
 
 ``signoff.csv`` holds the main figures of the layout of run F2, under
 the name ``kalonji_occ-eco`` those of the release 1.1 layout of run E2,
@@ -204,6 +225,8 @@ resized (the layout that run F8 built again with the same figures),
 and under ``kalonji_occ-sg`` those of the release 1.5 layout of run
 G1e (the layout that runs F9 and F10 built again), and under
 ``kalonji_occ-east`` those of the release 1.6 layout of run H1e (the
-layout that run F11 built again),
+layout that run F11 built again), and under ``kalonji_occ-m256`` those
+of the release 1.7 layout of run J1a (the layout that run F12 built
+again),
 written by the sign-off command, against which later runs are
 compared.

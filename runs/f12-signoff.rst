@@ -99,4 +99,6 @@ folder, beside run F12: 16 steps passed and none failed, in 13 minutes
 coverage and faults, and the step ``m256`` takes release 1.7 through
 placement with its floorplan check, the check's three faults and the
 floorplan stage's refusal of an SRAM off its snap rule. The later
-commits of the release change documents and records alone.
+commits of the release change documents and records alone. CI on a
+clean clone of commit 5aefdcb, alone on the machine, passed the same 16
+steps in 7 minutes 59 seconds.

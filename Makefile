@@ -34,6 +34,7 @@ function-ci:
 -include flow/east.mk
 -include flow/east_checks.mk
 -include flow/m256.mk
+-include flow/gated.mk
 -include tools/plan.mk
 
 # Own checks and reports

@@ -290,6 +290,59 @@ $(M256_POWER): $(M256_ROOT)/power/inputs.sha $(M256_SRC)/design.json
 m256-power-test: $(M256_POWER)
 .PHONY: m256-power-test
 
+# The same workload run on release 1.8's sources, for its layout
+$(GATED_ROOT)/power/inputs.sha: $(GATED_ROOT)/src.sha flow/port_dump.sv $(CHECKS)/cells/asap7_L.v FORCE
+	$(content_stamp)
+
+$(GATED_POWER): $(GATED_ROOT)/power/inputs.sha $(GATED_SRC)/design.json $(M256_SRC)/design.json
+	rm -f $@
+	cd $(@D) && $(POPPY_SIM) --top kalonji_occ_tb --top port_dump -v $(abspath $(CHECKS)/cells/asap7_L.v) \
+	  $(abspath $(GATED_RTL_FILES) $(M256_SRC)/tb/occ_tb_pkg.sv $(wildcard $(M256_SRC)/tb/models/*.sv) tb/models/fakeram_256x64.sv \
+	             $(M256_SRC)/tb/kalonji_occ_tb.sv flow/port_dump.sv) \
+	  +test=workload +cases=$(abspath $(M256_SRC)/tests/cases)/ > sim.log 2>&1 \
+	  || { echo "power test: the workload run failed, log in $(@D)/sim.log"; exit 1; }
+	@grep -q '^BENCH PASS' $(@D)/sim.log || { echo "power test: no BENCH PASS in $(@D)/sim.log"; exit 1; }
+	@test -s $@ || { echo "power test: no VCD at $@"; exit 1; }
+
+gated-power-test: $(GATED_POWER)
+.PHONY: gated-power-test
+
+# ------------------------------------------------------------------
+# SRAM clock edges of the workload run, releases 1.7 and 1.8
+# ------------------------------------------------------------------
+
+# The locked bench's workload run on each release's RTL, with
+# scripts/sram_clock_dump.sv as a second top that writes the free clock
+# and each macro's clock pin and ce_in. scripts/sram_edges.py counts the
+# edges at each macro and the enable that it samples there. Release
+# 1.8's run must pass; release 1.7's, where every idle cycle is an edge
+# with ce_in low, must fail; and release 1.8's counts against release
+# 1.7's give the predicted saving.
+SRAM_EDGES := $(GATED_ROOT)/sram_edges
+
+# $(call sram_edges_run,OUT_DIR,RTL_FILES)
+sram_edges_run = rm -rf $(1) && mkdir -p $(1) && cd $(1) && \
+	$(POPPY_SIM) --top kalonji_occ_tb --top sram_clock_dump -v $(abspath $(CHECKS)/cells/asap7_L.v) \
+	  $(abspath $(2) $(M256_SRC)/tb/occ_tb_pkg.sv $(wildcard $(M256_SRC)/tb/models/*.sv) tb/models/fakeram_256x64.sv \
+	             $(M256_SRC)/tb/kalonji_occ_tb.sv scripts/sram_clock_dump.sv) \
+	  +test=workload +cases=$(abspath $(M256_SRC)/tests/cases)/ > sim.log 2>&1 \
+	  || { echo "sram-edges: the workload run failed, log in $(1)/sim.log"; exit 1; }; \
+	grep -q '^BENCH PASS' sim.log || { echo "sram-edges: no BENCH PASS in $(1)/sim.log"; exit 1; }; \
+	test -s sram_clocks.vcd || { echo "sram-edges: no VCD in $(1)"; exit 1; }
+
+.PHONY: gated-sram-edges
+
+gated-sram-edges: m256-src gated-src $(CHECKS)/cells/asap7_L.v
+	@$(call sram_edges_run,$(SRAM_EDGES)/m256,$(M256_RTL_FILES))
+	@$(call sram_edges_run,$(SRAM_EDGES)/gated,$(GATED_RTL_FILES))
+	@$(PYTHON) scripts/sram_edges.py $(SRAM_EDGES)/m256/sram_clocks.vcd --label sram-edges-1.7 \
+	  --figures $(SRAM_EDGES)/m256/counts.txt > $(SRAM_EDGES)/m256/check.log 2>&1; \
+	$(call check_caught,sram-edges-1.7,$(SRAM_EDGES)/m256/check.log)
+	@$(PYTHON) scripts/sram_edges.py $(SRAM_EDGES)/gated/sram_clocks.vcd --label sram-edges \
+	  --figures $(SRAM_EDGES)/gated/counts.txt --against $(SRAM_EDGES)/m256/counts.txt \
+	  > $(SRAM_EDGES)/gated/check.log 2>&1; \
+	$(call check_pass,sram-edges,$(SRAM_EDGES)/gated/check.log)
+
 # ------------------------------------------------------------------
 # Bench runs across releases 1.2 and 1.3
 # ------------------------------------------------------------------

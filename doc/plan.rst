@@ -1257,3 +1257,106 @@ a window, the derivative at most 44 x 256 + 16 x 256 = 15,360, so
 46.4 mW in all against release 1.4's 30.0 mW. The drop is judged at the
 same 3%. The five SRAM clock pins hang on the ungated register tree as
 release 1.4's nine do.
+
+16 Release 1.8: gated SRAM clocks
+=================================
+
+Release 1.8 is release 1.7 with each of its five SRAM clock pins behind
+a clock gate of its own. Function, cycle timing at every port, T, L,
+the slot schedule and every result are release 1.7's, and release
+1.7's bench runs on it unchanged. It is signed off as
+``kalonji_occ-gated`` under release 1.7's limits.
+
+16.1 Gate
+---------
+
+The SRAM timing views charge 1.345 pJ on every rise and every fall of
+clk, with no condition on ce_in, so a macro whose clock runs in every
+cycle draws 2.69 pJ a cycle, 2.85 mW at 943 ps, accessed or not. Each
+wrapper (occ_sram_256x256, occ_sram_256x64) therefore puts an
+occ_clock_gate in front of the macro's clk, enabled by the register
+that drives ce_in: the lane's ``sram_enable`` and the vector FIFO's
+``ram_enable``. The gate latches that register while clk is low, and
+the macro samples the same register at the next rising edge, so the
+macro receives exactly the edges at which ce_in is high. ce_in keeps
+release 1.7's form (enable and not scan_en), so the macro's function
+does not depend on the gate. No register or pipeline stage is added.
+
+The gate's test enable is scan_en, as for every other clock gate of the
+design. In shift every macro clock therefore runs while ce_in is held
+low, and in capture each gate follows its scanned enable register, as
+ce_in does. Both enable registers are cleared in reset, so no macro
+edge falls in reset.
+
+16.2 Predicted saving
+---------------------
+
+``make gated-sram-edges`` runs the bench's workload test on the RTL of
+releases 1.7 and 1.8 and counts, for each macro, the clock edges that
+reach its clock pin and the enable that it samples there. Release 1.7's
+run fails the count, since each idle cycle is an edge with ce_in low,
+and release 1.8's passes with no such edge and no lost access. The run
+lasts 5,811 cycles:
+
+=============  ===========  ===========  =======  ======  ==========
+Macro          Edges, 1.7   Edges, 1.8   Removed  Shut    Saving
+=============  ===========  ===========  =======  ======  ==========
+Lane 0         5,811        3,586        2,225    38.3%   1.093 mW
+Lane 1         5,811        3,784        2,027    34.9%   0.996 mW
+Lane 2         5,811        3,773        2,038    35.1%   1.001 mW
+Lane 3         5,811        3,498        2,313    39.8%   1.136 mW
+Vector FIFO    5,811        146          5,665    97.6%   2.783 mW
+All                                                       7.009 mW
+=============  ===========  ===========  =======  ======  ==========
+
+Each saving is 2.69 pJ times the edges removed, over the run's cycles
+at 943 ps.
+
+16.3 Clock feed
+---------------
+
+The SRAM clock pins are not built by the tree builder. The clock stage
+takes each gate, found from its macro's clock pin, off the clock net
+before the tree is built, so the gated net from the gate to the pin
+stays whole. After the tree the stage feeds each macro as in release
+1.7 (an early free-clock buffer and repeaters every 40 um at most),
+and the feed ends in the gate, which drives a BUFx12f beside the pin
+(feed, gate, driver, pin). The gate never drives the 25 fF pin itself,
+which would give about 290 ps of slew at SS. The stage stops unless
+every macro's clock pin is driven by a BUFx12f whose input is its own
+gate.
+
+The gate adds about 15 to 20 ps at FF ahead of the driver, and every
+SRAM input has 50 ps of hold. In release 1.7's clock stage the worst
+SRAM-input hold slack at FF was +23.7 ps (lane 2) and +24.9 ps (lane
+3), with the macro clock at 138.9 and 141.3 ps and the launching
+registers at 159.9 and 164.2 ps, and +35.6 to +68.2 ps for the other
+three macros. A later macro edge of 20 ps would leave lanes 2 and 3
+under the 10 ps that release 1.7 kept, so the feed must win the gate's
+delay back, either one level higher in the tree or with fewer
+repeaters. The clock stage reports the SRAM-input hold class and the
+setup at SS before any hold repair; routing goes on only with no SRAM
+input under 10 ps and setup at or above +25 ps.
+
+16.4 Targets
+------------
+
+Set in the configuration before the first layout run:
+
+===========================  ==============  ======================================
+Figure                       Target          Derivation
+===========================  ==============  ======================================
+Total power at the workload  <= 67.408 mW    Release 1.7's 73.716 mW (run J1a)
+                                             less 0.9 x 7.009 mW
+Standard-cell power          <= 12.243 mW    Release 1.7's target
+Cell area, spares included   <= 5,859.2 um2  Release 1.7's target
+Setup at SS                  >= +25 ps       As for release 1.7
+Hold at FF                   >= +5 ps        As for release 1.7
+Hold buffers                 <= 2,200        As for release 1.7
+Spare cells                  288, free       As for release 1.7
+===========================  ==============  ======================================
+
+The IR drop is judged as in release 1.7, with the stated SRAM power
+unchanged. Synthesis gives 28,963 cells and 9,499 registers against
+release 1.7's 28,814 and 9,499: the five gates, and a mapping of the
+logic that moved by 144 cells and 12.9 um2.

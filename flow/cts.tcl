@@ -49,9 +49,40 @@ set_max_transition -clock_path 60 [get_clocks clk]
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
 set srams {}
+
+# Release 1.8 (SRAM_CLOCK_GATES=1) gates each SRAM clock in its wrapper.
+# Each gate is found from its macro's clock pin, and the gate, not the
+# pin, comes off the clock net: the gated net from the gate to the pin
+# stays whole, out of the tree builder's reach, and the feed below
+# reaches the pin through the gate and a driver beside the pin.
+set sram_gates [expr {[info exists ::env(SRAM_CLOCK_GATES)] && $::env(SRAM_CLOCK_GATES) eq "1"}]
+set gate_of [dict create]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
-        [$inst findITerm clk] disconnect
+        if {$sram_gates} {
+            set gated_net [[$inst findITerm clk] getNet]
+            set gate ""
+            if {$gated_net ne "NULL"} {
+                foreach iterm [$gated_net getITerms] {
+                    if {[$iterm isOutputSignal]} { set gate [$iterm getInst] }
+                }
+            }
+            if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+                error "cts: the clock pin of [$inst getName] is not driven by a clock gate"
+            }
+            set loads 0
+            foreach iterm [$gated_net getITerms] {
+                if {[$iterm isInputSignal]} { incr loads }
+            }
+            if {$loads != 1 || [llength [$gated_net getBTerms]]} {
+                error "cts: the gate [$gate getName] of [$inst getName] drives $loads pins, not the clock pin alone"
+            }
+            [$gate findITerm CLK] disconnect
+            $gated_net setSigType CLOCK
+            dict set gate_of [$inst getName] $gate
+        } else {
+            [$inst findITerm clk] disconnect
+        }
         lappend srams $inst
     }
 }
@@ -218,6 +249,11 @@ dict for {key members} $groups {
         set feed [early_feed $middle_x $middle_y]
         set feed_levels 0
     }
+    # Release 1.8 may take the feed SRAM_GATE_FEED_UP levels higher in
+    # the tree, to win back the gate's delay.
+    if {$sram_gates && [info exists ::env(SRAM_GATE_FEED_UP)]} {
+        set feed_levels $::env(SRAM_GATE_FEED_UP)
+    }
     for {set level 0} {$level < $feed_levels} {incr level} {
         foreach iterm [$feed getITerms] {
             if {[$iterm isOutputSignal]} { set parent [$iterm getInst] }
@@ -239,6 +275,12 @@ dict for {key members} $groups {
     set up     [expr {abs($middle_y - $source_y)}]
     set length [expr {$across + $up}]
     set spans  [expr {max(1, int(ceil($length / (40.0 * $dbu))))}]
+    # Release 1.8 may let the gate stand in for SRAM_GATE_REPEATERS_LESS
+    # of the repeaters, to win back its delay: the way is then split
+    # into that many fewer, longer spans.
+    if {$sram_gates && [info exists ::env(SRAM_GATE_REPEATERS_LESS)]} {
+        set spans [expr {max(1, $spans - $::env(SRAM_GATE_REPEATERS_LESS))}]
+    }
     set net $feed
     for {set index 1} {$index < $spans} {incr index} {
         set along [expr {$length * $index / double($spans)}]
@@ -267,7 +309,23 @@ dict for {key members} $groups {
         set driver [odb::dbInst_create $block $driver_master $name]
         set output [odb::dbNet_create $block "${name}_net"]
         $output setSigType CLOCK
-        [$driver findITerm A] connect $net
+        if {$sram_gates} {
+            # Feed, gate, driver, pin: the gate takes the feed, and the
+            # driver moves between the gated net and the pin. The gate
+            # stands beside the driver, two rows below it.
+            set gate [dict get $gate_of [$sram getName]]
+            set gated_net [$clock_pin getNet]
+            [$gate findITerm CLK] connect $net
+            $clock_pin disconnect
+            [$driver findITerm A] connect $gated_net
+            set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+            set gate_y [expr {$y - 2 * $row_height}]
+            $gate setLocation $x $gate_y
+            $gate setPlacementStatus PLACED
+            lappend drivers [list $gate $x $gate_y]
+        } else {
+            [$driver findITerm A] connect $net
+        }
         [$driver findITerm Y] connect $output
         $clock_pin connect $output
         $driver setLocation $x $y
@@ -333,6 +391,32 @@ check_placement
 # ------------------------------------------------------------------
 
 estimate_parasitics -placement
+
+# Release 1.8: each SRAM clock pin must hang on a driver whose input is
+# its own gate's output, and the SRAM-input hold class before any hold
+# repair (this stage repairs none in release 1.8) is reported with the
+# clock arrivals that set it. The route stage goes on only when no SRAM
+# input lies under 10 ps here and setup at SS keeps +25 ps.
+if {$sram_gates} {
+    foreach sram $srams {
+        set pin_net [[$sram findITerm clk] getNet]
+        set driver ""
+        foreach iterm [$pin_net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        set gate [dict get $gate_of [$sram getName]]
+        if {$driver eq "" || [[$driver getMaster] getName] ne "BUFx12f_ASAP7_75t_L"
+            || [[$driver findITerm A] getNet] ne [[$gate findITerm GCLK] getNet]} {
+            error "cts: [$sram getName]'s clock pin is not driven by a BUFx12f fed by its gate [$gate getName]"
+        }
+        lassign [$gate getLocation] gate_x gate_y
+        lassign [$driver getLocation] driver_x driver_y
+        puts [format "cts: %-26s gate %s %.2f um from its driver %s" [$sram getName] [$gate getName] \
+            [expr {(abs($gate_x - $driver_x) + abs($gate_y - $driver_y)) / double($dbu)}] [$driver getName]]
+    }
+    source flow/sram_hold.tcl
+    report_sram_hold "SRAM-input hold class after the clock tree, before hold repair" $build_dir/cts/sram_hold.txt
+}
 report_clock_latency -scenes ss > $build_dir/cts/latency_ss.txt
 report_clock_latency -scenes tt > $build_dir/cts/latency_tt.txt
 report_clock_latency -scenes ff > $build_dir/cts/latency_ff.txt

@@ -120,6 +120,8 @@ set save_pre_hold [expr {[info exists ::env(SAVE_PRE_HOLD)] && $::env(SAVE_PRE_H
 if {$save_pre_hold} {
     write_db $build_dir/route/pre_hold.odb
     report_hold_deficit "Hold at global route, before repair" 10 $build_dir/route/hold_deficit.txt
+    source flow/sram_hold.tcl
+    report_sram_hold "SRAM-input hold class at global route, before repair" $build_dir/route/sram_hold.txt
 }
 
 # Setup and hold are repaired on the routes' own parasitics. Cells that

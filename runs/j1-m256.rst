@@ -214,9 +214,50 @@ SRAMs at the workload           57.064 mW    61.561 mW
 ==============================  ===========  ===========
 
 The SRAM figure is the sign-off command's at the workload, 4.5 mW
-above release 1.4's. A straddled row adds a read of a window SRAM,
-whose view prices a read as the 256x128 SRAM's does; the split of the
-difference by reads and writes was not measured. For the IR analysis each window SRAM is charged 11.1 mW and the
+above release 1.4's. This record first put the rise down to the extra
+reads of straddled rows, and that cause is wrong. The sign-off figure
+is the power stated for each SRAM in the release's locked limits
+(``power.macro_mw``) plus what the SRAM timing views charge to the
+macros' pins. The stated power rises by 16.4 mW, from 3.5 mW a
+256x128 SRAM and 2.0 mW for the vector SRAM in release 1.4 to 11.1 mW
+a 256x256 SRAM in release 1.7. The views charge 1.345 pJ on every rise
+and every fall of clk with no condition on ce_in, and in both releases
+every macro clock runs in every cycle. Each macro is therefore charged
+about 2.86 mW internal, 0.129 mW leakage and at most 0.06 mW switching,
+accessed or not, and with five macros instead of nine the views' part
+falls by 11.9 mW. The views hold no energy for a read or a write,
+since they charge by clock edge and not by access, so the straddled
+reads do not show in the views' figure at all. Only the signal pins
+are charged by their activity (0.013 pJ a transition and the switching
+of their nets), at most 0.071 mW a macro.
+
+The table below splits the SRAM figure by macro type, in mW, from each
+sign-off run's power by instance (``power/instances.tsv``): release
+1.4 from run F12, whose file equals F11's, and release 1.7 from run
+J1a, whose file F12 reproduced. The views' column is the internal,
+switching and leakage power of one macro, averaged over the type.
+
+============================  =====  ======  ======  =======  ========  ========
+Release and SRAM              Count  Stated  Views   Stated   Views     SRAM
+                                     each    each    total    total     power
+============================  =====  ======  ======  =======  ========  ========
+1.4 (F12), fakeram_256x128    8      3.5     3.010   28.0     24.082    52.082
+1.4 (F12), fakeram_256x64     1      2.0     2.982   2.0      2.982     4.982
+1.4 (F12), all                9                      30.0     27.064    57.064
+1.7 (J1a), fakeram7_256x256   4      11.1    3.045   44.4     12.179    56.579
+1.7 (J1a), fakeram_256x64     1      2.0     2.982   2.0      2.982     4.982
+1.7 (J1a), all                5                      46.4     15.161    61.561
+1.7 against 1.4               -4                     +16.4    -11.903   +4.497
+============================  =====  ======  ======  =======  ========  ========
+
+The stated and the views' parts add up to the SRAM figure of each
+report (``macro_power_mw`` in ``report.json``, 57.0639 and 61.5612 mW)
+to within 1e-13 mW, and the reports' total power (69.272 and 73.716
+mW) is exactly the standard cells and the SRAMs. The 256x128 macros
+range from 3.008 to 3.014 mW in the views and the 256x256 macros from
+3.039 to 3.052 mW.
+
+For the IR analysis each window SRAM is charged 11.1 mW and the
 vector SRAM 2.0 mW (46.4 mW in all, plan section 15): the drop is 0.71%
 (4.97 mV) at worst, at u_lane2's SRAM, against 3%.
 

@@ -486,3 +486,66 @@ the full rate, as in release 1.4.
 
 Release 1.7 is built with FILTER_COLS at 4 alone, and its RTL stops at
 elaboration for any other value.
+
+9 Release 1.8: gated SRAM clocks
+================================
+
+Release 1.8 has release 1.7's ports, timing at every port, T, L, slot
+schedule and results, and its block works exactly as section 8
+describes. Each of its five SRAM macros is clocked through a clock gate
+of its own, enabled by the register that drives the macro's ce_in:
+
+=============================  ===============  =============================
+Macro                          Enable register  Accesses
+=============================  ===============  =============================
+u_laneN.u_sram.u_ram (N 0-3)   ``sram_enable``  Main reads, first-word reads
+                                                of straddled rows, fill writes
+u_vec_fifo.u_sram.u_ram        ``ram_enable``   FIFO reads and writes
+=============================  ===============  =============================
+
+The gate latches its enable while clk is low, so the macro receives
+exactly the rising edges at which it samples ce_in high. In functional
+mode no macro sees an edge with ce_in low. ce_in stays ``enable &
+~scan_en``, and the gate's test enable is scan_en, as for every other
+clock gate of the design. Every clock branch therefore runs in shift,
+the shift mode's timing covers the macro clock pins as it covers the
+registers, and no gate's latch holds an unknown scanned value while
+shifting. The macro clocks outside functional operation are:
+
+==========================  ====================================================
+Condition                   Macro clocks
+==========================  ====================================================
+Reset                       Both enable registers are cleared, so the gates stay
+                            shut and no macro gets an edge. Contents are kept.
+Scan shift (scan_en high)   The test enable opens every gate. Each macro clock
+                            runs in every cycle with ce_in held low (no access).
+Scan capture (scan_en low)  Each gate and ce_in follow the scanned-in enable
+                            register, so a macro is clocked exactly when enabled.
+==========================  ====================================================
+
+The macros cannot be reached from the ports in test, since the block
+has no memory built-in self-test and no bypass, and a macro is clocked
+only in cycles in which its enable register is set. A memory test at
+the top must run through the functional ports (fill port writes and
+block packets that read) or through scan capture cycles with the enable
+register loaded high. The edges in shift come with ce_in low, and the
+macro views charge them as clock power.
+
+At the workload the gates remove, for each macro, the edges of the
+cycles in which it is not accessed. The RTL workload run (``make
+gated-sram-edges``) lasts 5,811 cycles, each of which clocks every
+macro of release 1.7, with 5,807 free-clock edges after the enables are
+known. At 2.69 pJ a macro clock cycle and 0.943 ns the counts predict
+the savings below. The power measured on release 1.8's layout is given
+in the integration notes and in run record K1.
+
+============  ================  =======  ===========  ==========
+Macro         Edges at the pin  Removed  Cycles shut  Saving
+============  ================  =======  ===========  ==========
+Lane 0        3,586             2,225    38.3%        1.093 mW
+Lane 1        3,784             2,027    34.9%        0.996 mW
+Lane 2        3,773             2,038    35.1%        1.001 mW
+Lane 3        3,498             2,313    39.8%        1.136 mW
+Vector FIFO   146               5,665    97.6%        2.783 mW
+All                                                   7.009 mW
+============  ================  =======  ===========  ==========

@@ -211,6 +211,33 @@ proc early_feed {x y} {
 }
 set driver_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 
+# The repeaters of one feed, SPANS - 1 of them, evenly along the way
+# across and then up; returns the net at the end of the way
+proc lay_repeaters {key feed source_x source_y middle_x middle_y across length spans} {
+    set net $feed
+    for {set index 1} {$index < $spans} {incr index} {
+        set along [expr {$length * $index / double($spans)}]
+        if {$along <= $across} {
+            set x [expr {round($source_x + ($middle_x > $source_x ? 1 : -1) * $along)}]
+            set y $source_y
+        } else {
+            set x $middle_x
+            set y [expr {round($source_y + ($middle_y > $source_y ? 1 : -1) * ($along - $across))}]
+        }
+        set x [channel_x $x $y]
+        set name "${key}_clock_repeater$index"
+        set repeater [odb::dbInst_create $::block $::driver_master $name]
+        set output [odb::dbNet_create $::block "${name}_net"]
+        $output setSigType CLOCK
+        [$repeater findITerm A] connect $net
+        [$repeater findITerm Y] connect $output
+        $repeater setLocation $x $y
+        $repeater setPlacementStatus PLACED
+        set net $output
+    }
+    return $net
+}
+
 # SRAMs of one lane share a feed
 set groups {}
 foreach sram $srams {
@@ -219,6 +246,7 @@ foreach sram $srams {
 }
 
 set drivers {}
+set feeds [dict create]
 dict for {key members} $groups {
     set targets {}
     foreach sram $members {
@@ -249,11 +277,6 @@ dict for {key members} $groups {
         set feed [early_feed $middle_x $middle_y]
         set feed_levels 0
     }
-    # Release 1.8 may take the feed SRAM_GATE_FEED_UP levels higher in
-    # the tree, to win back the gate's delay.
-    if {$sram_gates && [info exists ::env(SRAM_GATE_FEED_UP)]} {
-        set feed_levels $::env(SRAM_GATE_FEED_UP)
-    }
     for {set level 0} {$level < $feed_levels} {incr level} {
         foreach iterm [$feed getITerms] {
             if {[$iterm isOutputSignal]} { set parent [$iterm getInst] }
@@ -275,33 +298,8 @@ dict for {key members} $groups {
     set up     [expr {abs($middle_y - $source_y)}]
     set length [expr {$across + $up}]
     set spans  [expr {max(1, int(ceil($length / (40.0 * $dbu))))}]
-    # Release 1.8 may let the gate stand in for SRAM_GATE_REPEATERS_LESS
-    # of the repeaters, to win back its delay: the way is then split
-    # into that many fewer, longer spans.
-    if {$sram_gates && [info exists ::env(SRAM_GATE_REPEATERS_LESS)]} {
-        set spans [expr {max(1, $spans - $::env(SRAM_GATE_REPEATERS_LESS))}]
-    }
-    set net $feed
-    for {set index 1} {$index < $spans} {incr index} {
-        set along [expr {$length * $index / double($spans)}]
-        if {$along <= $across} {
-            set x [expr {round($source_x + ($middle_x > $source_x ? 1 : -1) * $along)}]
-            set y $source_y
-        } else {
-            set x $middle_x
-            set y [expr {round($source_y + ($middle_y > $source_y ? 1 : -1) * ($along - $across))}]
-        }
-        set x [channel_x $x $y]
-        set name "${key}_clock_repeater$index"
-        set repeater [odb::dbInst_create $block $driver_master $name]
-        set output [odb::dbNet_create $block "${name}_net"]
-        $output setSigType CLOCK
-        [$repeater findITerm A] connect $net
-        [$repeater findITerm Y] connect $output
-        $repeater setLocation $x $y
-        $repeater setPlacementStatus PLACED
-        set net $output
-    }
+    set net [lay_repeaters $key $feed $source_x $source_y $middle_x $middle_y $across $length $spans]
+    dict set feeds $key [list $feed $source_x $source_y $middle_x $middle_y $across $length $spans]
 
     foreach target $targets {
         lassign $target sram clock_pin x y
@@ -335,6 +333,82 @@ dict for {key members} $groups {
             [$sram getName] [$nearest getName] [expr {$length / double($dbu)}] [expr {$spans - 1}]]
     }
 }
+# Release 1.8: the gate adds about 20 ps at FF ahead of the driver,
+# which a feed of release 1.7's form hands on to the SRAM's hold. A
+# feed whose SRAM inputs keep less than 12 ps of hold at FF (10 ps and
+# a margin for legalization) loses a repeater, the way split into fewer
+# and longer spans, as long as every pin of the feed keeps its slew at
+# SS within 55 ps. Release 1.7's feeds reached 45.5 ps there.
+if {$sram_gates} {
+    source flow/sram_hold.tcl
+
+    proc feed_slew {key spans gates} {
+        set worst 0.0
+        for {set index 1} {$index < $spans} {incr index} {
+            set worst [expr {max($worst, [get_property [get_pins ${key}_clock_repeater$index/A] slew_max])}]
+        }
+        foreach gate $gates {
+            set worst [expr {max($worst, [get_property [get_pins [$gate getName]/CLK] slew_max])}]
+        }
+        return $worst
+    }
+
+    proc relay_feed {key spans gates} {
+        lassign [dict get $::feeds $key] feed source_x source_y middle_x middle_y across length old_spans
+        foreach gate $gates {
+            [$gate findITerm CLK] disconnect
+        }
+        for {set index 1} {$index < $old_spans} {incr index} {
+            set name "${key}_clock_repeater$index"
+            odb::dbInst_destroy [$::block findInst $name]
+            odb::dbNet_destroy [$::block findNet "${name}_net"]
+        }
+        set net [lay_repeaters $key $feed $source_x $source_y $middle_x $middle_y $across $length $spans]
+        foreach gate $gates {
+            [$gate findITerm CLK] connect $net
+        }
+        dict set ::feeds $key [list $feed $source_x $source_y $middle_x $middle_y $across $length $spans]
+    }
+
+    set settled {}
+    for {set round 1} {$round <= 4} {incr round} {
+        estimate_parasitics -placement
+        set changed 0
+        dict for {key members} $groups {
+            if {$key in $settled} continue
+            set spans [lindex [dict get $feeds $key] end]
+            set gates [lmap sram $members {dict get $gate_of [$sram getName]}]
+            set worst [tcl::mathfunc::min {*}[lmap sram $members {sram_worst_hold $sram}]]
+            if {$worst >= 12.0 || $spans <= 1} {
+                lappend settled $key
+                continue
+            }
+            relay_feed $key [expr {$spans - 1}] $gates
+            estimate_parasitics -placement
+            set slew [feed_slew $key [expr {$spans - 1}] $gates]
+            if {$slew > 55.0} {
+                relay_feed $key $spans $gates
+                lappend settled $key
+                puts [format "cts: %s keeps %d repeaters, hold %+.1f ps at FF; one fewer gives %.1f ps of slew at SS" \
+                    $key [expr {$spans - 1}] $worst $slew]
+                continue
+            }
+            puts [format "cts: %s from %d to %d repeaters, hold was %+.1f ps at FF, slew now %.1f ps at SS" \
+                $key [expr {$spans - 1}] [expr {$spans - 2}] $worst $slew]
+            set changed 1
+        }
+        if {!$changed} break
+    }
+    estimate_parasitics -placement
+    dict for {key members} $groups {
+        set spans [lindex [dict get $feeds $key] end]
+        set gates [lmap sram $members {dict get $gate_of [$sram getName]}]
+        puts [format "cts: feed of %s, %d repeaters, %.1f um spans, hold %+.1f ps at FF, feed slew %.1f ps at SS" $key \
+            [expr {$spans - 1}] [expr {[lindex [dict get $feeds $key] 6] / double($spans) / $dbu}] \
+            [tcl::mathfunc::min {*}[lmap sram $members {sram_worst_hold $sram}]] [feed_slew $key $spans $gates]]
+    }
+}
+
 global_connect
 detailed_placement
 

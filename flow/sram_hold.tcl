@@ -43,6 +43,35 @@ proc check_arrivals {path_delay scene endpoint} {
     list $launch $capture
 }
 
+# An SRAM's connected input pins, its clock aside
+proc sram_inputs {inst} {
+    set name [$inst getName]
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        set pin_name [[$iterm getMTerm] getName]
+        if {$pin_name eq "clk"} continue
+        lappend inputs [get_pins $name/$pin_name]
+    }
+    if {![llength $inputs]} {
+        error "sram hold: $name has no connected input pins"
+    }
+    return $inputs
+}
+
+# The worst hold slack at FF into an SRAM's inputs, in ps
+proc sram_worst_hold {inst} {
+    set worst ""
+    foreach path [find_timing_paths -path_delay min -to [sram_inputs $inst] -scenes ff \
+                      -group_path_count 1 -endpoint_path_count 1] {
+        set worst [get_property $path slack]
+    }
+    if {$worst eq ""} {
+        error "sram hold: no hold path found into [$inst getName]"
+    }
+    return $worst
+}
+
 proc report_sram_hold {title file} {
     set block [ord::get_db_block]
     set lines {}
@@ -57,16 +86,7 @@ proc report_sram_hold {title file} {
     foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
         if {![[$inst getMaster] isBlock]} continue
         set name [$inst getName]
-        set inputs {}
-        foreach iterm [$inst getITerms] {
-            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-            set pin_name [[$iterm getMTerm] getName]
-            if {$pin_name eq "clk"} continue
-            lappend inputs [get_pins $name/$pin_name]
-        }
-        if {![llength $inputs]} {
-            error "sram hold: $name has no connected input pins"
-        }
+        set inputs [sram_inputs $inst]
         set under 0
         set failing 0
         set worst ""

@@ -1013,15 +1013,55 @@ accepted the RTL at FILTER_COLS 4.
 
 Seven faults of the derivative's logic, each placed by hand in a
 scratch copy of the RTL, were each seen to fail the bench: mark_done
-without the staging entries (a block read before a beat up to its mark
-was written), a write committed through the fence (the fence rule),
-a beat taken while one is staged, the read register's top bytes loaded
-with the low bytes or at both edges, a lost staged address (wrong
-results), and every beat staged for a cycle before its write (the
-one-window fill rate). They are not part of the sign-off configuration, whose
-faults are release 1.4's two. The bench's barrier rules were also seen
-to fail on marks that reach the design one beat late or early, and its
-read record on a straddle threshold of 21 or 23.
+without the staging entries, a write committed through the fence, a beat
+taken while one is staged, the read register's top bytes loaded with the
+low bytes or at both edges, a lost staged address, and every beat staged
+for a cycle before its write. They are now part of the sign-off
+configuration with four more faults of the new logic, so that its faults
+are release 1.4's two and the eleven in the table below. The faults run
+K1f planted each in a copy of the project, where the bench built and ran
+its twelve runs, and ten of the eleven were caught.
+``lane_second_entry_dropped`` is a listed miss. With the lane taking a
+beat only in a cycle in which it can write it, every run passes, because
+the straddle case still takes 0.9691 beats a cycle (1.0000 on the RTL)
+and the bench's floor of 0.9679 lies under the 62 / 64 of a one-beat
+lane buffer (plan, section 15.3).
+
+The table below gives each fault of the new logic in the configuration
+and what the bench reported in run K1f.
+
+==================================  ======================================  ============================================
+Fault                               Form                                    Failure in run K1f
+==================================  ======================================  ============================================
+``barrier_waits_for_reads``         Release 1.4's barrier rule, the packet  Blocks behind a barrier start 72 cycles
+                                    waiting for the slot count as well as   apart instead of 64 (pace case, config run)
+                                    for its mark
+``straddle_first_word_reloaded``    Top bytes of the read register loaded   Wrong results in all twelve runs
+                                    at both edges of a straddled row
+``short_slots_adjacent``            Slot 10 of three cycles and slot 20 of  Read record in all twelve runs, block 0's
+                                    two                                     slot 11 a cycle late
+``lane_second_entry_dropped``       A beat taken only in a cycle in which   Not caught, a listed miss
+                                    the lane can write it
+``third_output_credit_missing``     Release 1.4's credit of two results     The third block does not start with
+                                                                            ``res_ready`` low (fifo run), and holds of
+                                                                            46 to 67 cycles delay blocks (config run)
+``mark_done_without_staged_beats``  mark_done without the staging entries   A block read two cycles before a beat up to
+                                                                            its mark was written (config run)
+``write_through_fence``             A lane write committed through the      Beats behind a mark written before the final
+                                    fence                                   read ahead, and wrong results (eight runs)
+``beat_taken_while_staged``         A beat taken while one is staged        Beats accepted and never written, and wrong
+                                                                            results (ten runs)
+``top_bytes_loaded_with_low``       Top bytes of the read register loaded   Wrong results in all twelve runs
+                                    with the low bytes
+``staged_address_lost``             A staged beat written at the lane's     Writes to the wrong word, and wrong results
+                                    input address                           (ten runs)
+``every_beat_staged``               Every beat staged for a cycle before    One-window fill rate of 0.337 beats a cycle
+                                    its write                               against 0.545 (one_lane run)
+==================================  ======================================  ============================================
+
+The bench's barrier rules were also seen to fail on marks that reach
+the design one beat late or early, and its read record on a straddle
+threshold of 21 or 23.
 
 14.3 Sign-off, proofs and own checks
 ------------------------------------

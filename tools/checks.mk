@@ -308,6 +308,39 @@ gated-power-test: $(GATED_POWER)
 .PHONY: gated-power-test
 
 # ------------------------------------------------------------------
+# Straddle fill rate of release 1.7
+# ------------------------------------------------------------------
+
+# The locked bench fails the straddle case only under 0.9679 beats a
+# cycle, the rate that the throughput goal needs, while release 1.7's
+# two-beat lane buffers are built to take every beat, 1.000 beats a
+# cycle (plan, section 15.3). The bench's one_lane run prints the rate;
+# this test runs it on release 1.7's RTL as laid out in build/m256/src
+# and fails below 0.999. It reads the sources in place, so that a fault
+# placed in them is what it runs.
+STRADDLE_RATE_MIN := 0.999
+STRADDLE_RATE_DIR  = $(M256_ROOT)/checks/straddle_rate
+
+.PHONY: m256-straddle-rate
+
+m256-straddle-rate:
+	@rm -rf $(STRADDLE_RATE_DIR) && mkdir -p $(STRADDLE_RATE_DIR)
+	@test -f $(M256_SRC)/design.json || { echo "m256-straddle-rate: FAIL, no sources in $(M256_SRC) (make m256-src)"; exit 1; }
+	@test -f $(CHECKS)/cells/asap7_L.v || { echo "m256-straddle-rate: FAIL, no cell models at $(CHECKS)/cells/asap7_L.v"; exit 1; }
+	@cd $(STRADDLE_RATE_DIR) && $(POPPY_SIM) --top kalonji_occ_tb -v $(abspath $(CHECKS)/cells/asap7_L.v) \
+	  $(abspath $(M256_RTL_FILES) $(M256_SRC)/tb/occ_tb_pkg.sv $(wildcard $(M256_SRC)/tb/models/*.sv) \
+	             $(M256_SRC)/tb/kalonji_occ_tb.sv) \
+	  +test=one_lane +cases=$(abspath $(M256_SRC)/tests/cases)/ > sim.log 2>&1; \
+	rate=$$(sed -n 's/^FIGURE straddle_fill_beats_per_cycle \([0-9.]*\)$$/\1/p' sim.log); \
+	if test -z "$$rate"; then \
+	  echo "m256-straddle-rate: FAIL, no straddle fill rate in $(STRADDLE_RATE_DIR)/sim.log"; exit 1; \
+	elif awk -v rate=$$rate -v least=$(STRADDLE_RATE_MIN) 'BEGIN { exit !(rate >= least) }'; then \
+	  echo "m256-straddle-rate: PASS, $$rate beats a cycle in the straddle case (at least $(STRADDLE_RATE_MIN))"; \
+	else \
+	  echo "m256-straddle-rate: FAIL, $$rate beats a cycle in the straddle case, under $(STRADDLE_RATE_MIN)"; exit 1; \
+	fi
+
+# ------------------------------------------------------------------
 # SRAM clock edges of the workload run, releases 1.7 and 1.8
 # ------------------------------------------------------------------
 

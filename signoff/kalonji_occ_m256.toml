@@ -137,14 +137,19 @@ name  = "short_slots_adjacent"
 build = "sed -i -e 's/slot_gap <= main_load & ~last_row;/slot_gap <= main_load \\& ~(vector \\& row >= 4\\x27d9);/w /dev/stdout' -e 's/slot_next <= slot_gap | (main_load & last_row);/slot_next <= slot_gap | (main_load \\& vector \\& row >= 4\\x27d9);/w /dev/stdout' -e 's/(main_load & last_row & ~vector & vector_straddle\\[1\\]);/(main_load \\& vector \\& row == 4\\x27d9 \\& straddle);/w /dev/stdout' build/m256/src/rtl/occ_lane.sv | wc -l | grep -qx 3"
 fails = "bench"
 
-# Listed miss. The lane takes a beat only in a cycle in which it can
-# write it, so the write registers are no second buffer entry. Every run
-# passes, because the straddle case still takes 0.9691 beats a cycle
-# (1.0000 without the fault), above the bench's floor of 0.9679.
+# The lane takes a beat only in a cycle in which it can write it, so
+# the write registers are no second buffer entry. The locked bench
+# misses it: every run passes, because the straddle case still takes
+# 0.9691 beats a cycle (1.0000 without the fault), above the bench's
+# floor of 0.9679, the throughput goal's. The own test
+# m256-straddle-rate holds the same run to the buffers' 1.000 beats a
+# cycle and catches it.
 [[fault]]
-name  = "lane_second_entry_dropped"
-build = "sed -i 's/assign wr_take = wr_valid & ~staged;/assign wr_take = wr_valid \\& write_free;/w /dev/stdout' build/m256/src/rtl/occ_lane.sv | grep -q ."
-fails = "bench"
+name    = "lane_second_entry_dropped"
+build   = "sed -i 's/assign wr_take = wr_valid & ~staged;/assign wr_take = wr_valid \\& write_free;/w /dev/stdout' build/m256/src/rtl/occ_lane.sv | grep -q ."
+command = "make --no-print-directory m256-straddle-rate"
+says    = "m256-straddle-rate: FAIL, 0.9691 beats a cycle"
+needs   = ["build/checks/cells/asap7_L.v"]
 
 # Release 1.4's credit, two results buffered or in flight, so the third
 # output entry is never used. In the fifo run the third block does not

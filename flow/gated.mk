@@ -221,6 +221,7 @@ gated-check-views:
 gated-after-1.0:
 	$(MAKE) gated-check-lef gated-check-lef-fault
 	$(MAKE) gated-check-views
+	$(MAKE) gated-sram-activity-fault
 	$(GATED_CHECK_MAKE) check-hold-buffers-fault BASELINE_REPORTS=$(M256_BASELINE_REPORTS)
 
 gated-all: gated-signoff
@@ -229,8 +230,10 @@ gated-all: gated-signoff
 
 # CI: the locked bench on the gated RTL is the step gatedbench; here the
 # flow through placement and the spare cells, with the floorplan check
-# and its faults
+# and its faults, the bench's sameness and the SRAM clock-edge count
 gated-ci: gated-place
 	$(MAKE) gated-check-floorplan gated-check-floorplan-fault
+	$(MAKE) gated-bench-same gated-bench-same-fault
+	$(MAKE) gated-sram-edges
 
 -include flow/gated_checks.mk

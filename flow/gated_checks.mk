@@ -13,6 +13,8 @@ GATED_PLAN_FAULTS = $(GATED_CHECKS)/floorplan_fault
 gated-checks: gated-src
 	$(MAKE) gated-check-floorplan gated-check-floorplan-fault
 	$(MAKE) gated-bench-same gated-bench-same-fault
+	$(MAKE) gated-sram-edges
+	$(MAKE) gated-sram-activity
 	$(MAKE) gated-layout-checks
 
 # ------------------------------------------------------------------
@@ -145,3 +147,28 @@ gated-check-spares-fault:
 
 # Release 1.0's hold-buffer report, against which the bound must fail
 GATED_BASELINE_REPORTS ?= $(BUILD)/reports
+
+# ------------------------------------------------------------------
+# SRAM clock activity of the power run
+# ------------------------------------------------------------------
+
+# Each macro's clock edges in the sign-off power run of the routed
+# netlist must match the RTL workload run's count (make
+# gated-sram-edges). Release 1.7's power run, whose macro clocks run in
+# every cycle, must fail against the same count; that fault runs once
+# release 1.7 is signed off (gated-after-1.0).
+GATED_ACTIVITY := $(GATED_SIGNOFF)/activity/activity.tcl
+
+.PHONY: gated-sram-activity gated-sram-activity-fault
+
+gated-sram-activity:
+	@mkdir -p $(GATED_CHECKS)/sram_activity
+	@$(PYTHON) scripts/sram_activity.py $(GATED_ACTIVITY) $(SRAM_EDGES)/gated/counts.txt \
+	  > $(GATED_CHECKS)/sram_activity/check.log 2>&1; \
+	$(call check_pass,sram-activity,$(GATED_CHECKS)/sram_activity/check.log)
+
+gated-sram-activity-fault:
+	@mkdir -p $(GATED_CHECKS)/sram_activity
+	@$(PYTHON) scripts/sram_activity.py $(M256_SIGNOFF)/activity/activity.tcl $(SRAM_EDGES)/gated/counts.txt \
+	  > $(GATED_CHECKS)/sram_activity/fault.log 2>&1; \
+	$(call check_caught,sram-activity,$(GATED_CHECKS)/sram_activity/fault.log)

@@ -111,7 +111,7 @@ def count(ids, steps):
             pins[macro, signal] = ids[name]
 
     value = {}
-    figures = {macro: dict(free=0, edges=0, high=0, low=0, unknown=0, lost=0, early=0) for macro, _ in MACROS}
+    figures = {macro: dict(cycles=0, free=0, edges=0, high=0, low=0, unknown=0, lost=0, early=0) for macro, _ in MACROS}
     known = {macro: False for macro, _ in MACROS}
     for _, changes in steps:
         before = dict(value)
@@ -119,6 +119,7 @@ def count(ids, steps):
         free_rise = clock in changes and changes[clock] == "1" and before.get(clock) != "1"
         for macro, _ in MACROS:
             entry = figures[macro]
+            entry["cycles"] += free_rise
             clk = pins[macro, "clk"]
             enable = before.get(pins[macro, "ce_in"], "x")
             rise = clk in changes and changes[clk] == "1" and before.get(clk) != "1"
@@ -200,9 +201,9 @@ def main():
                 fail(f"{arguments.against} has no counts for {macro}")
             then = reference[macro, "edges"] + reference[macro, "early"]
             now = figures[macro]["edges"] + figures[macro]["early"]
-            cycles = figures[macro]["free"] + figures[macro]["early"]
-            if reference[macro, "free"] != figures[macro]["free"]:
-                fail(f"{label}: {figures[macro]['free']} free-clock edges here, {reference[macro, 'free']} in the other run")
+            cycles = figures[macro]["cycles"]
+            if (macro, "cycles") not in reference or reference[macro, "cycles"] != cycles:
+                fail(f"{label}: {cycles} free-clock edges here, {reference.get((macro, 'cycles'))} in the other run")
             removed = then - now
             saving = arguments.energy_pj * removed / (cycles * arguments.period_ns)
             total += saving

@@ -534,18 +534,17 @@ macro views charge them as clock power.
 At the workload the gates remove, for each macro, the edges of the
 cycles in which it is not accessed. The RTL workload run (``make
 gated-sram-edges``) lasts 5,811 cycles, each of which clocks every
-macro of release 1.7, with 5,807 free-clock edges after the enables are
-known. At 2.69 pJ a macro clock cycle and 0.943 ns the counts predict
-the savings below. The power measured on release 1.8's layout is given
+macro of release 1.7. At 2.69 pJ a macro clock cycle and 0.943 ns over
+those cycles the counts predict the savings below. The power measured on release 1.8's layout is given
 in the integration notes and in run record K1.
 
 ============  ================  =======  ===========  ==========
 Macro         Edges at the pin  Removed  Cycles shut  Saving
 ============  ================  =======  ===========  ==========
-Lane 0        3,586             2,225    38.3%        1.093 mW
-Lane 1        3,784             2,027    34.9%        0.996 mW
-Lane 2        3,773             2,038    35.1%        1.001 mW
-Lane 3        3,498             2,313    39.8%        1.136 mW
-Vector FIFO   146               5,665    97.6%        2.783 mW
-All                                                   7.009 mW
+Lane 0        3,586             2,225    38.3%        1.092 mW
+Lane 1        3,784             2,027    34.9%        0.995 mW
+Lane 2        3,773             2,038    35.1%        1.000 mW
+Lane 3        3,498             2,313    39.8%        1.135 mW
+Vector FIFO   146               5,665    97.5%        2.781 mW
+All                                                   7.004 mW
 ============  ================  =======  ===========  ==========

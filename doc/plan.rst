@@ -1301,16 +1301,19 @@ lasts 5,811 cycles:
 =============  ===========  ===========  =======  ======  ==========
 Macro          Edges, 1.7   Edges, 1.8   Removed  Shut    Saving
 =============  ===========  ===========  =======  ======  ==========
-Lane 0         5,811        3,586        2,225    38.3%   1.093 mW
-Lane 1         5,811        3,784        2,027    34.9%   0.996 mW
-Lane 2         5,811        3,773        2,038    35.1%   1.001 mW
-Lane 3         5,811        3,498        2,313    39.8%   1.136 mW
-Vector FIFO    5,811        146          5,665    97.6%   2.783 mW
-All                                                       7.009 mW
+Lane 0         5,811        3,586        2,225    38.3%   1.092 mW
+Lane 1         5,811        3,784        2,027    34.9%   0.995 mW
+Lane 2         5,811        3,773        2,038    35.1%   1.000 mW
+Lane 3         5,811        3,498        2,313    39.8%   1.135 mW
+Vector FIFO    5,811        146          5,665    97.5%   2.781 mW
+All                                                       7.004 mW
 =============  ===========  ===========  =======  ======  ==========
 
-Each saving is 2.69 pJ times the edges removed, over the run's cycles
-at 943 ps.
+Each saving is 2.69 pJ times the edges removed, over the run's 5,811
+cycles at 943 ps. The count's first form divided by the 5,807 cycles
+after every enable was known and gave 7.009 mW, from which the target
+of section 16.4 was set. That target is 0.004 mW lower than 7.004 mW
+would give, and it stands.
 
 16.3 Clock feed
 ---------------
@@ -1347,7 +1350,7 @@ Set in the configuration before the first layout run:
 Figure                       Target          Derivation
 ===========================  ==============  ======================================
 Total power at the workload  <= 67.408 mW    Release 1.7's 73.716 mW (run J1a)
-                                             less 0.9 x 7.009 mW
+                                             less 0.9 x 7.009 mW (first count)
 Standard-cell power          <= 12.243 mW    Release 1.7's target
 Cell area, spares included   <= 5,859.2 um2  Release 1.7's target
 Setup at SS                  >= +25 ps       As for release 1.7

@@ -153,6 +153,18 @@ F12    Eight releases, clean       9fba26e       +64.1 /   0       +8.6 /    0  
                                                                                               32,737
 R8     Release bars on 1.7,        9fba26e       +30.8     0       +10.7 FF  0         0      32,737
        SIGNOFF PASS
+K1f    Release 1.8, gated SRAM     ce80958       +34.3     0       +10.1 FF  0         0      32,765
+       clocks on release 1.7's
+       floorplan: cell power and
+       area goals missed (open),
+       runs K1a to K1n
+K2     Faults run of release       1769829       n/a       n/a     n/a       n/a       n/a    n/a
+       1.7's configuration: 13 of
+       13 faults caught, eleven
+       of the new logic, twelve
+       by the bench and one by
+       the own test
+       m256-straddle-rate
 =====  ==========================  ============  ========  ======  ========  ========  =====  ===========
 
 The records are:
@@ -214,6 +226,13 @@ The records are:
   checkout.
 * ``r8-release.rst``: the sign-off command's release bars on the
   release 1.7 layout of run F12.
+* ``k1-gated.rst``: release 1.8, gated SRAM clocks, with the predicted
+  saving, runs K1a to K1n, the SRAM-input hold class before repair
+  against release 1.7's, the clock feeds, power by group and by SRAM,
+  the clock-pin activity, the two missed goals and the worst paths.
+
+Run K2 is recorded in the verification record (Kalonji-OCC
+verification, section 14.2).
 
 ``signoff.csv`` holds the main figures of the layout of run F2, under
 the name ``kalonji_occ-eco`` those of the release 1.1 layout of run E2,
@@ -227,6 +246,7 @@ G1e (the layout that runs F9 and F10 built again), and under
 ``kalonji_occ-east`` those of the release 1.6 layout of run H1e (the
 layout that run F11 built again), and under ``kalonji_occ-m256`` those
 of the release 1.7 layout of run J1a (the layout that run F12 built
-again),
+again), and under ``kalonji_occ-gated`` those of the release 1.8
+layout of run K1f,
 written by the sign-off command, against which later runs are
 compared.

@@ -1001,3 +1001,115 @@ Row, y      Col 1   Col 2   Col 3   Col 4    Col 5    Col 6    Col 7    Col 8
 
 Groups are numbered from the south-west, west to east and then north:
 spare_00 at (15.360, 10.254) to spare_31 at (200.154, 58.818).
+
+17 Release 1.8: gated SRAM clocks
+=================================
+
+Release 1.8 is a drop-in for release 1.7. Each of its five SRAM clock
+pins is behind a clock gate of its own, enabled by the register that
+drives the macro's ce_in, and everything the top level sees at the
+ports is release 1.7's: outline, pins, constraints and port budgets,
+result format, configuration registers, latency (13 cycles) and rate
+(64 cycles a block) at 1.06 GHz (943 ps) (Kalonji-OCC plan, section 16;
+Kalonji-OCC interface, section 9; Kalonji-OCC runs, run K1). Its
+figures come from run K1f. Releases 1.0 to 1.7 keep their views.
+
+17.1 Views
+----------
+
+The abstract equals release 1.0's byte for byte, and ``make
+gated-check-lef`` checks the whole file against release 1.0's at
+``make signoff``. The constraints of both modes are release 1.7's.
+``make signoff`` writes the views under ``build/gated/kalonji_occ``:
+
+======================================  ===============================================
+File                                    Change from release 1.7
+======================================  ===============================================
+views/kalonji_occ.lef                   None: release 1.0's outline, pins and supply
+                                        straps
+views/kalonji_occ_func.sdc,             Release 1.7's constraints (fill 470 ps,
+views/kalonji_occ_shift.sdc             vectors 425 ps, results 380 ps, SRAM derate)
+                                        as applied to the new layout
+views/kalonji_occ_{ss,tt,ff}.lib        Timed on the new layout at 943 ps, each corner
+                                        in a session of its own
+views/kalonji_occ_{ss,tt,ff}.spef       Extracted from the new layout
+final/final.v                           New netlist: 32,765 placed cells (28,958
+                                        synthesized), 39.9% RVT, 2.7% SLVT, 288 spare
+                                        cells, five SRAM clock gates
+final/final.gds                         New layout with release 1.7's five SRAM macros
+                                        in the same places
+======================================  ===============================================
+
+The macros and their instance names are those of section 16.1.
+
+17.2 SRAM clocks and memory test
+--------------------------------
+
+Each macro's gate latches the enable register while clk is low, so the
+macro receives exactly the rising edges at which it samples ce_in high.
+In functional operation no macro sees an edge with ce_in low. The gate's
+test enable is scan_en, as for every other clock gate of the block. The
+macro clocks outside functional operation:
+
+==========================  ====================================================
+Condition                   Macro clocks
+==========================  ====================================================
+Reset                       Both enable registers are cleared, so no macro gets
+                            an edge. Contents are kept.
+Scan shift (scan_en high)   Every gate is open and every macro clock runs in
+                            every cycle, with ce_in held low (no access).
+Scan capture (scan_en low)  Each gate and ce_in follow the scanned-in enable
+                            register, so a macro is clocked exactly when enabled.
+==========================  ====================================================
+
+The block has no memory built-in self-test and no bypass, so the macros
+cannot be reached from the ports in test. A memory test at the top must
+run through the functional ports (fill port writes and block packets
+that read) or through scan capture cycles with the enable register
+loaded high (Kalonji-OCC interface, section 9). The edges in shift come
+with ce_in low and are charged by the macro views as clock power.
+
+17.3 Power and IR drop
+----------------------
+
+The sign-off power at the workload is 66.797 mW, 6.919 mW under
+release 1.7's 73.716 mW. Of it, 12.302 mW is in standard cells and
+54.495 mW in the SRAMs: the stated 46.4 mW, unchanged, and 8.095 mW
+that the SRAM views charge. The standard cells by group, in mW:
+
+==========================  ===========  ===========
+Group                       Release 1.7  Release 1.8
+==========================  ===========  ===========
+Flip-flops                  6.072        6.011
+Clock tree and clock gates  2.777        2.719
+Other logic                 3.011        3.208
+Hold buffers                0.252        0.322
+Spare cells                 0.043        0.043
+Standard cells              12.155       12.302
+==========================  ===========  ===========
+
+The power that the SRAM views charge to each macro, in mW:
+
+=======================  ================  ===========  ===========
+Instance                 Macro             Release 1.7  Release 1.8
+=======================  ================  ===========  ===========
+u_lane0.u_sram.u_ram     fakeram7_256x256  3.046        1.936
+u_lane1.u_sram.u_ram     fakeram7_256x256  3.052        2.036
+u_lane2.u_sram.u_ram     fakeram7_256x256  3.041        2.031
+u_lane3.u_sram.u_ram     fakeram7_256x256  3.039        1.890
+u_vec_fifo.u_sram.u_ram  fakeram_256x64    2.982        0.201
+All                                        15.161       8.095
+=======================  ================  ===========  ===========
+
+The IR analysis charges the SRAMs the stated 46.4 mW, unchanged from
+release 1.7 (Kalonji-OCC plan, section 16.4). The static drop inside
+the block is 0.66% (4.62 mV), against release 1.7's 0.71% (4.97 mV).
+
+17.4 Scan and spare cells
+-------------------------
+
+The 16 scan chains run between the same ports and hold 9,854
+registers, stitched anew, so test patterns must be generated again
+from the new netlist. The 288 spare cells stand on release 1.7's grid,
+the 32 groups on 8 columns and 4 rows with the origins of section 16.5,
+and all are free (``make gated-checks``).

@@ -1019,19 +1019,25 @@ low bytes or at both edges, a lost staged address, and every beat staged
 for a cycle before its write. They are now part of the sign-off
 configuration with four more faults of the new logic, so that its faults
 are release 1.4's two and the eleven in the table below. The faults run
-K1f planted each in a copy of the project, where the bench built and ran
-its twelve runs, and ten of the eleven were caught.
-``lane_second_entry_dropped`` is a listed miss. With the lane taking a
-beat only in a cycle in which it can write it, every run passes, because
-the straddle case still takes 0.9691 beats a cycle (1.0000 on the RTL)
-and the bench's floor of 0.9679 lies under the 62 / 64 of a one-beat
-lane buffer (plan, section 15.3).
+K2 (the sign-off command on ``kalonji_occ-m256`` with ``--only
+lock,design,faults``) planted each in a copy of the project, and all 13
+were caught, twelve by the bench in its twelve runs and
+``lane_second_entry_dropped`` by the own test ``m256-straddle-rate``.
+
+The bench misses ``lane_second_entry_dropped``. With the lane taking a
+beat only in a cycle in which it can write it, every run passes,
+because the straddle case still takes 0.9691 beats a cycle (1.0000 on
+the RTL) and the bench's floor of 0.9679 lies under the 62 / 64 of a
+one-beat lane buffer (plan, section 15.3). The own test runs the
+bench's one_lane run on release 1.7's sources in place and fails under
+0.999 beats a cycle, against the 1.000 of the two-beat lane buffers.
+The fault gives 0.9691 and fails it.
 
 The table below gives each fault of the new logic in the configuration
-and what the bench reported in run K1f.
+and what run K2 reported.
 
 ==================================  ======================================  ============================================
-Fault                               Form                                    Failure in run K1f
+Fault                               Form                                    Failure in run K2
 ==================================  ======================================  ============================================
 ``barrier_waits_for_reads``         Release 1.4's barrier rule, the packet  Blocks behind a barrier start 72 cycles
                                     waiting for the slot count as well as   apart instead of 64 (pace case, config run)
@@ -1040,8 +1046,9 @@ Fault                               Form                                    Fail
                                     at both edges of a straddled row
 ``short_slots_adjacent``            Slot 10 of three cycles and slot 20 of  Read record in all twelve runs, block 0's
                                     two                                     slot 11 a cycle late
-``lane_second_entry_dropped``       A beat taken only in a cycle in which   Not caught, a listed miss
-                                    the lane can write it
+``lane_second_entry_dropped``       A beat taken only in a cycle in which   Every bench run passes. The own test
+                                    the lane can write it                   m256-straddle-rate fails at 0.9691 beats
+                                                                            a cycle
 ``third_output_credit_missing``     Release 1.4's credit of two results     The third block does not start with
                                                                             ``res_ready`` low (fifo run), and holds of
                                                                             46 to 67 cycles delay blocks (config run)
@@ -1122,3 +1129,111 @@ and the arrangement map (``make m256-arrangements-fault``) on a DEF
 without one window SRAM, an empty guide file, the wrong orientations
 and an unknown arrangement. The hold-buffer check's fault ran on
 release 1.7's report too.
+
+15 Release 1.8
+==============
+
+15.1 Function
+-------------
+
+Release 1.8 is release 1.7 with each SRAM clock pin behind a clock gate
+enabled by the register that drives the macro's ce_in (Kalonji-OCC
+interface, section 9). Its function is release 1.7's, so release 1.7's
+bench, cases and model run on it unchanged. ``make gated-bench-same``
+holds release 1.8's design.json to release 1.7's in every key but the
+RTL files. Its fault, a copy whose bench runs one second longer, was
+seen to fail the check.
+
+``make gated-function`` runs the sign-off command's bench, coverage,
+mutant and fault checks on the gated RTL. All twelve runs pass, the
+coverage check passes, and the mutation draw caught 28 of 30 mutants
+and 20 of 20 control mutants, with the same two survivors as in section
+4 (``occ_classify.sv`` line 56, ``~core_reset`` stuck at 1, and
+``occ_hfilter.sv`` line 58, a constant bit). The sign-off command's
+gate simulation passes 24 of 24 items, the twelve runs on the
+synthesized and on the routed netlist. The configuration holds three
+faults of the gates, each caught by the bench:
+
+================================  ======================================  ============================================
+Fault                             Form                                    Failure
+================================  ======================================  ============================================
+``lane_gate_enable_late``         Each lane gate's enable one cycle       Main reads missing at the expected edges
+                                  late, so every access is lost           (read record)
+``vector_gate_reads_only``        The vector SRAM's gate opened for       The vector FIFO reads words never written:
+                                  reads only                              wrong first-word reads and missing main
+                                                                          reads
+``lane2_gate_on_lane1_enable``    Lane 2's gate fed lane 1's enable       Wrong results in all runs
+================================  ======================================  ============================================
+
+15.2 SRAM clock edges
+---------------------
+
+``make gated-sram-edges`` runs the bench's workload test on the RTL and
+counts, for each macro, the clock edges at its pin and the ce_in that
+it samples there. The check passes when every edge comes with ce_in
+high and no access is lost. On release 1.8 it passes over the run's
+5,811 cycles with 3,586, 3,784, 3,773, 3,498 and 146 edges (lanes 0 to
+3 and the vector FIFO). Its fault is release 1.7's RTL, which must fail
+and did, with 2,221, 2,023, 2,034, 2,309 and 5,661 edges at ce_in low.
+
+``make gated-sram-activity`` sets each macro's clock edges in the
+sign-off power run of the routed netlist against the RTL count, within
+10 edges. On run K1f every count is equal, and each macro's edges a
+cycle (0.6171, 0.6512, 0.6493, 0.6020 and 0.0251) equal its ce_in duty.
+Its fault is release 1.7's power run, which must fail and did, with
+5,811 edges at each macro. The fault runs at ``make signoff`` after
+release 1.7 is signed off.
+
+15.3 Sign-off, proofs and own checks
+------------------------------------
+
+The sign-off configuration ``kalonji_occ-gated`` ran the bench on the
+RTL, both netlists and in gate simulation, coverage, mutants and the
+three faults. In run K1f every check but the goals and the record
+passed (28). The cell power and cell area goals are missed and stand in
+``signoff/pending``, and the run with ``--record`` gave SIGNOFF OPEN
+(run record K1). The routed netlist was proved equal to the RTL in the
+two steps of section 5 (``make gated-equiv-routed``), each with exit
+code 0. The placement stage made 355 copies of 125 registers, so the
+condition on their power-up state holds for this proof too.
+
+The own checks of release 1.7 run on release 1.8 with release 1.7's
+bounds, each with its fault where it has one (``make gated-checks``,
+run K1f):
+
+==================  =============================================================
+Check               Result on the release 1.8 layout
+==================  =============================================================
+floorplan           Every item passes on the placed layout, and the three faults
+                    of section 14.3 fail it
+abstract            Equal byte for byte to release 1.0's; ``make
+                    gated-check-lef`` compares the two at ``make signoff`` and
+                    must fail on a copy with one pin moved
+bench sameness      Pass (section 15.1)
+sram-edges          Pass, release 1.7's RTL fails (section 15.2)
+sram-activity       Pass, release 1.7's power run fails (section 15.2)
+check-reset-x       No unknown control output after the minimum reset
+check-reset-start   16 runs pass, the 8 RTL runs with the design's assertions on;
+                    both faults fail it
+check-scan          16 chains, 9,854 registers, 32 spare flip-flops left out
+check-fanout        9,883 registers (32 spare), worst ``u_lane0.read_shift[0]``
+                    with 32 leaf loads
+check-vt            SLVT is 2.7% and RVT 39.9% of 32,765 cells
+check-clock-slew    Every clock pin within 60 ps in all six corner and mode runs,
+                    the five SRAM clock pins and ten SRAM driver pins counted
+path reports        Worst setup at SS and hold at FF of both modes equal the
+                    sign-off figures
+hold buffers        1,296 within the bound of 2,200 (SRAM inputs 306, scan 81,
+                    port 706, register to register 203)
+clock-levels        Pass
+power-breakdown     12.302 mW in 32,765 standard cells
+spare cells         288 in 32 groups on release 1.7's 8 x 4 grid, all free and
+                    fixed; a spare in use and a moved flip-flop each fail it
+==================  =============================================================
+
+The clock slew check stops unless it finds exactly five SRAM clock pins
+and ten SRAM driver pins (Kalonji-OCC design review, section 4, finding
+V2). The views check reads release 1.0's abstract and runs only at
+``make signoff`` (``make gated-after-1.0``), so it has no result on run
+K1f's build. The SRAM timing views are typical only, so the SRAM-input
+hold figures of run record K1 are estimates.

@@ -81,11 +81,14 @@ gated-synth: $(GATED_BUILD)/synth/synth.v
 
 # Release 1.7's flow on release 1.7's floorplan and pins (FLOORPLAN=m256).
 # The clock stage builds each SRAM's feed through the macro's own gate
-# (SRAM_CLOCK_GATES). The power recovery prices release 1.8's own
+# (SRAM_CLOCK_GATES), and the route stage gives the logic with slack to
+# RVT by the register rule (LOGIC_VT_RECOVERY), since the power recovery
+# is taken back on this netlist. The recovery prices release 1.8's own
 # workload run.
 GATED_POWER := $(GATED_ROOT)/power/ports.vcd
 GATED_ENV   := FLOW_BUILD=$(GATED_BUILD) FLOW_VARIANT=lp POWER_TEST_VCD=$(GATED_POWER) SCAN_EN_DRIVERS=1 \
-               FLOORPLAN=m256 SAVE_PRE_HOLD=1 FUNC_SDC=$(GATED_SDC) SHIFT_SDC=$(GATED_SHIFT_SDC) SRAM_CLOCK_GATES=1
+               FLOORPLAN=m256 SAVE_PRE_HOLD=1 FUNC_SDC=$(GATED_SDC) SHIFT_SDC=$(GATED_SHIFT_SDC) SRAM_CLOCK_GATES=1 \
+               LOGIC_VT_RECOVERY=1
 
 # Every own check of the layout, run on the release 1.8 build folder
 GATED_MAKE = $(MAKE) --no-print-directory BUILD=$(GATED_ROOT) RTL_FILES="$(GATED_RTL_FILES)" FLOORPLAN=m256 \

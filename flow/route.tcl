@@ -199,6 +199,45 @@ if {$variant ne "lp"} {
     }
     puts "route: $swapped registers to the RVT SDFHx1"
 
+    # Release 1.8 (LOGIC_VT_RECOVERY=1): the recovery above resized
+    # 21,615 cells of release 1.7, 18,733 of them to RVT, but on release
+    # 1.8's netlist, as on release 1.7's clock-tree database, it is
+    # taken back whole (RSZ-9930), and the logic stays in LVT. The
+    # register rule is applied to the logic instead: a cell whose output
+    # keeps the margin twice over becomes its RVT twin, the cells with
+    # the most slack first, each judged again just before its swap. XOR
+    # and XNOR cells stay, since their RVT views lack arcs at FF.
+    if {[info exists ::env(LOGIC_VT_RECOVERY)] && $::env(LOGIC_VT_RECOVERY) eq "1"} {
+        set logic_limit [expr {2 * $recovery_margin}]
+        set candidates {}
+        foreach inst [[ord::get_db_block] getInsts] {
+            set master [[$inst getMaster] getName]
+            if {![regexp {^([A-Za-z0-9]+)_ASAP7_75t_(L|SL)$} $master -> base]} continue
+            if {[regexp {^(SDFH|DFF|ICG|DHL|DLL|TAP|FILLER|DECAP|TIE|XOR|XNOR|HB)} $base]} continue
+            if {[$inst isDoNotTouch] || [string match spare_* [$inst getName]]} continue
+            set rvt [[ord::get_db] findMaster ${base}_ASAP7_75t_R]
+            if {$rvt eq "NULL"} continue
+            set output ""
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { set output $iterm }
+            }
+            if {$output eq "" || [[$output getNet] getSigType] eq "CLOCK"} continue
+            set pin [get_pins [$inst getName]/[[$output getMTerm] getName]]
+            set slack [get_property $pin slack_max]
+            if {$slack eq "" || $slack eq "INF" || $slack <= $logic_limit} continue
+            lappend candidates [list $inst $pin $slack $rvt]
+        }
+        set swapped 0
+        foreach entry [lsort -real -decreasing -index 2 $candidates] {
+            lassign $entry inst pin slack rvt
+            set slack [get_property $pin slack_max]
+            if {$slack eq "" || $slack eq "INF" || $slack <= $logic_limit} continue
+            $inst swapMaster $rvt
+            incr swapped
+        }
+        puts "route: $swapped logic cells to RVT of [llength $candidates] with over $logic_limit ps"
+    }
+
     # Release 1.4 (SCAN_EN_DRIVERS): the nets from the scan_en tree to
     # the clock gates' test pins are constant under the functional
     # constraints, so no repair looks at their slew, and an INVx1 left

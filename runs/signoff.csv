@@ -79,23 +79,23 @@ kalonji_occ-gated,bench_latency_min_cycles,13
 kalonji_occ-gated,bench_straddle_block_cycles,64
 kalonji_occ-gated,bench_straddle_fill_beats_per_cycle,1
 kalonji_occ-gated,blocks_per_us,16.5695
-kalonji_occ-gated,cell_area_um2,5872.61
-kalonji_occ-gated,cell_power_mw,12.3025
+kalonji_occ-gated,cell_area_um2,5857.46
+kalonji_occ-gated,cell_power_mw,12.2177
 kalonji_occ-gated,core_area_um2,31875.5
 kalonji_occ-gated,die_area_um2,33458.5
 kalonji_occ-gated,excepted_endpoints,4
 kalonji_occ-gated,exceptions,6
-kalonji_occ-gated,hold_slack_ns,0.010081
+kalonji_occ-gated,hold_slack_ns,0.009532
 kalonji_occ-gated,latency_spread_cycles,0
 kalonji_occ-gated,max_delays_ns,10.943
 kalonji_occ-gated,period_ns,0.943
-kalonji_occ-gated,power_mw,66.7971
-kalonji_occ-gated,setup_slack_ns,0.034291
+kalonji_occ-gated,power_mw,66.7119
+kalonji_occ-gated,setup_slack_ns,0.039672
 kalonji_occ-gated,straddle_blocks_per_us,16.5695
 kalonji_occ-gated,straddle_fill_blocks_per_us,16.5695
 kalonji_occ-gated,synth_cells,28958
 kalonji_occ-gated,timed_endpoints,42129
-kalonji_occ-gated,wire_length_um,241165
+kalonji_occ-gated,wire_length_um,241214
 kalonji_occ-lp,bench_block_cycles,64
 kalonji_occ-lp,bench_latency_max_cycles,13
 kalonji_occ-lp,bench_latency_min_cycles,13

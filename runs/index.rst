@@ -155,9 +155,15 @@ R8     Release bars on 1.7,        9fba26e       +30.8     0       +10.7 FF  0  
        SIGNOFF PASS
 K1f    Release 1.8, gated SRAM     ce80958       +34.3     0       +10.1 FF  0         0      32,765
        clocks on release 1.7's
-       floorplan: cell power and
-       area goals missed (open),
-       runs K1a to K1n
+       floorplan, first full
+       layout: cell power and
+       area goals missed, runs
+       K1a to K1n
+K1y    Release 1.8, K1f with the   ba0bcea       +39.7     0       +9.5 FF   0         0      32,611
+       logic Vt rule in the route
+       stage: every goal met,
+       SIGNOFF PASS (the
+       release), runs K1o to K1x
 K2     Faults run of release       1769829       n/a       n/a     n/a       n/a       n/a    n/a
        1.7's configuration: 13 of
        13 faults caught, eleven
@@ -227,9 +233,11 @@ The records are:
 * ``r8-release.rst``: the sign-off command's release bars on the
   release 1.7 layout of run F12.
 * ``k1-gated.rst``: release 1.8, gated SRAM clocks, with the predicted
-  saving, runs K1a to K1n, the SRAM-input hold class before repair
-  against release 1.7's, the clock feeds, power by group and by SRAM,
-  the clock-pin activity, the two missed goals and the worst paths.
+  saving, runs K1a to K1y, the power recovery taken back on release
+  1.8's database and the logic Vt rule that replaced it, the SRAM-input
+  hold class before repair against release 1.7's, the clock feeds,
+  run K1y against K1f and release 1.7 with power by group and by SRAM,
+  the clock-pin activity and the worst paths.
 
 Run K2 is recorded in the verification record (Kalonji-OCC
 verification, section 14.2).
@@ -247,6 +255,6 @@ G1e (the layout that runs F9 and F10 built again), and under
 layout that run F11 built again), and under ``kalonji_occ-m256`` those
 of the release 1.7 layout of run J1a (the layout that run F12 built
 again), and under ``kalonji_occ-gated`` those of the release 1.8
-layout of run K1f,
+layout of run K1y,
 written by the sign-off command, against which later runs are
 compared.

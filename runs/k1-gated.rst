@@ -13,10 +13,10 @@ interface, section 9). Its sources are built in ``build/gated/src`` by
 ``make gated-src`` from release 1.7's sources and the ``gated/``
 overlay, and its targets stand in ``signoff/kalonji_occ_gated.toml``
 (name ``kalonji_occ-gated``), committed in 6440fdb before the first
-layout run. Run K1f, from commit ce80958, is the release's layout. It
-meets the total power, setup, hold, hold-buffer and spare-cell targets
-and misses the standard-cell power and cell area targets, which stand
-in ``signoff/pending``.
+layout run. Run K1y, from commit ba0bcea, is the release's layout and
+meets every target. Up to the route stage it is run K1f (commit
+ce80958), the first full layout, which missed the standard-cell power
+and cell area targets.
 
 1 Change and predicted saving
 =============================
@@ -54,9 +54,10 @@ cells, and the area rose by 12.9 um2.
 Each SRAM clock feed ends in its gate, which drives a BUFx12f beside
 the pin. The gate adds delay ahead of the macro clock, and every SRAM
 input has 50 ps of hold, so the clock stage reports the SRAM-input hold
-class at FF before any hold repair. That class judged runs K1a to K1i.
-Runs K1j to K1n repeated the route stage on K1f's clock-tree database
-and were judged by the power recovery's finish step. The runs:
+class at FF before any hold repair. That class judged runs K1a to K1i
+and K1u. The other runs after K1f repeated the route stage on K1f's
+clock-tree database, unless the table says otherwise, and were judged
+by the power recovery's finish step and the cell area. The runs:
 
 =====  ==========================================  ====================================  ====
 Run    Change                                      Result                                Kept
@@ -79,46 +80,124 @@ K1g    K1f with BUFx24 repeaters                   -10.5 ps                     
 K1h    K1f with BUFx16f repeaters                  -3.1 ps                               no
 K1i    K1f with the first repeater 5 um from the   82.3 ps of slew, result equal to      no
        feed where one is dropped                   K1f
-K1j    Route stage, recovery setup margin 15 ps    Recovery taken back (RSZ-9930)        no
-K1k    Route stage, recovery setup margin 25 ps    Recovery taken back (RSZ-9930)        no
-K1l    Route stage, recovery called twice          Recovery taken back (RSZ-9930)        no
-K1m    Route stage, recovery priced vectorless     Recovery taken back (RSZ-9930)        no
-       instead of the workload VCD
-K1n    Route stage, the 20 SRAM feed cells         Recovery taken back (RSZ-9930)        no
-       (repeaters, gates, drivers) held
+K1j    Recovery setup margin 15 ps                 Recovery taken back                   no
+K1k    Recovery setup margin 25 ps                 Recovery taken back                   no
+K1l    Recovery called twice                       Recovery taken back                   no
+K1m    Recovery priced vectorless instead of the   Recovery taken back                   no
+       workload VCD
+K1n    The 20 SRAM feed cells (repeaters, gates,   Recovery taken back                   no
+       drivers) held
+K1o    Recovery without cell moves                 Recovery taken back                   no
+K1p    Recovery by sizing and Vt swaps alone       Recovery taken back                   no
+K1q    Area weighted 1 against power in the        Recovery taken back                   no
+       recovery
+K1r    Area weighted 3 against power and 6         Recovery taken back                   no
+       against the period
+K1s    The five SRAM gates bypassed before the     Nothing to change (0 cells),          no
+       recovery                                    nothing taken back
+K1t    Release 1.8's netlist through release       Recovery taken back                   no
+       1.7's clock and route stages (no gated
+       feed, the gates left without load)
+K1u    Clock stage with one delay buffer on the    BUFx4f: lane 3 +5.5 ps, +8.4 ps at    no
+       write-register branch of lanes 2 and 3      global route, 5,866.4 um2 at route.
+       (after u_lane2.u_gate_write and             BUFx2: +6.9 and +10.3 ps,
+       u_lane3.u_gate_write)                       5,906.8 um2
+K1v    First setup repair at 30 ps instead of      Recovery saved no area (-0.0%) and    no
+       20 ps                                       was taken back, 5,860.5 um2 at
+                                                   route
+K1w    Recovery without downsizing                 Recovery taken back                   no
+K1x    Recovery at the clock-tree stage, on        Nothing to change on release 1.8's,   no
+       release 1.8's and on J1a's database         taken back on J1a's
+K1y    Logic cells with over 40 ps of setup        17,294 cells to RVT, every target     yes
+       slack to RVT after the recovery             met, SIGNOFF PASS
 =====  ==========================================  ====================================  ====
 
 K1b to K1e ran with switches of the clock stage that commit 4bf86c0
-held and commit ce80958 removed. K1g to K1n ran with temporary edits of
+held and commit ce80958 removed. K1g to K1x ran with temporary edits of
 the stage scripts (environment switches) that were not kept in the
-repository. The feed one level higher (K1c) brought the macro edges
-later, not earlier, and the stronger repeaters of K1g and K1h loaded
-the stage before them, which also gave later edges. K1e failed the
-60 ps clock-slew limit at the vector gate's clock pin, 118.8 um from
-its feed with no repeater. In K1f lane 1 goes from 4 to 3 repeaters and
-lanes 2 and 3 from 3 to 2. Lanes 2 and 3 stop there, because one
-repeater fewer gives 58.6 and 62.3 ps of slew. Release 1.7's feeds
-reached 45.5 ps. Lane 0 and the vector feed keep release 1.7's rule.
-K1f was taken through routing and sign-off.
+repository. K1y's switch is kept in commit ba0bcea. The feed one level
+higher (K1c) brought the macro edges later, not earlier, and the
+stronger repeaters of K1g and K1h loaded the stage before them, which
+also gave later edges. K1e failed the 60 ps clock-slew limit at the
+vector gate's clock pin, 118.8 um from its feed with no repeater. In
+K1f lane 1 goes from 4 to 3 repeaters and lanes 2 and 3 from 3 to 2.
+Lanes 2 and 3 stop there, because one repeater fewer gives 58.6 and
+62.3 ps of slew. Release 1.7's feeds reached 45.5 ps. Lane 0 and the
+vector feed keep release 1.7's rule. K1f was taken through routing and
+sign-off, and K1y keeps its clock stage.
 
-In K1f and in each of K1j to K1n the route stage's power recovery ran
-and its finish step was taken back whole by the router (message
-RSZ-9930, the repair taken back because it saved no area or cost
-slack). In release 1.7 (run J1a) the same step resized 21,615 cells,
-668 up, 2,214 down and 18,733 to another Vt (mostly RVT), and was kept.
-The cause was not found.
+3 Power recovery
+================
 
-3 SRAM-input hold before repair
+In release 1.7 (run J1a) the route stage's power recovery resized
+21,615 cells in its finish step, 668 up, 2,214 down and 18,733 to
+another Vt (mostly RVT), and the step was kept. In K1f the router took
+the step back whole (message RSZ-9930, the repair taken back because it
+saved no area or cost slack), and it did so again in every run that
+varied the recovery: K1j to K1r, K1v and K1w.
+
+The gated feed is not the cause. With the five gates bypassed (K1s)
+the finish step found nothing to change, and with release 1.8's netlist
+taken through release 1.7's clock stage, with no gated feed at all
+(K1t), the step was taken back as in K1f. Nor does release 1.7's
+database keep the recovery reliably. Run at the clock-tree stage (K1x),
+the recovery found nothing to change on release 1.8's database and was
+taken back on J1a's as well (WNS 19.3, TNS -1.2 in the message). The
+acceptance is therefore fragile on release 1.7 too. Its route stage
+happened to keep the step, and the flow does not control whether it is
+kept. Why the router takes the step back was not found.
+
+4 Logic Vt rule
+===============
+
+The route stage gives a register whose paths in and out keep twice the
+recovery's 20 ps margin the RVT SDFHx1. K1y applies the same rule to
+the logic after the recovery. An LVT or SLVT logic cell whose output
+keeps more than 40 ps of setup slack becomes its RVT twin. The cells
+with the most slack go first, and each cell's slack is read again just
+before its swap, so that earlier swaps can hold a later one back. XOR
+and XNOR cells stay, because their RVT views lack arcs at FF, and clock
+cells, hold buffers, spare cells and cells held by dont_touch are left.
+The rule is switched on by LOGIC_VT_RECOVERY=1 in ``flow/gated.mk``
+alone. Release 1.7's route stage is unchanged by it, and its route DEF
+was rebuilt byte-equal. K1y's route log:
+
+::
+
+   route: 17294 logic cells to RVT of 18935 with over 40 ps
+
+The route stage of K1y inserted 822 hold buffers, against 968 in K1f.
+At sign-off the effect of the rule against K1f is:
+
+==============================  ===============  ===============
+Figure                          K1f              K1y
+==============================  ===============  ===============
+RVT share                       39.9%            80.3%
+Other logic                     3.208 mW         3.140 mW
+Hold buffers                    1,296            1,116
+SRAM-input hold buffers         306              236
+Hold-buffer power               0.322 mW         0.285 mW
+Standard-cell power             12.302 mW        12.218 mW
+Cell area, spares included      5,872.6 um2      5,857.5 um2
+Setup at SS                     +34.3 ps         +39.7 ps
+Hold at FF                      +10.1 ps         +9.5 ps
+==============================  ===============  ===============
+
+Standard-cell power and cell area now meet their targets of 12.243 mW
+and 5,859.2 um2, by 0.025 mW and 1.7 um2.
+
+5 SRAM-input hold before repair
 ===============================
 
 The first clock-tree run had to leave no SRAM input under 10 ps of
 hold (Kalonji-OCC plan, section 16.3; Kalonji-OCC design review,
-section 4, finding V3). That bar is
-not met. After the attempts K1b to K1i, K1f's clock stage left lane 3
-at +1.3 ps with 250 inputs under 10 ps and lane 2 at +8.0 ps with 23.
-Routing went on with K1f, and 306 SRAM-input hold buffers stand at
-sign-off. The clock stage's report of K1f
-(``cts/sram_hold.txt``):
+section 4, finding V3). That bar is not met. After the attempts K1b to
+K1i, K1f's clock stage, which K1y shares, left lane 3 at +1.3 ps with
+250 inputs under 10 ps and lane 2 at +8.0 ps with 23. A delay buffer on
+the write-register branches of lanes 2 and 3 (K1u) brought lane 3 to
++5.5 or +6.9 ps only and did not lower the cell area, so it was not
+kept. Routing went on, and 236 SRAM-input hold buffers stand at K1y's
+sign-off. The clock stage's report (``cts/sram_hold.txt``):
 
 ::
 
@@ -127,11 +206,11 @@ sign-off. The clock stage's report of K1f
    Total                        1138      +1.3    273      0
 
 The route stage reports the same class at global route, before any
-repair (``route/sram_hold.txt``). Release 1.7's report was made by
-running release 1.7's route stage again from its clock-tree database
-with the committed scripts, and its route DEF came out byte-equal to
-J1a's. The worst input of each macro, with the clock arrivals at FF
-that set it, in ps:
+repair (``route/sram_hold.txt``), with equal figures in K1f and K1y.
+Release 1.7's report was made by running release 1.7's route stage
+again from its clock-tree database with the committed scripts, and its
+route DEF came out byte-equal to J1a's. The worst input of each macro,
+with the clock arrivals at FF that set it, in ps:
 
 ======  =========  ========  ======  ======  =========  ======  ======
 SRAM    1.8 worst  1.8       1.8     1.8     1.7 worst  1.7     1.7
@@ -159,7 +238,7 @@ The hold deficit by class at global route, before repair, against the
 those below 0, the worst slack and the deficit:
 
 =====================  ================================  ================================
-Class                  Release 1.7, J1a                  Release 1.8, K1f
+Class                  Release 1.7, J1a                  Release 1.8, K1f and K1y
 =====================  ================================  ================================
 SRAM inputs            0                                 220, 0, +4.5 ps, 461.9 ps
 Scan inputs            110, 8, -13.1 ps, 454.4 ps        130, 10, -14.2 ps, 435.9 ps
@@ -169,16 +248,17 @@ All                    953, 426, 14,279.8 ps             1,004, 406, 15,884.4 ps
 =====================  ================================  ================================
 
 The route stage's repairs ahead of the closing hold repair mended the
-SRAM class, so none of it was left for the closing repair
+SRAM class in both runs, so none of it was left for the closing repair
 (``route/hold_deficit_left.txt``).
 
-4 Clock feeds
+6 Clock feeds
 =============
 
-The feed of each macro in K1f's clock stage, with release 1.7's (run
-J1a) and the macro clock's arrival in the clock stage's report, is
-given below. The repeater count in parentheses is what release 1.7's
-rule would give. Each gate stands 0.54 to 0.81 um from its driver.
+The feed of each macro in K1f's clock stage, which K1y shares, with
+release 1.7's (run J1a) and the macro clock's arrival in the clock
+stage's report, is given below. The repeater count in parentheses is
+what release 1.7's rule would give. Each gate stands 0.54 to 0.81 um
+from its driver.
 
 ======  =================  ======  =========  ========================  =======  =======  =======
 SRAM    Release 1.8 feed   Length  Repeaters  Release 1.7 feed,         1.8 at   1.8 at   1.7 at
@@ -204,177 +284,198 @@ clocked at 142.2 to 151.3 ps at FF in K1f's clock stage (141.7 to
 SS in the clock stage is +20.0 ps, against +19.3 ps for release 1.7 at
 the same stage.
 
-5 Results against release 1.7
+7 Results against release 1.7
 =============================
 
 K1f's sign-off run (``signoff run``, six threads) gave SIGNOFF FAIL on
 the goals, with cell power 12.302 mW against 12.243 and cell area
-5,872.6 um2 against 5,859.2, and on the record check, since
-``runs/signoff.csv`` held no row for the configuration. Every other
-check passed (28). Both goals are now rows of ``signoff/pending``
-(commit 3deaf1b). A second run with ``--record`` wrote the figures to
-``runs/signoff.csv`` and gave SIGNOFF OPEN (28 passed, open on the
-goals). The figures against release 1.7's (run J1a):
+5,872.6 um2 against 5,859.2, and both goals became rows of
+``signoff/pending`` (commit 3deaf1b). The first sign-off run on K1y's
+build failed on the goals check alone, since both pending rows had
+nothing left failing under them and the command asks for such a row to
+be removed. The rows were removed in commit c6f5a98. The run with
+``--record`` on K1y's build then wrote the figures to
+``runs/signoff.csv`` (commit 68071f1) and ended:
 
-==============================  ===============  ===============
-Figure                          Release 1.7,     Release 1.8,
-                                J1a              K1f
-==============================  ===============  ===============
-Setup at SS                     +30.8 ps         +34.3 ps
-Hold at FF                      +10.7 ps         +10.1 ps
-Hold at SS, TT                  +32.4, +19.8 ps  +32.2, +19.7 ps
-Total power at the workload     73.716 mW        66.797 mW
-Standard-cell power             12.155 mW        12.302 mW
-SRAM power                      61.561 mW        54.495 mW
-SRAM power stated               46.4 mW          46.4 mW
-SRAM power of the views         15.161 mW        8.095 mW
-Leakage                         0.662 mW         0.669 mW
-Cell area, spares included      5,804.1 um2      5,872.6 um2
-Placed cells                    32,737           32,765
-Synthesized cells (report)      28,809           28,958
-Routed wire                     239.8 mm         241.2 mm
-SLVT share                      2.4%             2.7%
-RVT share                       67.0%            39.9%
-Static IR drop                  0.71% (4.97 mV)  0.66% (4.62 mV)
-Hold buffers                    1,455            1,296
-SRAM inputs                     0                306
-Scan inputs                     66               81
-Port inputs                     650              706
-Register to register            739              203
-==============================  ===============  ===============
+::
 
-The total power meets its target of 67.408 mW. The SRAM views' part
-falls by 7.066 mW against the 7.004 mW that the RTL count predicts,
-where 6.30 mW (0.9 x the prediction) was needed. The IR analysis
-charges the SRAMs the stated 46.4 mW, unchanged. The power of each
-SRAM in the views (``reports/power_breakdown.txt``), in mW:
+   PASS  goals        11 of 11 items passed, 0 s
+   SIGNOFF PASS kalonji_occ-gated: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+The record check does not apply in the run that writes the figures.
+K1y's figures against K1f's and release 1.7's (run J1a):
+
+==============================  ===============  ===============  ===============  ===========
+Figure                          Release 1.7,     Release 1.8,     Release 1.8,     Target
+                                J1a              K1f              K1y
+==============================  ===============  ===============  ===============  ===========
+Setup at SS (ps)                +30.8            +34.3            +39.7            >= +25
+Hold at FF (ps)                 +10.7            +10.1            +9.5             >= +5
+Hold at SS, TT (ps)             +32.4, +19.8     +32.2, +19.7     +23.3, +16.2
+Total power at the workload     73.716           66.797           66.712           <= 67.408
+(mW)
+Standard-cell power (mW)        12.155           12.302           12.218           <= 12.243
+SRAM power (mW)                 61.561           54.495           54.494
+SRAM power stated (mW)          46.4             46.4             46.4
+SRAM power of the views (mW)    15.161           8.095            8.094
+Leakage (mW)                    0.662            0.669            0.673
+Cell area, spares included      5,804.1          5,872.6          5,857.5          <= 5,859.2
+(um2)
+Placed cells                    32,737           32,765           32,611
+Synthesized cells (report)      28,809           28,958           28,958
+Routed wire (mm)                239.8            241.2            241.2
+SLVT share                      2.4%             2.7%             7.0%             <= 32%
+RVT share                       67.0%            39.9%            80.3%
+Static IR drop                  0.71% (4.97 mV)  0.66% (4.62 mV)  0.66% (4.62 mV)  <= 3%
+Hold buffers                    1,455            1,296            1,116            <= 2,200
+SRAM inputs                     0                306              236
+Scan inputs                     66               81               97
+Port inputs                     650              706              643
+Register to register            739              203              140
+==============================  ===============  ===============  ===============  ===========
+
+The total power meets its target of 67.408 mW with 0.696 mW to spare.
+The SRAM views' part falls by 7.067 mW against the 7.004 mW that the
+RTL count predicts, where 6.30 mW (0.9 x the prediction) was needed.
+The IR analysis charges the SRAMs the stated 46.4 mW, unchanged. The
+power of each SRAM in the views (``reports/power_breakdown.txt``), in
+mW:
 
 =============  ========  =========  =======  ======  ======  =========
 SRAM           Internal  Switching  Leakage  1.8     1.7     Predicted
                                              total   total   saving
 =============  ========  =========  =======  ======  ======  =========
 Lane 0         1.772     0.035      0.129    1.936   3.046   1.092
-Lane 1         1.868     0.039      0.129    2.036   3.052   0.995
-Lane 2         1.863     0.039      0.129    2.031   3.041   1.000
+Lane 1         1.868     0.038      0.129    2.036   3.052   0.995
+Lane 2         1.863     0.040      0.129    2.031   3.041   1.000
 Lane 3         1.729     0.032      0.129    1.890   3.039   1.135
 Vector FIFO    0.072     0.000      0.129    0.201   2.982   2.781
-All                                          8.095   15.161  7.004
+All            7.305     0.145      0.644    8.094   15.161  7.004
 =============  ========  =========  =======  ======  ======  =========
 
-The clock edges at each macro pin in the sign-off power run of the
-routed netlist equal the RTL count exactly, for every macro, and each
-macro's edges a cycle equal its ce_in duty (``make
-gated-sram-activity``, tolerance 10 edges). Release 1.7's power run
-fails the same check with 5,811 edges at each macro. The check's
-verdict:
+Each macro's total equals K1f's. The clock edges at each macro pin in
+the sign-off power run of the routed netlist equal the RTL count
+exactly, for every macro, and each macro's edges a cycle equal its
+ce_in duty (``make gated-sram-activity``, tolerance 10 edges). Release
+1.7's power run fails the same check with 5,811 edges at each macro.
+The check on K1y:
 
 ::
 
+   macro        edges/cycle  routed    RTL  differ ce_in high
+   lane 0            0.6171    3586   3586      +0      0.617
+   lane 1            0.6512    3784   3784      +0      0.651
+   lane 2            0.6493    3773   3773      +0      0.649
+   lane 3            0.6020    3498   3498      +0      0.602
+   vector FIFO       0.0251     146    146      +0      0.025
    sram-activity: PASS, every macro's clock edges in the power run lie within 10 of the RTL run's
 
 The standard-cell power by group (``make power-breakdown``), in mW:
 
-==========================  ===========  ===========
-Group                       Release 1.7  Release 1.8
-==========================  ===========  ===========
-Flip-flops                  6.072        6.011
-Clock tree and clock gates  2.777        2.719
-Other logic                 3.011        3.208
-Hold buffers                0.252        0.322
-Spare cells                 0.043        0.043
-Standard cells              12.155       12.302
-==========================  ===========  ===========
+==========================  ===========  ===========  ===========
+Group                       Release 1.7  K1f          K1y
+==========================  ===========  ===========  ===========
+Flip-flops                  6.072        6.011        6.029
+Clock tree and clock gates  2.777        2.719        2.721
+Other logic                 3.011        3.208        3.140
+Hold buffers                0.252        0.322        0.285
+Spare cells                 0.043        0.043        0.043
+Standard cells              12.155       12.302       12.218
+==========================  ===========  ===========  ===========
 
-Two goals are missed. Standard-cell power is 12.302 mW against 12.243
-and cell area 5,872.6 um2 against 5,859.2, and both rows stand in
-``signoff/pending``. The route stage's power recovery was taken back
-whole (RSZ-9930) in K1f and in K1j to K1n, so no cell was downsized
-and the logic stays in LVT at its repaired sizes, with RVT at 39.9% of
-the cells against 67.0%. Other logic draws 0.197 mW more than in
-release 1.7. The 306 SRAM-input hold buffers stand where release 1.7
-had none, and synthesis adds 12.9 um2. The hold-buffer report
-(``reports/hold_buffers.txt``) on the SRAM class:
+Other logic still draws 0.129 mW more than in release 1.7, and the
+hold buffers 0.033 mW more. The 236 SRAM-input hold buffers stand
+where release 1.7 had none, and synthesis adds 12.9 um2. The
+hold-buffer report (``reports/hold_buffers.txt``) on the SRAM class,
+whose least slack after repair is +18.1 ps:
 
 ::
 
    Class                  Buffers HB1xp67 HB2xp67 HB3xp67 HB4xp67   BUF Endpoints
-   SRAM inputs                306       0      14       0       0   292       306
+   SRAM inputs                236       0     174       0       0    62       236
 
 The routed wire by layer:
 
-=====  ===========  ===========
-Layer  Release 1.7  Release 1.8
-=====  ===========  ===========
-M2     31.7 mm      31.4 mm
-M3     63.5 mm      65.1 mm
-M4     43.1 mm      43.5 mm
-M5     47.8 mm      47.8 mm
-M6     34.4 mm      32.4 mm
-M7     19.3 mm      20.9 mm
-All    239.8 mm     241.2 mm
-=====  ===========  ===========
+=====  ===========  ===========  ===========
+Layer  Release 1.7  K1f          K1y
+=====  ===========  ===========  ===========
+M2     31.7 mm      31.4 mm      31.7 mm
+M3     63.5 mm      65.1 mm      65.3 mm
+M4     43.1 mm      43.5 mm      43.7 mm
+M5     47.8 mm      47.8 mm      48.3 mm
+M6     34.4 mm      32.4 mm      32.1 mm
+M7     19.3 mm      20.9 mm      20.2 mm
+All    239.8 mm     241.2 mm     241.2 mm
+=====  ===========  ===========  ===========
 
 .. image:: ../doc/layout_gated.png
    :width: 360
 
-The picture is K1f's routed layout (``make gated-picture``).
+The picture is K1y's routed layout (``make gated-picture``).
 
-6 Worst paths
+8 Worst paths
 =============
 
 The five worst setup paths at SS (``reports/paths_func_SS_setup.txt``)
-are the vertical filters' adder trees, as in release 1.7, away from the
-SRAMs. Each runs 23 or 24 stages of full adders and majority gates in
-one cycle. A carry-save form of the second stage would be tried next if
-the margin had to grow, as for release 1.7 (run record J1).
+are adder trees of the vertical filters, as in release 1.7, away from
+the SRAMs. The fourth enters ``u_vfilter2`` from the horizontal filter
+``u_hfilter2``. Each runs 21 to 26 stages, mostly full adders and
+majority gates, in one cycle. A carry-save form of the second stage
+would be tried next if the margin had to grow, as for release 1.7 (run
+record J1).
 
 =====  =========  ======================================================
 Rank   Slack      Path
 =====  =========  ======================================================
-1      +34.3 ps   u_vfilter2.first_inner[32] to u_vfilter2.second_sum[59]
-2      +36.8 ps   u_vfilter3.first_inner[32] to u_vfilter3.second_sum[59]
-3      +37.2 ps   u_vfilter0.sample[16] to u_sad_past.first_sum[9]
-4      +37.5 ps   u_vfilter1.first_inner[48] to u_vfilter1.second_sum[79]
-5      +38.9 ps   u_vfilter2.first_inner[0] to u_vfilter2.second_sum[18]
+1      +39.7 ps   u_vfilter2.first_inner[0] to u_vfilter2.second_sum[19]
+2      +40.0 ps   u_vfilter3.first_inner[32] to u_vfilter3.second_sum[59]
+3      +41.9 ps   u_vfilter2.first_inner[0] to u_vfilter2.second_sum[18]
+4      +42.7 ps   u_hfilter2.h_pass[1] (copy 5) to
+                  u_vfilter2.first_inner[14]
+5      +43.8 ps   u_vfilter1.first_inner[1] to u_vfilter1.second_sum[18]
 =====  =========  ======================================================
 
 The five worst hold paths at FF (``reports/paths_func_FF_hold.txt``)
 are direct scan links from one register's output to the next one's
-scan input, with 24 to 29 ps of clock skew and no cell between them. A
+scan input, with 26 to 29 ps of clock skew and no cell between them. A
 delay cell on the link, or another chain order, would be tried next.
 
 =====  =========  ======================================================
 Rank   Slack      Path
 =====  =========  ======================================================
-1      +10.1 ps   u_vfilter0.first_inner[16] to
+1      +9.5 ps    u_vfilter3.first_middle[50] to
+                  u_vfilter3.first_outer[61] (scan input)
+2      +10.0 ps   u_vfilter0.first_middle[2] to
+                  u_vfilter0.first_outer[64] (scan input)
+3      +10.0 ps   u_vfilter0.first_inner[16] to
                   u_vfilter0.first_outer[1] (scan input)
-2      +10.1 ps   u_vfilter3.first_inner[50] to
-                  u_vfilter3.first_inner[49] (scan input)
-3      +11.6 ps   u_vfilter3.g_buffer[0].g_column[0].g_used.rows[30] to
-                  u_vfilter3.sample[20] (scan input)
-4      +11.6 ps   u_vfilter0.first_middle[48] to
-                  u_fill_in.fill_ready (scan input)
-5      +12.0 ps   u_vfilter2.second_row[0] to
-                  u_vfilter2.g_buffer[1].g_column[1].g_used.rows[30]
-                  (scan input)
+4      +10.1 ps   u_vfilter2.first_middle[48] to
+                  u_vfilter2.first_inner[50] (scan input)
+5      +10.1 ps   u_vfilter3.first_middle[48] to
+                  u_vfilter3.first_inner[50] (scan input)
 =====  =========  ======================================================
 
-7 What failed or went unchecked
+9 What failed or went unchecked
 ===============================
 
-* Cell power and cell area miss their targets, and release 1.8 is not
-  signed off. Both rows stand in ``signoff/pending``.
-* Why the route stage's power recovery is taken back whole on release
-  1.8's database, and kept on release 1.7's, was not found in K1f or in
-  K1j to K1n.
-* The clock stage's bar of no SRAM input under 10 ps is missed (section
-  3), and its setup at SS, +20.0 ps, is under the +25 ps that the plan
-  asks of the same run (Kalonji-OCC plan, section 16.3), as release
-  1.7's +19.3 ps was. Routing went on with K1f.
-* Which of the route stage's repairs inserted the 306 SRAM-input hold
+* The clock stage's bar of no SRAM input under 10 ps is missed on lanes
+  2 and 3 (section 5), and its setup at SS, +20.0 ps, is under the
+  +25 ps that the plan asks of the same run (Kalonji-OCC plan, section
+  16.3), as release 1.7's +19.3 ps was. Routing went on with K1f's
+  clock stage, which K1y keeps.
+* Why the router takes the power recovery's finish step back on
+  release 1.8's database, and on J1a's at the clock-tree stage, was not
+  found. The logic Vt rule of K1y stands in for the recovery's Vt moves
+  and does no resizing.
+* Cell power and cell area meet their targets by 0.025 mW and 1.7 um2.
+* Why setup at SS rose from +34.3 to +39.7 ps, and the SLVT share from
+  2.7% to 7.0%, between K1f and K1y was not traced.
+* Which of the route stage's repairs inserted the 236 SRAM-input hold
   buffers was not traced.
 * The SRAM timing views are typical only, so the SRAM-input hold and
   setup figures and the macro power are estimates.
-* The edits of K1g to K1n were not kept in the repository, and the
+* K1y's sign-off ran on the working build. No ``make signoff`` from a
+  clean checkout has yet given a result for release 1.8.
+* The edits of K1g to K1x were not kept in the repository, and the
   switches of K1b to K1e were removed in ce80958, so those runs cannot
   be repeated from the current commit.

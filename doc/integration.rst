@@ -1012,7 +1012,7 @@ ports is release 1.7's: outline, pins, constraints and port budgets,
 result format, configuration registers, latency (13 cycles) and rate
 (64 cycles a block) at 1.06 GHz (943 ps) (Kalonji-OCC plan, section 16;
 Kalonji-OCC interface, section 9; Kalonji-OCC runs, run K1). Its
-figures come from run K1f. Releases 1.0 to 1.7 keep their views.
+figures come from run K1y. Releases 1.0 to 1.7 keep their views.
 
 17.1 Views
 ----------
@@ -1033,8 +1033,8 @@ views/kalonji_occ_shift.sdc             vectors 425 ps, results 380 ps, SRAM der
 views/kalonji_occ_{ss,tt,ff}.lib        Timed on the new layout at 943 ps, each corner
                                         in a session of its own
 views/kalonji_occ_{ss,tt,ff}.spef       Extracted from the new layout
-final/final.v                           New netlist: 32,765 placed cells (28,958
-                                        synthesized), 39.9% RVT, 2.7% SLVT, 288 spare
+final/final.v                           New netlist: 32,611 placed cells (28,958
+                                        synthesized), 80.3% RVT, 7.0% SLVT, 288 spare
                                         cells, five SRAM clock gates
 final/final.gds                         New layout with release 1.7's five SRAM macros
                                         in the same places
@@ -1072,20 +1072,20 @@ with ce_in low and are charged by the macro views as clock power.
 17.3 Power and IR drop
 ----------------------
 
-The sign-off power at the workload is 66.797 mW, 6.919 mW under
-release 1.7's 73.716 mW. Of it, 12.302 mW is in standard cells and
-54.495 mW in the SRAMs: the stated 46.4 mW, unchanged, and 8.095 mW
+The sign-off power at the workload is 66.712 mW, 7.004 mW under
+release 1.7's 73.716 mW. Of it, 12.218 mW is in standard cells and
+54.494 mW in the SRAMs: the stated 46.4 mW, unchanged, and 8.094 mW
 that the SRAM views charge. The standard cells by group, in mW:
 
 ==========================  ===========  ===========
 Group                       Release 1.7  Release 1.8
 ==========================  ===========  ===========
-Flip-flops                  6.072        6.011
-Clock tree and clock gates  2.777        2.719
-Other logic                 3.011        3.208
-Hold buffers                0.252        0.322
+Flip-flops                  6.072        6.029
+Clock tree and clock gates  2.777        2.721
+Other logic                 3.011        3.140
+Hold buffers                0.252        0.285
 Spare cells                 0.043        0.043
-Standard cells              12.155       12.302
+Standard cells              12.155       12.218
 ==========================  ===========  ===========
 
 The power that the SRAM views charge to each macro, in mW:
@@ -1098,7 +1098,7 @@ u_lane1.u_sram.u_ram     fakeram7_256x256  3.052        2.036
 u_lane2.u_sram.u_ram     fakeram7_256x256  3.041        2.031
 u_lane3.u_sram.u_ram     fakeram7_256x256  3.039        1.890
 u_vec_fifo.u_sram.u_ram  fakeram_256x64    2.982        0.201
-All                                        15.161       8.095
+All                                        15.161       8.094
 =======================  ================  ===========  ===========
 
 The IR analysis charges the SRAMs the stated 46.4 mW, unchanged from

@@ -1178,7 +1178,7 @@ and did, with 2,221, 2,023, 2,034, 2,309 and 5,661 edges at ce_in low.
 
 ``make gated-sram-activity`` sets each macro's clock edges in the
 sign-off power run of the routed netlist against the RTL count, within
-10 edges. On run K1f every count is equal, and each macro's edges a
+10 edges. On run K1y every count is equal, and each macro's edges a
 cycle (0.6171, 0.6512, 0.6493, 0.6020 and 0.0251) equal its ce_in duty.
 Its fault is release 1.7's power run, which must fail and did, with
 5,811 edges at each macro. The fault runs at ``make signoff`` after
@@ -1189,17 +1189,18 @@ release 1.7 is signed off.
 
 The sign-off configuration ``kalonji_occ-gated`` ran the bench on the
 RTL, both netlists and in gate simulation, coverage, mutants and the
-three faults. In run K1f every check but the goals and the record
-passed (28). The cell power and cell area goals are missed and stand in
-``signoff/pending``, and the run with ``--record`` gave SIGNOFF OPEN
-(run record K1). The routed netlist was proved equal to the RTL in the
-two steps of section 5 (``make gated-equiv-routed``), each with exit
-code 0. The placement stage made 355 copies of 125 registers, so the
-condition on their power-up state holds for this proof too.
+three faults. On run K1y, the release layout, the run with
+``--record`` gave SIGNOFF PASS with 29 checks passed, the frozen,
+antenna, rebuilt and levels checks not applicable, and the record
+written rather than compared (run record K1). The routed netlist of
+K1y was proved equal to the RTL in the two steps of section 5 (``make
+gated-equiv-routed``), each with exit code 0. The placement stage made
+355 copies of 125 registers, so the condition on their power-up state
+holds for this proof too.
 
 The own checks of release 1.7 run on release 1.8 with release 1.7's
 bounds, each with its fault where it has one (``make gated-checks``,
-run K1f):
+run K1y):
 
 ==================  =============================================================
 Check               Result on the release 1.8 layout
@@ -1218,15 +1219,17 @@ check-reset-start   16 runs pass, the 8 RTL runs with the design's assertions on
 check-scan          16 chains, 9,854 registers, 32 spare flip-flops left out
 check-fanout        9,883 registers (32 spare), worst ``u_lane0.read_shift[0]``
                     with 32 leaf loads
-check-vt            SLVT is 2.7% and RVT 39.9% of 32,765 cells
+check-vt            SLVT is 7.0% and RVT 80.3% of 32,611 cells
 check-clock-slew    Every clock pin within 60 ps in all six corner and mode runs,
-                    the five SRAM clock pins and ten SRAM driver pins counted
+                    worst 54.9 ps at SS (``clkbuf_leaf_1__10657_/A``). The ten
+                    SRAM driver pins reach 35.2 ps and the five SRAM clock
+                    pins 26.8 ps at worst
 path reports        Worst setup at SS and hold at FF of both modes equal the
                     sign-off figures
-hold buffers        1,296 within the bound of 2,200 (SRAM inputs 306, scan 81,
-                    port 706, register to register 203)
-clock-levels        Pass
-power-breakdown     12.302 mW in 32,765 standard cells
+hold buffers        1,116 within the bound of 2,200 (SRAM inputs 236, scan 97,
+                    port 643, register to register 140)
+clock-levels        Pass, 9,886 registers under 98 clock gates
+power-breakdown     12.218 mW in 32,611 standard cells
 spare cells         288 in 32 groups on release 1.7's 8 x 4 grid, all free and
                     fixed; a spare in use and a moved flip-flop each fail it
 ==================  =============================================================
@@ -1235,5 +1238,5 @@ The clock slew check stops unless it finds exactly five SRAM clock pins
 and ten SRAM driver pins (Kalonji-OCC design review, section 4, finding
 V2). The views check reads release 1.0's abstract and runs only at
 ``make signoff`` (``make gated-after-1.0``), so it has no result on run
-K1f's build. The SRAM timing views are typical only, so the SRAM-input
+K1y's build. The SRAM timing views are typical only, so the SRAM-input
 hold figures of run record K1 are estimates.

@@ -202,38 +202,42 @@ release 1.8 that covers it.
 ID    Severity  Failing case                                Fix or reason for none                      Covered by
 ====  ========  ==========================================  ==========================================  ===============================
 V1    high      The clock stage of releases 1.0 to 1.7      The gate becomes part of the hand-built     Routed proof against the gated
-                takes the clock pin of every SRAM (block)   feed (feed, gate, BUFx12f driver, pin).     RTL; each macro's clock-pin
-                instance off the clock net before the tree  The stage finds each gate from its macro's  activity in the power run
-                is built and hangs each pin on a new        clock pin and takes the gate, not the pin,  against the enable cycles
-                BUFx12f driver fed from an ungated          off the clock net before the tree is        counted in the RTL workload run
-                register leaf. Kept as it is, the stage     built. After the tree it connects the feed  (``make gated-sram-edges``);
-                leaves the wrapper's gate without its only  to the gate's CLK and the gate's output     the clock stage's refusal when
-                load, so every macro runs in every cycle    through the driver to the pin.              a macro pin is not driven by a
-                in the final netlist (power near 73.7 mW                                                BUFx12f whose input is its own
-                against a target near 67.4 mW) and the                                                  gate (run K1)
+                takes the clock pin of every SRAM (block)   feed (feed, gate, BUFx12f driver, pin).     RTL, both steps exit 0 in run
+                instance off the clock net before the tree  The stage finds each gate from its macro's  K1y. Each macro's clock-pin
+                is built and hangs each pin on a new        clock pin and takes the gate, not the pin,  count in K1y's power run equals
+                BUFx12f driver fed from an ungated          off the clock net before the tree is        the enable cycles counted in
+                register leaf. Kept as it is, the stage     built. After the tree it connects the feed  the RTL workload run (``make
+                leaves the wrapper's gate without its only  to the gate's CLK and the gate's output     gated-sram-edges``). The clock
+                load, so every macro runs in every cycle    through the driver to the pin.              stage refuses a macro pin that
+                in the final netlist (power near 73.7 mW                                                is not driven by a BUFx12f
+                against a target near 67.4 mW) and the                                                  whose input is its own gate.
                 netlist's macro clocks no longer match the
                 RTL.
 V2    high      With the gate's output as its only driver,  The gate drives the BUFx12f that stands     Clock-slew check at every
                 the macro clock pin is a one-sink net that  beside the pin and never drives the pin     corner and mode on release
                 the tree builder skips, so an ICGx1 drives  itself.                                     1.8's final layout, with the
-                the 25 fF pin. That gives about 290 ps of                                               SRAM driver pins counted; it
+                the 25 fF pin. That gives about 290 ps of                                               SRAM driver pins counted. It
                 slew and 144 ps of delay at SS (133 and 67                                              stops unless it finds exactly
                 ps at FF), above both the 60 ps clock-slew                                              five SRAM clock pins and ten
-                limit and the 227 ps of the macro view.                                                 driver pins (run K1)
-                The clock-slew check expects ten SRAM
-                driver pins and would find none.
+                limit and the 227 ps of the macro view.                                                 driver pins. In run K1y the ten
+                The clock-slew check expects ten SRAM                                                   driver pins reach 35.2 ps and
+                driver pins and would find none.                                                        the five SRAM clock pins 26.8
+                                                                                                        ps at worst.
 V3    high      The gate adds about 20 ps at FF ahead of    The feed is taken one level higher, or its  SRAM-input hold reports of the
                 the driver (about 55 ps without the         repeaters are shortened, until the macro    clock-tree stage
                 driver), and every SRAM input (4 x 266 +    edge arrives at FF where release 1.7's      (``cts/sram_hold.txt``) and of
                 74 pins) has 50 ps of hold. Release 1.7's   did. The SRAM-input hold class before       the route stage before repair
                 margin on these inputs was not traced.      repair is a pass or fail figure of the      (``route/sram_hold.txt``)
-                Release 1.4 needed 335 SRAM-input hold      first clock-tree run (no SRAM input under   against release 1.7's; hold
-                buffers, and moving its feed by one level   10 ps), and setup at SS is checked against  buffers by class and cell area
-                changed that count by 210. A shift of 55    +25 ps in the same run.                     at sign-off (run K1)
-                ps would leave about 250 inputs failing,
-                which would break the bound of 2,200 hold
-                buffers and the cell-area target of
-                5,859.2 um2.
+                Release 1.4 needed 335 SRAM-input hold      first clock-tree run (no SRAM input under   against release 1.7's. The 10
+                buffers, and moving its feed by one level   10 ps), and setup at SS is checked against  ps bar at the clock-tree stage
+                changed that count by 210. A shift of 55    +25 ps in the same run.                     is missed on lanes 2 and 3
+                ps would leave about 250 inputs failing,                                                (runs K1a to K1i and K1u). At
+                which would break the bound of 2,200 hold                                               sign-off in run K1y 236 hold
+                buffers and the cell-area target of                                                     buffers stand on SRAM inputs,
+                5,859.2 um2.                                                                            and the 1,116 hold buffers in
+                                                                                                        all and the cell area of
+                                                                                                        5,857.5 um2 are within their
+                                                                                                        bounds.
 ====  ========  ==========================================  ==========================================  ===============================
 
 The reading found the rest of the section correct: the two enable

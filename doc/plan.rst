@@ -1363,3 +1363,54 @@ The IR drop is judged as in release 1.7, with the stated SRAM power
 unchanged. Synthesis gives 28,963 cells and 9,499 registers against
 release 1.7's 28,814 and 9,499: the five gates, and a mapping of the
 logic that moved by 144 cells and 12.9 um2.
+
+16.5 Layout
+-----------
+
+Run K1y is the release layout (Kalonji-OCC runs, run K1). It differs
+from this plan in three points.
+
+The clock stage trims the gated feeds. A feed whose SRAM inputs keep
+under 12 ps of hold at FF loses a repeater as long as every pin of the
+feed keeps its SS slew within 55 ps, against the 60 ps limit. Lane 1
+then has three repeaters instead of four, lanes 2 and 3 two instead of
+three.
+
+The bar of section 16.3 is still missed, and routing went on. The
+clock stage of run K1f, which K1y keeps, leaves lane 3 at +1.3 ps of
+SRAM-input hold with 250 inputs under 10 ps and lane 2 at +8.0 ps with
+23, and its setup at SS is +20.0 ps, under the +25 ps asked, as release
+1.7's +19.3 ps was. The shortfall lies in the register tree rather than
+at the macro edge. The macro edges of lanes 2 and 3 arrive within about
+1 ps of release 1.7's, but this layout's tree clocks the launching
+registers of their worst inputs 6.0 and 15.5 ps earlier. A feed one
+level higher or stronger repeaters only made the macro edges later, and
+a delay buffer on the write-register branches of lanes 2 and 3 left
+lane 3 under 10 ps. The route stage's repairs place 236 hold buffers on
+SRAM inputs in run K1y.
+
+The route stage moves the logic with slack to RVT, by the rule it
+already applies to registers. Its power recovery, which release 1.7
+kept, is taken back whole on release 1.8's database, and its
+acceptance proved fragile on release 1.7's database too. After the
+recovery, every LVT or SLVT logic cell whose output keeps twice the
+recovery's 20 ps margin becomes its RVT twin, most slack first, each
+judged again just before its swap. XOR and XNOR cells stay LVT, because
+their RVT views lack arcs at FF. In run K1y 17,294 cells became RVT.
+
+Run K1y meets every target of section 16.4:
+
+===========================  ==============  ======================
+Figure                       Target          Run K1y
+===========================  ==============  ======================
+Total power at the workload  <= 67.408 mW    66.712 mW
+Standard-cell power          <= 12.243 mW    12.218 mW
+Cell area, spares included   <= 5,859.2 um2  5,857.5 um2
+Setup at SS                  >= +25 ps       +39.7 ps
+Hold at FF                   >= +5 ps        +9.5 ps
+Hold buffers                 <= 2,200        1,116 (236 on SRAM
+                                             inputs)
+Spare cells                  288, free       288, free
+===========================  ==============  ======================
+
+The static IR drop is 0.66% (4.62 mV).

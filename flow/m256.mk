@@ -41,8 +41,10 @@ m256-src: $(M256_SRC)/design.json
 m256-bench: m256-src
 	signoff run $(M256_CONFIG) --only lock,design,bench --out $(M256_ROOT)/signoff/bench -j 8
 
-# The bench with its design assertions on, coverage and the faults
-m256-function: m256-src
+# The bench with its design assertions on, coverage and the faults. The
+# fault that the own test m256-straddle-rate catches runs the simulator
+# with the cell models, which are built first.
+m256-function: m256-src $(BUILD)/checks/cells/asap7_L.v
 	signoff run $(M256_CONFIG) --only lock,design,bench,coverage,faults --out $(M256_ROOT)/signoff/function -j 8
 
 # ------------------------------------------------------------------
@@ -157,7 +159,7 @@ m256-layout: m256-final m256-gds m256-views
 m256-early: m256-src m256-place
 	signoff run $(M256_CONFIG) --early $(M256_BUILD)/place/place.def --out $(M256_ROOT)/signoff/early -j 6
 
-m256-signoff: m256-src m256-synth m256-layout
+m256-signoff: m256-src m256-synth m256-layout $(BUILD)/checks/cells/asap7_L.v
 	signoff run $(M256_CONFIG) -j 6 --out $(M256_SIGNOFF)
 
 # The same two steps as for the other layouts

@@ -96,3 +96,7 @@ coverage, mutants and the three gate faults on release 1.8's RTL) and
 ``gated`` (release 1.8 through placement with its floorplan check, the
 check's faults, the bench's sameness and the SRAM clock-edge count)
 passed.
+
+CI on a clean clone of commit 6aefa93 with an empty home folder, alone
+on the machine, passed all 18 steps in 10 minutes 10 seconds. The later
+commits of the release change documents and records alone.

@@ -171,6 +171,17 @@ K2     Faults run of release       1769829       n/a       n/a     n/a       n/a
        by the bench and one by
        the own test
        m256-straddle-rate
+F13    Nine releases, clean        68071f1       +64.1 /   0       +8.6 /    0         0      34,742 /
+       checkout: PASS, PASS,                     +38.0 /           +5.3 /                     34,782 /
+       OPEN on 1.2's power, PASS,                +36.7 /           +6.7 /                     32,593 /
+       PASS, PASS, PASS, PASS,                   +25.1 /           +10.0 /                    32,593 /
+       PASS                                      +35.9 /           +10.8 /                    32,884 /
+                                                 +30.8 /           +10.7 /                    34,585 /
+                                                 +39.7             +9.5 FF                    32,448 /
+                                                                                              32,737 /
+                                                                                              32,611
+R9     Release bars on 1.8,        68071f1       +39.7     0       +9.5 FF   0         0      32,611
+       SIGNOFF PASS
 =====  ==========================  ============  ========  ======  ========  ========  =====  ===========
 
 The records are:
@@ -228,6 +239,10 @@ The records are:
   the RTL at synthesis, the two SRAM arrangements at global route, run
   J1a against release 1.4, the hold deficit by class before repair,
   throughput, power, wire and IR drop, and the worst paths.
+* ``f13-signoff.rst``: run F13, the nine releases from a clean
+  checkout, and CI beside it.
+* ``r9-release.rst``: run R9, the release bars on the release 1.8
+  layout of run F13.
 * ``f12-signoff.rst``: run F12, the eight releases from a clean
   checkout.
 * ``r8-release.rst``: the sign-off command's release bars on the

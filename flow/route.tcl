@@ -201,8 +201,8 @@ if {$variant ne "lp"} {
 
     # Release 1.8 (LOGIC_VT_RECOVERY=1): the recovery above resized
     # 21,615 cells of release 1.7, 18,733 of them to RVT, but on release
-    # 1.8's netlist, as on release 1.7's clock-tree database, it is
-    # taken back whole (RSZ-9930), and the logic stays in LVT. The
+    # 1.8's netlist, as on release 1.7's clock-tree database, the router
+    # takes it back whole, and the logic stays in LVT. The
     # register rule is applied to the logic instead: a cell whose output
     # keeps the margin twice over becomes its RVT twin, the cells with
     # the most slack first, each judged again just before its swap. XOR

@@ -132,8 +132,8 @@ sign-off, and K1y keeps its clock stage.
 In release 1.7 (run J1a) the route stage's power recovery resized
 21,615 cells in its finish step, 668 up, 2,214 down and 18,733 to
 another Vt (mostly RVT), and the step was kept. In K1f the router took
-the step back whole (message RSZ-9930, the repair taken back because it
-saved no area or cost slack), and it did so again in every run that
+the step back whole (its log says that the repair saved no area or
+cost slack; the line stands in the tools README), and it did so again in every run that
 varied the recovery: K1j to K1r, K1v and K1w.
 
 The gated feed is not the cause. With the five gates bypassed (K1s)
@@ -142,7 +142,7 @@ taken through release 1.7's clock stage, with no gated feed at all
 (K1t), the step was taken back as in K1f. Nor does release 1.7's
 database keep the recovery reliably. Run at the clock-tree stage (K1x),
 the recovery found nothing to change on release 1.8's database and was
-taken back on J1a's as well (WNS 19.3, TNS -1.2 in the message). The
+taken back on J1a's as well (WNS 19.3, TNS -1.2 by its log). The
 acceptance is therefore fragile on release 1.7 too. Its route stage
 happened to keep the step, and the flow does not control whether it is
 kept. Why the router takes the step back was not found.

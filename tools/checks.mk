@@ -307,6 +307,23 @@ $(GATED_POWER): $(GATED_ROOT)/power/inputs.sha $(GATED_SRC)/design.json $(M256_S
 gated-power-test: $(GATED_POWER)
 .PHONY: gated-power-test
 
+# The same workload run on release 1.9's sources, for its layout
+$(DG_GATED_ROOT)/power/inputs.sha: $(DG_GATED_ROOT)/src.sha flow/port_dump.sv $(CHECKS)/cells/asap7_L.v FORCE
+	$(content_stamp)
+
+$(DG_GATED_POWER): $(DG_GATED_ROOT)/power/inputs.sha $(DG_GATED_SRC)/design.json $(DG_SRC)/design.json
+	rm -f $@
+	cd $(@D) && $(POPPY_SIM) --top kalonji_occ_tb --top port_dump -v $(abspath $(CHECKS)/cells/asap7_L.v) \
+	  $(abspath $(DG_GATED_RTL_FILES) $(DG_SRC)/tb/occ_tb_pkg.sv $(wildcard $(DG_SRC)/tb/models/*.sv) \
+	             $(DG_SRC)/tb/kalonji_occ_tb.sv flow/port_dump.sv) \
+	  +test=workload +cases=$(abspath $(DG_SRC)/tests/cases)/ > sim.log 2>&1 \
+	  || { echo "power test: the workload run failed, log in $(@D)/sim.log"; exit 1; }
+	@grep -q '^BENCH PASS' $(@D)/sim.log || { echo "power test: no BENCH PASS in $(@D)/sim.log"; exit 1; }
+	@test -s $@ || { echo "power test: no VCD at $@"; exit 1; }
+
+dg-gated-power-test: $(DG_GATED_POWER)
+.PHONY: dg-gated-power-test
+
 # ------------------------------------------------------------------
 # Straddle fill rate of release 1.7
 # ------------------------------------------------------------------
@@ -375,6 +392,34 @@ gated-sram-edges: m256-src gated-src $(CHECKS)/cells/asap7_L.v
 	  --figures $(SRAM_EDGES)/gated/counts.txt --against $(SRAM_EDGES)/m256/counts.txt \
 	  > $(SRAM_EDGES)/gated/check.log 2>&1; \
 	$(call check_pass,sram-edges,$(SRAM_EDGES)/gated/check.log)
+
+# The same count for the nine macros of releases 1.4 and 1.9, on
+# release 1.4's bench and workload: release 1.4's run must fail, release
+# 1.9's must pass, and their counts give release 1.9's predicted saving.
+DG_SRAM_EDGES := $(DG_GATED_ROOT)/sram_edges
+
+# $(call sram_edges_nine,OUT_DIR,RTL_FILES)
+sram_edges_nine = rm -rf $(1) && mkdir -p $(1) && cd $(1) && \
+	$(POPPY_SIM) --top kalonji_occ_tb --top sram_clock_dump -v $(abspath $(CHECKS)/cells/asap7_L.v) \
+	  $(abspath $(2) $(DG_SRC)/tb/occ_tb_pkg.sv $(wildcard $(DG_SRC)/tb/models/*.sv) \
+	             $(DG_SRC)/tb/kalonji_occ_tb.sv scripts/sram_clock_dump_nine.sv) \
+	  +test=workload +cases=$(abspath $(DG_SRC)/tests/cases)/ > sim.log 2>&1 \
+	  || { echo "sram-edges: the workload run failed, log in $(1)/sim.log"; exit 1; }; \
+	grep -q '^BENCH PASS' sim.log || { echo "sram-edges: no BENCH PASS in $(1)/sim.log"; exit 1; }; \
+	test -s sram_clocks.vcd || { echo "sram-edges: no VCD in $(1)"; exit 1; }
+
+.PHONY: dg-gated-sram-edges
+
+dg-gated-sram-edges: dg-src dg-gated-src $(CHECKS)/cells/asap7_L.v
+	@$(call sram_edges_nine,$(DG_SRAM_EDGES)/dg,$(DG_RTL_FILES))
+	@$(call sram_edges_nine,$(DG_SRAM_EDGES)/dg_gated,$(DG_GATED_RTL_FILES))
+	@$(PYTHON) scripts/sram_edges.py $(DG_SRAM_EDGES)/dg/sram_clocks.vcd --macros nine --label sram-edges-1.4 \
+	  --figures $(DG_SRAM_EDGES)/dg/counts.txt > $(DG_SRAM_EDGES)/dg/check.log 2>&1; \
+	$(call check_caught,sram-edges-1.4,$(DG_SRAM_EDGES)/dg/check.log)
+	@$(PYTHON) scripts/sram_edges.py $(DG_SRAM_EDGES)/dg_gated/sram_clocks.vcd --macros nine --label sram-edges \
+	  --figures $(DG_SRAM_EDGES)/dg_gated/counts.txt --against $(DG_SRAM_EDGES)/dg/counts.txt \
+	  > $(DG_SRAM_EDGES)/dg_gated/check.log 2>&1; \
+	$(call check_pass,sram-edges,$(DG_SRAM_EDGES)/dg_gated/check.log)
 
 # ------------------------------------------------------------------
 # Bench runs across releases 1.2 and 1.3

@@ -35,6 +35,7 @@ function-ci:
 -include flow/east_checks.mk
 -include flow/m256.mk
 -include flow/gated.mk
+-include flow/dg_gated.mk
 -include tools/plan.mk
 
 # Own checks and reports

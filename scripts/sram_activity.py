@@ -19,13 +19,23 @@ import argparse
 import re
 import sys
 
-MACROS = [
-    ("u_lane0.u_sram.u_ram", "lane 0"),
-    ("u_lane1.u_sram.u_ram", "lane 1"),
-    ("u_lane2.u_sram.u_ram", "lane 2"),
-    ("u_lane3.u_sram.u_ram", "lane 3"),
-    ("u_vec_fifo.u_sram.u_ram", "vector FIFO"),
-]
+# The five macros of releases 1.7 and 1.8 (one SRAM a window), or with
+# --macros nine the nine of releases 1.0 to 1.6 and 1.9 (two banks a
+# window)
+MACRO_SETS = {
+    "five": [
+        ("u_lane0.u_sram.u_ram", "lane 0"),
+        ("u_lane1.u_sram.u_ram", "lane 1"),
+        ("u_lane2.u_sram.u_ram", "lane 2"),
+        ("u_lane3.u_sram.u_ram", "lane 3"),
+        ("u_vec_fifo.u_sram.u_ram", "vector FIFO"),
+    ],
+    "nine": [
+        (f"u_lane{lane}.u_sram_{bank}.u_ram", f"lane {lane} {bank}")
+        for lane in range(4) for bank in ("even", "odd")
+    ] + [("u_vec_fifo.u_sram.u_ram", "vector FIFO")],
+}
+MACROS = MACRO_SETS["five"]
 LINE = re.compile(r'^set "::so::activity\((.+)\)" \{(\S+) (\S+)\}$')
 
 
@@ -39,8 +49,12 @@ def main():
     parser.add_argument("activity", help="the power run's activity file")
     parser.add_argument("counts", help="the RTL workload run's counts")
     parser.add_argument("--label", default="sram-activity")
+    parser.add_argument("--macros", choices=sorted(MACRO_SETS), default="five",
+                        help="five macros (releases 1.7 and 1.8) or nine (releases 1.0 to 1.6 and 1.9)")
     parser.add_argument("--tolerance", type=int, default=10)
     arguments = parser.parse_args()
+    global MACROS
+    MACROS = MACRO_SETS[arguments.macros]
     label = arguments.label
 
     wanted = {"clk"} | {f"{macro}.clk" for macro, _ in MACROS} | {f"{macro}.ce_in" for macro, _ in MACROS}

@@ -2,11 +2,12 @@
 # ==================================================================
 # sram_edges.py   Clock edges at each SRAM macro of the workload run
 # ==================================================================
-"""Count, for each of the five SRAM macros, the rising edges of the free
+"""Count, for each SRAM macro (five, or nine with --macros nine), the rising edges of the free
 clock, the rising edges that reach the macro's clock pin, and the chip
 enable (ce_in) that the macro samples at each of them.
 
-The VCD is written by scripts/sram_clock_dump.sv beside the bench's
+The VCD is written by scripts/sram_clock_dump.sv (five macros) or
+scripts/sram_clock_dump_nine.sv (nine) beside the bench's
 workload run. A value that a signal takes at the time of an edge is
 taken to change after the edge, as the registers' do in the RTL, so the
 enable sampled at an edge is the one held before that instant.
@@ -27,13 +28,23 @@ fall), over the run's free-clock cycles at the clock period.
 import argparse
 import sys
 
-MACROS = [
-    ("u_lane0.u_sram.u_ram", "lane 0"),
-    ("u_lane1.u_sram.u_ram", "lane 1"),
-    ("u_lane2.u_sram.u_ram", "lane 2"),
-    ("u_lane3.u_sram.u_ram", "lane 3"),
-    ("u_vec_fifo.u_sram.u_ram", "vector FIFO"),
-]
+# The five macros of releases 1.7 and 1.8 (one SRAM a window), or with
+# --macros nine the nine of releases 1.0 to 1.6 and 1.9 (two banks a
+# window)
+MACRO_SETS = {
+    "five": [
+        ("u_lane0.u_sram.u_ram", "lane 0"),
+        ("u_lane1.u_sram.u_ram", "lane 1"),
+        ("u_lane2.u_sram.u_ram", "lane 2"),
+        ("u_lane3.u_sram.u_ram", "lane 3"),
+        ("u_vec_fifo.u_sram.u_ram", "vector FIFO"),
+    ],
+    "nine": [
+        (f"u_lane{lane}.u_sram_{bank}.u_ram", f"lane {lane} {bank}")
+        for lane in range(4) for bank in ("even", "odd")
+    ] + [("u_vec_fifo.u_sram.u_ram", "vector FIFO")],
+}
+MACROS = MACRO_SETS["five"]
 DUT = "kalonji_occ_tb.dut"
 
 
@@ -148,11 +159,15 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("vcd")
     parser.add_argument("--label", default="sram-edges")
+    parser.add_argument("--macros", choices=sorted(MACRO_SETS), default="five",
+                        help="five macros (releases 1.7 and 1.8) or nine (releases 1.0 to 1.6 and 1.9)")
     parser.add_argument("--figures", help="write the counts here, one 'macro key value' a line")
     parser.add_argument("--against", help="the counts of the run that this one is compared with")
     parser.add_argument("--period-ns", type=float, default=0.943)
     parser.add_argument("--energy-pj", type=float, default=2.69, help="clock-pin energy of one macro clock cycle")
     arguments = parser.parse_args()
+    global MACROS
+    MACROS = MACRO_SETS[arguments.macros]
 
     ids, steps = read_vcd(arguments.vcd)
     if not steps:

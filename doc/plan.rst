@@ -1414,3 +1414,116 @@ Spare cells                  288, free       288, free
 ===========================  ==============  ======================
 
 The static IR drop is 0.66% (4.62 mV).
+
+17 Release 1.9: gated SRAM clocks on the first chip's release
+=============================================================
+
+Release 1.9 is release 1.4, the first chip's release at 943 ps, with
+each of its nine SRAM clock pins behind a clock gate of its own.
+Function, cycle timing at every port, T, L and every result are
+release 1.4's, and release 1.4's bench runs on it unchanged. It is
+signed off as ``kalonji_occ-dg-gated`` under release 1.4's limits, on
+release 1.4's floorplan, pins, grid, spare grid and flow variant.
+Release 1.5, the first chip's 1.25 GHz grade, keeps its SRAM clocks
+ungated.
+
+17.1 Gate
+---------
+
+As in release 1.8 (section 16.1): the wrappers occ_sram_256x128 and
+occ_sram_256x64 of release 1.4's tree put an occ_clock_gate in front of
+the macro's clk, enabled by the register that drives ce_in. For the
+window banks this is the lane's ``sram_enable``, which both banks of a
+lane share, since every fill beat writes both banks at one address and
+every row read takes both; for the vector SRAM it is the FIFO's
+``ram_enable``. The test enable is scan_en, ce_in keeps release 1.4's
+form, and no register or pipeline stage is added. The overlay holds the
+two wrappers and its design description only; release 1.4's sources
+are copied and not changed (``make dg-gated-src``).
+
+Synthesis gives 28,424 standard cells and 9,358 registers against
+release 1.4's 28,356 and 9,358: the nine gates, and a mapping of the
+logic that moved by 59 cells and 7.6 um2.
+
+17.2 Predicted saving
+---------------------
+
+``make dg-gated-sram-edges`` runs the edge count of section 16.2 on the
+nine macros, with release 1.4's bench and workload test, on the RTL of
+releases 1.4 and 1.9. Release 1.4's run fails the count, since each
+idle cycle is an edge with ce_in low; release 1.9's passes with no such
+edge and no lost access. The run lasts 5,786 cycles after every enable
+is known (5,790 with the first four):
+
+=================  ===========  ===========  =======  ======  ==========
+Macro              Edges, 1.4   Edges, 1.9   Removed  Shut    Saving
+=================  ===========  ===========  =======  ======  ==========
+Each window bank   5,790        2,992        2,798    48.3%   1.379 mW
+(eight alike)
+Vector FIFO        5,790        146          5,644    97.5%   2.781 mW
+All nine                                                      13.809 mW
+=================  ===========  ===========  =======  ======  ==========
+
+Each saving is 2.69 pJ times the edges removed, over the run's 5,790
+cycles at 943 ps. All four lanes see the same access pattern in this
+workload. A window bank is clocked in 2,992 of the cycles, which is
+more idle time than the estimate of the architecture plan's section on
+this release (about 26 idle cycles in 64 and 11.5 mW in all).
+
+17.3 Clock feed
+---------------
+
+Release 1.4 lays out with release 1.2's flow variant, whose clock stage
+feeds each lane's pair of banks, and the vector SRAM, from the earliest
+free-clock buffer through repeaters every 40 um at most to a BUFx12f
+beside each clock pin. There is no earlier tap to take, so the gate
+takes the driver's place instead of adding a stage. Each gate, found
+from its macro's clock pin, comes off the clock net before the tree is
+built, so the gated net from the gate to the pin stays whole. After the
+tree the gate is sized to ICGx8DC_ASAP7_75t_L and placed where the
+BUFx12f stood, beside the pin on the channel side, with its clock pin
+on the end of the lane's feed (feed, gate, pin). No BUFx12f is added.
+At FF the ICGx8DC on the pin is about 18 ps against the BUFx12f's
+17.5 ps; its clock pin (5.7 fF) loads the last span more than the
+BUFx12f did, so the stage reports that span's slew again at the gate's
+clock pin, and the pin's own slew at SS, against 55 ps.
+
+Release 1.8's repeater rule (section 16.5) is the second step: a feed
+whose SRAM inputs keep under 12 ps of hold at FF loses a repeater while
+every pin of the feed keeps its SS slew within 55 ps. The stage stops
+unless every SRAM clock pin hangs on its own gate, alone on the gated
+net, with the gate's clock pin on the end of its lane's feed.
+
+The SRAM inputs are judged by their margin at FF, not by the macro
+edge: for each macro the worst hold slack, the inputs under 10 ps, the
+macro edge and its launching registers' arrival. Release 1.4 is laid
+out again in a scratch folder with its database saved before hold
+repair (``make dg-gated-reference``), its final DEF equal to release
+1.4's, and both it and release 1.9 are reported by one script at the
+clock stage (which repairs no hold in this flow variant) and at global
+route before repair. SRAM-class hold buffers may grow only while all
+hold buffers stay within 2,200 and the cell area within 5,962 um2,
+judged at global route before detailed routing.
+
+17.4 Targets
+------------
+
+Set in the configuration before the first layout run:
+
+===========================  ==============  ======================================
+Figure                       Target          Derivation
+===========================  ==============  ======================================
+Total power at the workload  <= 56.843 mW    Release 1.4's 69.272 mW (run F8)
+                                             less 0.9 x 13.809 mW, rounded down
+Standard-cell power          <= 12.4 mW      Release 1.4's target
+Cell area, spares included   <= 5,962 um2    Release 1.4's target
+Setup at SS                  >= +25 ps       As for release 1.4
+Hold at FF                   >= +5 ps        As for release 1.4
+Hold buffers                 <= 2,200        As for release 1.4
+Spare cells                  288, free       As for release 1.4
+===========================  ==============  ======================================
+
+The power run is release 1.4's workload test. The IR drop is judged as
+in release 1.4, with the stated SRAM power unchanged. Every own check
+of release 1.4 applies, with the clock slew at every pin at each
+corner and mode counting the nine gates that drive the SRAM clock pins.

@@ -55,7 +55,26 @@ set srams {}
 # pin, comes off the clock net: the gated net from the gate to the pin
 # stays whole, out of the tree builder's reach, and the feed below
 # reaches the pin through the gate and a driver beside the pin.
-set sram_gates [expr {[info exists ::env(SRAM_CLOCK_GATES)] && $::env(SRAM_CLOCK_GATES) eq "1"}]
+#
+# Release 1.9 (SRAM_CLOCK_GATES=pin) has no earlier tap to take: its
+# feeds start at the earliest free-clock buffer. The gate therefore
+# takes the driver's place beside the pin and drives the pin itself,
+# sized up to SRAM_GATE_CELL (ICGx8DC, about 18 ps at FF on the pin
+# against the BUFx12f's 17.5 ps), and no BUFx12f is added.
+set gate_mode [expr {[info exists ::env(SRAM_CLOCK_GATES)] ? $::env(SRAM_CLOCK_GATES) : ""}]
+if {$gate_mode ni {"" 0 1 pin}} {
+    error "cts: SRAM_CLOCK_GATES must be 1 or pin, not $gate_mode"
+}
+set sram_gates  [expr {$gate_mode in {1 pin}}]
+set gate_on_pin [expr {$gate_mode eq "pin"}]
+set gate_master ""
+if {$gate_on_pin} {
+    set gate_cell [expr {[info exists ::env(SRAM_GATE_CELL)] ? $::env(SRAM_GATE_CELL) : "ICGx8DC_ASAP7_75t_L"}]
+    set gate_master [[ord::get_db] findMaster $gate_cell]
+    if {$gate_master eq "NULL" || ![string match ICG* $gate_cell]} {
+        error "cts: no clock gate cell $gate_cell for the SRAM clock pins"
+    }
+}
 set gate_of [dict create]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -79,6 +98,9 @@ foreach inst [$block getInsts] {
             }
             [$gate findITerm CLK] disconnect
             $gated_net setSigType CLOCK
+            if {$gate_on_pin} {
+                $gate swapMaster $gate_master
+            }
             dict set gate_of [$inst getName] $gate
         } else {
             [$inst findITerm clk] disconnect
@@ -247,6 +269,7 @@ foreach sram $srams {
 
 set drivers {}
 set feeds [dict create]
+set feed_end [dict create]
 dict for {key members} $groups {
     set targets {}
     foreach sram $members {
@@ -300,9 +323,30 @@ dict for {key members} $groups {
     set spans  [expr {max(1, int(ceil($length / (40.0 * $dbu))))}]
     set net [lay_repeaters $key $feed $source_x $source_y $middle_x $middle_y $across $length $spans]
     dict set feeds $key [list $feed $source_x $source_y $middle_x $middle_y $across $length $spans]
+    dict set feed_end $key [$net getName]
 
     foreach target $targets {
         lassign $target sram clock_pin x y
+        if {$gate_on_pin} {
+            # Feed, gate, pin: the gate stands where the driver would,
+            # beside the pin on the channel side, and drives the gated
+            # net to the pin, which stays whole.
+            set gate [dict get $gate_of [$sram getName]]
+            set pin_box [$clock_pin getBBox]
+            set box [$sram getBBox]
+            if {[$pin_box xMin] > ([$box xMin] + [$box xMax]) / 2} {
+                set gate_x [expr {[$pin_box xMax] + $dbu}]
+            } else {
+                set gate_x [expr {[$pin_box xMin] - $dbu - [$gate_master getWidth]}]
+            }
+            [$gate findITerm CLK] connect $net
+            $gate setLocation $gate_x $y
+            $gate setPlacementStatus PLACED
+            lappend drivers [list $gate $gate_x $y]
+            puts [format "%-32s gate %s beside the pin, fed %.1f um from the feed, %d repeaters" \
+                [$sram getName] [$gate getName] [expr {$length / double($dbu)}] [expr {$spans - 1}]]
+            continue
+        }
         set name "[string map {. _} [$sram getName]]_clock"
         set driver [odb::dbInst_create $block $driver_master $name]
         set output [odb::dbNet_create $block "${name}_net"]
@@ -368,6 +412,7 @@ if {$sram_gates} {
             [$gate findITerm CLK] connect $net
         }
         dict set ::feeds $key [list $feed $source_x $source_y $middle_x $middle_y $across $length $spans]
+        dict set ::feed_end $key [$net getName]
     }
 
     set settled {}
@@ -471,7 +516,40 @@ estimate_parasitics -placement
 # repair (this stage repairs none in release 1.8) is reported with the
 # clock arrivals that set it. The route stage goes on only when no SRAM
 # input lies under 10 ps here and setup at SS keeps +25 ps.
-if {$sram_gates} {
+if {$gate_on_pin} {
+    # Release 1.9: each SRAM clock pin must hang on a net driven by its
+    # own gate and by nothing else, with the pin its only load, and the
+    # gate's clock pin must be on the end of its lane's feed. The pin's
+    # slew at SS is reported against the 55 ps of the plan.
+    dict for {key members} $groups {
+        set end [dict get $feed_end $key]
+        foreach sram $members {
+            set pin_net [[$sram findITerm clk] getNet]
+            set gate [dict get $gate_of [$sram getName]]
+            set driver ""
+            set loads 0
+            foreach iterm [$pin_net getITerms] {
+                if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+                if {[$iterm isInputSignal]} { incr loads }
+            }
+            if {$driver ne $gate || $loads != 1 || [llength [$pin_net getBTerms]]} {
+                error "cts: [$sram getName]'s clock pin is not driven by its own gate [$gate getName] alone"
+            }
+            set clock_net [[$gate findITerm CLK] getNet]
+            if {$clock_net eq "NULL" || [$clock_net getName] ne $end} {
+                error "cts: the gate [$gate getName] of [$sram getName] is not on the end of the feed of $key"
+            }
+            lassign [$gate getLocation] gate_x gate_y
+            set pin_box [[$sram findITerm clk] getBBox]
+            puts [format "cts: %-26s gate %s (%s) %.2f um from its pin, pin slew %.1f ps at SS, gate clock pin slew %.1f ps at SS" \
+                [$sram getName] [$gate getName] [[$gate getMaster] getName] \
+                [expr {(abs($gate_x - [$pin_box xMin]) + abs($gate_y - [$pin_box yMin])) / double($dbu)}] \
+                [get_property [get_pins [$sram getName]/clk] slew_max] [get_property [get_pins [$gate getName]/CLK] slew_max]]
+        }
+    }
+    source flow/sram_hold.tcl
+    report_sram_hold "SRAM-input hold class after the clock tree, before hold repair" $build_dir/cts/sram_hold.txt
+} elseif {$sram_gates} {
     foreach sram $srams {
         set pin_net [[$sram findITerm clk] getNet]
         set driver ""

@@ -3,10 +3,11 @@
 #                 arrivals that set it
 # ==================================================================
 
-# Sourced by the clock-tree stage of release 1.8 (SRAM_CLOCK_GATES) and
-# by the route stage of releases 1.7 and 1.8 (SAVE_PRE_HOLD), once the
-# three scenes are defined and the parasitics estimated, and by
-# scripts/trace_sram_hold.tcl on a saved database.
+# Sourced by the clock-tree stage of releases 1.8 and 1.9
+# (SRAM_CLOCK_GATES) and by the route stage of releases 1.7 to 1.9
+# (SAVE_PRE_HOLD), once the three scenes are defined and the parasitics
+# estimated, and by flow/sram_hold_trace.tcl on a database that either
+# stage saved.
 #
 # For each SRAM: its input pins, the worst hold slack at FF over them,
 # the pins under 10 ps and under 0, the clock arrival at its clock pin

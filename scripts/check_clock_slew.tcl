@@ -192,8 +192,11 @@ proc gather {net repeater_class} {
         if {[$master isBlock]} {
             lappend ::clock_pins [list [pin_name $iterm] sram]
         } elseif {[string match ICG* [$master getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+            # Release 1.9's SRAM clock gates drive their pins themselves
+            # and count as the SRAM drivers.
             set output [output_pin $inst]
-            lappend ::clock_pins [list [pin_name $iterm] gate] [list [pin_name $output] gate]
+            set class  [expr {[drives_sram [$output getNet]] ? "driver" : "gate"}]
+            lappend ::clock_pins [list [pin_name $iterm] $class] [list [pin_name $output] $class]
             gather [$output getNet] tree
         } elseif {[is_repeater $inst]} {
             set output [output_pin $inst]

@@ -117,12 +117,35 @@ write_path_list route path_list_global.txt 400
 # stage mend hold too, so the closing hold repair gets only what they
 # leave, which is reported again before it.
 set save_pre_hold [expr {[info exists ::env(SAVE_PRE_HOLD)] && $::env(SAVE_PRE_HOLD) eq "1"}]
+
+# With SAVE_PRE_HOLD the log also gives the standard cells by threshold
+# voltage after each step of the repairs below, so that the step that
+# sets the final SLVT share can be read from it. Counting changes
+# nothing in the design.
+proc log_vt_mix {step} {
+    if {!$::save_pre_hold} return
+    set count [dict create SL 0 L 0 R 0]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(FILLER|TAP|DECAP)} $master]} continue
+        if {[regexp {_ASAP7_75t_(SL|L|R)$} $master -> vt]} {
+            dict incr count $vt
+        }
+    }
+    set total [expr {[dict get $count SL] + [dict get $count L] + [dict get $count R]}]
+    puts [format "route: Vt after %s: SLVT %d (%.1f%%), LVT %d (%.1f%%), RVT %d (%.1f%%)" $step \
+        [dict get $count SL] [expr {100.0 * [dict get $count SL] / $total}] \
+        [dict get $count L] [expr {100.0 * [dict get $count L] / $total}] \
+        [dict get $count R] [expr {100.0 * [dict get $count R] / $total}]]
+}
+
 if {$save_pre_hold} {
     write_db $build_dir/route/pre_hold.odb
     report_hold_deficit "Hold at global route, before repair" 10 $build_dir/route/hold_deficit.txt
     source flow/sram_hold.tcl
     report_sram_hold "SRAM-input hold class at global route, before repair" $build_dir/route/sram_hold.txt
 }
+log_vt_mix "global route"
 
 # Setup and hold are repaired on the routes' own parasitics. Cells that
 # move are routed again at the end of the incremental session.
@@ -141,6 +164,7 @@ if {$variant ne "lp"} {
     # margin, since a recovery that starts below it is taken back whole.
     set recovery_margin 20
     repair_timing -setup -setup_margin $recovery_margin
+    log_vt_mix "the first setup repair"
 
     # RVT cells and the small drive strengths are freed for the recovery
     # alone; HB1xp67 stays out, as everywhere in this release.
@@ -174,6 +198,7 @@ if {$variant ne "lp"} {
         $inst setDoNotTouch 1
     }
     repair_timing -recover_power 100 -setup_margin $recovery_margin -skip_remap
+    log_vt_mix "the power recovery"
 
     # The recovery leaves most registers as they are. A register whose
     # paths in and out keep the margin twice over becomes the RVT SDFHx1,
@@ -198,6 +223,7 @@ if {$variant ne "lp"} {
         }
     }
     puts "route: $swapped registers to the RVT SDFHx1"
+    log_vt_mix "the register rule"
 
     # Release 1.8 (LOGIC_VT_RECOVERY=1): the recovery above resized
     # 21,615 cells of release 1.7, 18,733 of them to RVT, but on release
@@ -236,6 +262,7 @@ if {$variant ne "lp"} {
             incr swapped
         }
         puts "route: $swapped logic cells to RVT of [llength $candidates] with over $logic_limit ps"
+        log_vt_mix "the logic rule"
     }
 
     # Release 1.4 (SCAN_EN_DRIVERS): the nets from the scan_en tree to
@@ -273,10 +300,12 @@ if {$variant ne "lp"} {
         puts "route: $resized drivers of scan_en nets into clock gates to the x4 size"
     }
     repair_timing -setup -setup_margin $recovery_margin -skip_remap
+    log_vt_mix "the second setup repair"
     if {$save_pre_hold} {
         report_hold_deficit "Hold left for the closing hold repair" 10 $build_dir/route/hold_deficit_left.txt
     }
     repair_timing -hold -hold_margin 10 -max_buffer_percent 40
+    log_vt_mix "the hold repair"
 
     # Vt recovery (VT_RECOVERY=1): repair leaves SLVT on paths whose
     # slack came back later in the stage. Each SLVT cell, the richest
@@ -317,6 +346,7 @@ if {$variant ne "lp"} {
             }
         }
         puts "route: $recovered of [llength $candidates] SLVT cells back to LVT"
+        log_vt_mix "the Vt recovery"
     }
     foreach inst $port_drivers {
         $inst setDoNotTouch 0
@@ -324,6 +354,7 @@ if {$variant ne "lp"} {
 }
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/route/congestion_repair.rpt
+log_vt_mix "the repairs"
 
 estimate_parasitics -global_routing
 report_worst_slack -max

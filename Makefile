@@ -87,15 +87,18 @@ releases-10-11: final gds views
 # Release 1.7, release 1.4's function with one SRAM a window, follows
 # release 1.5 on the third chain. Release 1.8, release 1.7 with gated
 # SRAM clocks, follows releases 1.0 and 1.1 on the first chain, which
-# ends first. Their logs are build/lp-all.log,
+# ends first, and release 1.9, release 1.4 with gated SRAM clocks,
+# follows release 1.8 there. Their logs are build/lp-all.log,
 # build/mo-all.log, build/east-all.log, build/dg-all.log,
-# build/sg-all.log, build/m256-all.log and build/gated-all.log. The inputs that the chains read
+# build/sg-all.log, build/m256-all.log, build/gated-all.log and
+# build/dg-gated-all.log. The inputs that the chains read
 # are made first, and the checks that read another chain's results
 # (release 1.0's LEF and hold-buffer report, release 1.3's and 1.4's
 # netlists) run once all chains are done. The sign-off runs take 8, 7,
 # 6, 6 and 6 threads.
 signoff:
-	$(MAKE) eco-src mo-src dg-src sg-src east-src m256-src gated-src dg-power-test m256-power-test gated-power-test $(CELL_MODELS)
+	$(MAKE) eco-src mo-src dg-src sg-src east-src m256-src gated-src dg-gated-src dg-power-test m256-power-test gated-power-test \
+	  dg-gated-power-test $(CELL_MODELS)
 	@{ $(MAKE) --no-print-directory lp-all > $(BUILD)/lp-all.log 2>&1 && \
 	   $(MAKE) --no-print-directory mo-all > $(BUILD)/mo-all.log 2>&1 && \
 	   $(MAKE) --no-print-directory east-all > $(BUILD)/east-all.log 2>&1; } & second=$$!; \
@@ -103,7 +106,8 @@ signoff:
 	  $(MAKE) --no-print-directory sg-all > $(BUILD)/sg-all.log 2>&1 && \
 	  $(MAKE) --no-print-directory m256-all > $(BUILD)/m256-all.log 2>&1; } & third=$$!; \
 	{ $(MAKE) releases-10-11 && \
-	  $(MAKE) --no-print-directory gated-all > $(BUILD)/gated-all.log 2>&1; }; main=$$?; \
+	  $(MAKE) --no-print-directory gated-all > $(BUILD)/gated-all.log 2>&1 && \
+	  $(MAKE) --no-print-directory dg-gated-all > $(BUILD)/dg-gated-all.log 2>&1; }; main=$$?; \
 	wait $$second; second_status=$$?; \
 	wait $$third; third_status=$$?; \
 	echo "releases 1.2, 1.3 and 1.6: exit status $$second_status, last lines of $(BUILD)/lp-all.log, $(BUILD)/mo-all.log and $(BUILD)/east-all.log:"; \
@@ -111,6 +115,7 @@ signoff:
 	echo "releases 1.4, 1.5 and 1.7: exit status $$third_status, last lines of $(BUILD)/dg-all.log, $(BUILD)/sg-all.log and $(BUILD)/m256-all.log:"; \
 	tail -n 30 $(BUILD)/dg-all.log; tail -n 30 $(BUILD)/sg-all.log 2>/dev/null; tail -n 30 $(BUILD)/m256-all.log 2>/dev/null; \
 	echo "release 1.8: last lines of $(BUILD)/gated-all.log:"; tail -n 30 $(BUILD)/gated-all.log 2>/dev/null; \
+	echo "release 1.9: last lines of $(BUILD)/dg-gated-all.log:"; tail -n 30 $(BUILD)/dg-gated-all.log 2>/dev/null; \
 	test $$main -eq 0 && test $$second_status -eq 0 && test $$third_status -eq 0
 	$(MAKE) lp-after-1.0
 	$(MAKE) mo-after-1.0
@@ -118,4 +123,5 @@ signoff:
 	$(MAKE) sg-after-1.0
 	$(MAKE) m256-after-1.0
 	$(MAKE) gated-after-1.0
+	$(MAKE) dg-gated-after-1.0
 	$(MAKE) east-after-1.0

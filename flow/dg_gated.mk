@@ -77,11 +77,13 @@ dg-gated-synth: $(DG_GATED_BUILD)/synth/synth.v
 # Release 1.4's flow variant, floorplan, pins, grid and spare grid. The
 # clock stage puts each SRAM's own gate in the place of the driver
 # beside its clock pin (SRAM_CLOCK_GATES=pin), and the route stage saves
-# the database before hold repair (SAVE_PRE_HOLD). The recovery prices
-# release 1.9's own workload run.
+# the database before hold repair (SAVE_PRE_HOLD). The route stage's
+# power recovery changes no cell on this netlist (run M1a), so release
+# 1.8's logic rule stands in for it (LOGIC_VT_RECOVERY). The recovery
+# prices release 1.9's own workload run.
 DG_GATED_POWER := $(DG_GATED_ROOT)/power/ports.vcd
 DG_GATED_ENV   := FLOW_BUILD=$(DG_GATED_BUILD) FLOW_VARIANT=lp POWER_TEST_VCD=$(DG_GATED_POWER) SCAN_EN_DRIVERS=1 \
-                  SAVE_PRE_HOLD=1 SRAM_CLOCK_GATES=pin
+                  SAVE_PRE_HOLD=1 SRAM_CLOCK_GATES=pin LOGIC_VT_RECOVERY=1
 
 # Every own check of the layout, run on the release 1.9 build folder
 DG_GATED_MAKE = $(MAKE) --no-print-directory BUILD=$(DG_GATED_ROOT) RTL_FILES="$(DG_GATED_RTL_FILES)"

@@ -548,3 +548,51 @@ Lane 3        3,498             2,313    39.8%        1.135 mW
 Vector FIFO   146               5,665    97.5%        2.781 mW
 All                                                   7.004 mW
 ============  ================  =======  ===========  ==========
+
+10 Release 1.9: gated SRAM clocks on the first chip's release
+=============================================================
+
+Release 1.9 has release 1.4's ports, timing at every port, T, L and
+results, and its block works exactly as sections 1 to 7 describe. Each
+of its nine SRAM macros is clocked through a clock gate of its own,
+enabled by the register that drives the macro's ce_in:
+
+=====================================  ===============  ==========================
+Macro                                  Enable register  Accesses
+=====================================  ===============  ==========================
+u_laneN.u_sram_even.u_ram (N 0-3)      ``sram_enable``  Row reads and fill writes
+u_laneN.u_sram_odd.u_ram (N 0-3)       ``sram_enable``  The same cycles: both banks
+                                                        of a lane share the enable
+u_vec_fifo.u_sram.u_ram                ``ram_enable``   FIFO reads and writes
+=====================================  ===============  ==========================
+
+A fill beat writes both banks of a lane at one address and every row
+read takes both, so the two banks of a lane are clocked in the same
+cycles, each through its own gate. The gate latches its enable while
+clk is low, so each macro receives exactly the rising edges at which it
+samples ce_in high; in functional mode no macro sees an edge with ce_in
+low. ce_in stays ``enable & ~scan_en``, and the gate's test enable is
+scan_en. The macro clocks in reset, scan shift and scan capture, and
+what a memory test at the top must know, are as section 9 gives them
+for release 1.8, with nine macros in place of five: no edge in reset,
+every macro clock running with ce_in held low in shift, and each gate
+and ce_in following the scanned-in enable register in capture. The
+macros are reached only through the functional ports or through
+capture cycles with an enable register loaded high.
+
+At the workload the gates remove, for each macro, the edges of the
+cycles in which it is not accessed. The RTL workload run of release
+1.4's bench (``make dg-gated-sram-edges``) lasts 5,790 cycles, each of
+which clocks every macro of release 1.4. At 2.69 pJ a macro clock cycle
+and 0.943 ns over those cycles the counts predict the savings below.
+The power measured on release 1.9's layout is given in the integration
+notes.
+
+====================  ================  =======  ===========  ==========
+Macro                 Edges at the pin  Removed  Cycles shut  Saving
+====================  ================  =======  ===========  ==========
+Each window bank      2,992             2,798    48.3%        1.379 mW
+(eight alike)
+Vector FIFO           146               5,644    97.5%        2.781 mW
+All nine                                                      13.809 mW
+====================  ================  =======  ===========  ==========

@@ -36,6 +36,25 @@ kalonji_occ-dg,setup_slack_ns,0.036708
 kalonji_occ-dg,synth_cells,28356
 kalonji_occ-dg,timed_endpoints,41605
 kalonji_occ-dg,wire_length_um,259440
+kalonji_occ-dg-gated,bench_block_cycles,64
+kalonji_occ-dg-gated,bench_latency_max_cycles,13
+kalonji_occ-dg-gated,bench_latency_min_cycles,13
+kalonji_occ-dg-gated,blocks_per_us,16.5695
+kalonji_occ-dg-gated,cell_area_um2,5849.03
+kalonji_occ-dg-gated,cell_power_mw,12.2196
+kalonji_occ-dg-gated,core_area_um2,31875.5
+kalonji_occ-dg-gated,die_area_um2,33458.5
+kalonji_occ-dg-gated,excepted_endpoints,4
+kalonji_occ-dg-gated,exceptions,6
+kalonji_occ-dg-gated,hold_slack_ns,0.009011
+kalonji_occ-dg-gated,latency_spread_cycles,0
+kalonji_occ-dg-gated,max_delays_ns,10.943
+kalonji_occ-dg-gated,period_ns,0.943
+kalonji_occ-dg-gated,power_mw,55.4131
+kalonji_occ-dg-gated,setup_slack_ns,0.036418
+kalonji_occ-dg-gated,synth_cells,28424
+kalonji_occ-dg-gated,timed_endpoints,41611
+kalonji_occ-dg-gated,wire_length_um,261653
 kalonji_occ-east,bench_block_cycles,64
 kalonji_occ-east,bench_latency_max_cycles,13
 kalonji_occ-east,bench_latency_min_cycles,13

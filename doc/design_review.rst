@@ -247,3 +247,60 @@ cleared in reset so that no macro edge falls in reset, ce_in stays low
 in shift while the test enable opens the gate, configuration packets
 and barriers leave the SRAM enables alone, and both the estimate of
 about 6 mW and the target's 10% margin hold.
+
+5 Findings on the plan for the first chip's gated SRAM clocks
+=============================================================
+
+The plan's section on release 1.9, release 1.4 with each of its nine
+SRAM clock pins behind a clock gate of its own, was read against the
+requirements, the plan, release 1.4's RTL and patches, release 1.8's
+overlay, the clock and route stages, the run records of releases 1.0,
+1.4, 1.7 and 1.8 and the cell library, with cases worked by hand and
+no flow run. Both findings concern how the SRAM-input hold is kept and
+judged. The table gives each finding with the fix taken into the plan
+and the check or run of release 1.9 that covers it.
+
+====  ========  ==========================================  ==========================================  ===============================
+ID    Severity  Failing case                                Fix or reason for none                      Covered by
+====  ========  ==========================================  ==========================================  ===============================
+W1    high      Release 1.4's clock stage already feeds     The gate takes the driver's place: a        Clock stage of run M1b: every
+                each lane from the earliest free-clock      strong clock gate (ICGx8DC) beside each     pin on its own ICGx8DC, fed
+                buffer, so there is no earlier tap, and     SRAM clock pin drives the pin itself, and   from the end of its lane's
+                release 1.8's rule drops a repeater only    the BUFx12f goes. The last span's slew is   feed, or the stage stops. The
+                under 12 ps of hold, which one- and         checked again at the gate's larger clock    SRAM-input class per macro at
+                two-span feeds cannot give without 58 to    pin; release 1.8's repeater rule is the     the clock stage and at global
+                84 ps of slew. A gate added ahead of the    second step. Each macro is judged by its    route against release 1.4's
+                driver keeps its 20 ps in every feed, and   SRAM-input margin at FF, not its edge.      (run record M1, sections 2 and
+                the SRAM inputs lose about 20 ps, where     SRAM-class hold buffers may grow while      5): 201 and 212 inputs under
+                release 1.0 paid 599 buffers for 4 ps.      all hold buffers stay within 2,200 and the  10 ps against 301 and 246.
+                Matching the macro edge alone is also the   cell area within 5,962 um2, judged at       Clock slew at the 18 gate pins
+                wrong measure, since a new tree moves the   global route.                               46.1 ps at worst (SS), the
+                launching registers too.                                                                nine SRAM pins 35.7 ps. At
+                                                                                                        sign-off 217 SRAM-input hold
+                                                                                                        buffers (release 1.4: 335),
+                                                                                                        2,071 in all and 5,849.0 um2.
+W2    medium    The bar set release 1.9's first clock-tree  Stage with stage: release 1.4 is rebuilt    ``make dg-gated-reference``:
+                run against release 1.4's state saved       in a scratch folder, its final DEF equal    release 1.4 rebuilt with its
+                before hold repair, which in this flow      to release 1.4's, and reported at its       final DEF equal to run F13's,
+                variant is the global-route database. The   clock stage and at global route before      reported at both stages by
+                two stages read differently on one layout,  repair by one script; release 1.9 is        ``flow/sram_hold_trace.tcl``
+                so a release as good as release 1.4 could   reported against each. The SRAM-input       (301 inputs under 10 ps at the
+                fail by about 50 inputs and a worse one     report named a tracing script that was      clock stage, 246 at global
+                pass. The SRAM-input report named a         not in the project: the script is written   route, an offset of 55 and 5.2
+                tracing script that was not in the          and the reference corrected.                ps at the worst). ``make
+                project.                                                                                dg-gated-sram-hold`` reports
+                                                                                                        release 1.9 the same way; the
+                                                                                                        script's reports equal the
+                                                                                                        stages' own line for line.
+====  ========  ==========================================  ==========================================  ===============================
+
+The reading found the rest of the section correct: both banks of a lane
+are always accessed together, so the shared enable loses no access;
+nothing uses rd_out after an idle edge; no macro edge falls in reset;
+in shift the test enable opens every gate while ce_in stays low, and in
+capture each gate and ce_in follow the scanned enable register; the
+clock gates are kept through synthesis, so a lane's two gates are not
+merged; the gate's enable path, the SRAM read and input setup paths,
+the views' 27.064 mW and the estimate of 11.5 to 12 mW with its 10%
+margin; the cell power, cell area and IR drop with the stated SRAM
+power unchanged; release 1.4's constraints and abstract.

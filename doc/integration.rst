@@ -1113,3 +1113,152 @@ registers, stitched anew, so test patterns must be generated again
 from the new netlist. The 288 spare cells stand on release 1.7's grid,
 the 32 groups on 8 columns and 4 rows with the origins of section 16.5,
 and all are free (``make gated-checks``).
+
+18 Release 1.9: gated SRAM clocks on the first chip's release
+=============================================================
+
+Release 1.9 is a drop-in for release 1.4, and the first chip's release
+at 1.06 GHz (943 ps). Each of its nine SRAM clock pins is behind a
+clock gate of its own, enabled by the register that drives the macro's
+ce_in, and everything the top level sees at the ports is release 1.4's:
+outline, pins, constraints and port budgets, result format,
+configuration registers, latency (13 cycles) and rate (64 cycles a
+block) (Kalonji-OCC plan, section 17; Kalonji-OCC interface, section
+10; Kalonji-OCC runs, run M1). Its figures come from run M1b. Release
+1.5, the first chip's 1.25 GHz grade, keeps its SRAM clocks ungated.
+Releases 1.0 to 1.8 keep their views.
+
+18.1 Views
+----------
+
+The abstract equals release 1.0's byte for byte, and ``make
+dg-gated-check-lef`` checks the whole file against release 1.0's at
+``make signoff``. The constraints of both modes are release 1.4's.
+``make dg-gated-layout`` (part of ``make signoff``) writes the views
+under ``build/dg_gated/kalonji_occ``:
+
+======================================  ===============================================
+File                                    Change from release 1.4
+======================================  ===============================================
+views/kalonji_occ.lef                   None: release 1.0's outline, pins and supply
+                                        straps
+views/kalonji_occ_func.sdc,             Release 1.4's constraints (fill 470 ps,
+views/kalonji_occ_shift.sdc             vectors 425 ps, results 380 ps, SRAM derate)
+                                        as applied to the new layout
+views/kalonji_occ_{ss,tt,ff}.lib        Timed on the new layout at 943 ps, each corner
+                                        in a session of its own
+views/kalonji_occ_{ss,tt,ff}.spef       Extracted from the new layout
+final/final.v                           New netlist: 32,995 placed cells (28,424
+                                        synthesized), 79.9% RVT, 6.7% SLVT, 288 spare
+                                        cells, nine SRAM clock gates
+final/final.gds                         New layout with release 1.4's nine SRAM macros
+                                        in the same places
+======================================  ===============================================
+
+The figures that the top level balances and budgets against change as
+below (run M1b against release 1.4 in run F13):
+
+===================================  ===============  ===============
+Figure                               Release 1.4      Release 1.9
+===================================  ===============  ===============
+Mean clock arrival, registers, SS    252.9 ps         258.8 ps
+Mean clock arrival, registers, FF    154.3 ps         160.6 ps
+Worst clock slew at register pins,   32.2 ps          32.3 ps
+TT
+Power at the workload                69.3 mW          55.4 mW
+Standard cells in it                 12.2 mW          12.2 mW
+Static IR drop inside the block      1.02% (7.1 mV)   0.98% (6.9 mV)
+===================================  ===============  ===============
+
+A top level balanced to release 1.4's clock arrival must take the
+block's later arrival (about 6 ps at SS and FF) from the new Liberty
+views.
+
+18.2 SRAM clocks and memory test
+--------------------------------
+
+The nine macros, with their instance names, are release 1.4's. The
+gate of each window bank is enabled by its lane's ``sram_enable``, so
+both banks of a lane are clocked in the same cycles, and the vector
+SRAM's by the FIFO's ``ram_enable``. The macro clocks in reset, scan
+shift and capture, and what a memory test at the top needs, are as
+section 17.2 gives them for release 1.8: no macro edge in reset, every
+macro clock running with ce_in held low in shift, each gate and ce_in
+following the scanned-in enable register in capture, and the macros
+reached only through the functional ports (fill port writes and block
+packets that read) or through capture cycles with an enable register
+loaded high. The edges in shift come with ce_in low and are charged by
+the macro views as clock power. Each gate is an ICGx8DC beside its
+macro's clock pin, and drives the pin itself.
+
+18.3 Power and IR drop
+----------------------
+
+The sign-off power at the workload is 55.413 mW, 13.859 mW under
+release 1.4's 69.272 mW. Of it, 12.220 mW is in standard cells and
+43.193 mW in the SRAMs: the stated 30.0 mW, unchanged, and 13.193 mW
+that the SRAM views charge. The standard cells by group
+(``make power-breakdown``), in mW:
+
+==========================  ===========  ===========
+Group                       Release 1.4  Release 1.9
+==========================  ===========  ===========
+Flip-flops                  6.099        6.042
+Clock tree and clock gates  2.832        2.767
+Other logic                 2.943        3.043
+Hold buffers                0.292        0.325
+Spare cells                 0.043        0.043
+Standard cells              12.208       12.220
+==========================  ===========  ===========
+
+The power that the SRAM views charge to each macro, in mW:
+
+=========================  ===============  ===========  ===========
+Instance                   Macro            Release 1.4  Release 1.9
+=========================  ===============  ===========  ===========
+u_lane0.u_sram_even.u_ram  fakeram_256x128  3.011        1.623
+u_lane0.u_sram_odd.u_ram   fakeram_256x128  3.011        1.624
+u_lane1.u_sram_even.u_ram  fakeram_256x128  3.009        1.624
+u_lane1.u_sram_odd.u_ram   fakeram_256x128  3.010        1.625
+u_lane2.u_sram_even.u_ram  fakeram_256x128  3.014        1.626
+u_lane2.u_sram_odd.u_ram   fakeram_256x128  3.009        1.624
+u_lane3.u_sram_even.u_ram  fakeram_256x128  3.010        1.624
+u_lane3.u_sram_odd.u_ram   fakeram_256x128  3.008        1.623
+u_vec_fifo.u_sram.u_ram    fakeram_256x64   2.982        0.201
+All                                         27.064       13.193
+=========================  ===============  ===========  ===========
+
+The IR analysis charges the SRAMs the stated 30.0 mW, unchanged from
+release 1.4. The static drop inside the block is 0.98% (6.87 mV),
+against release 1.4's 1.02% (7.11 mV).
+
+18.4 Scan and spare cells
+-------------------------
+
+The 16 scan chains run between the same ports and hold 9,706
+registers, stitched anew by clock leaf
+(``build/dg_gated/kalonji_occ/cts/chains.txt``), so test patterns must
+be generated again from the new netlist:
+
+=====  ===========  =====  ===========
+Chain  Flip-flops   Chain  Flip-flops
+=====  ===========  =====  ===========
+0      584          8      611
+1      585          9      595
+2      585          10     610
+3      585          11     616
+4      604          12     612
+5      667          13     592
+6      667          14     586
+7      608          15     599
+=====  ===========  =====  ===========
+
+The 288 spare cells stand on release 1.4's grid: the spares stage's
+list (``build/dg_gated/kalonji_occ/spares/spares.txt``) equals release
+1.4's, the 32 groups on 8 columns at x = 15.360, 41.759, 68.158,
+94.557, 120.957, 147.356, 173.755 and 200.154 um and 4 rows at y =
+10.254, 26.442, 42.630 and 58.818 um, each group of a tie, a
+flip-flop, an inverter, a buffer, NAND, NOR, AOI, OAI, AO and XOR
+cell. All are free and fixed (``make dg-gated-checks``). A metal-only
+change on release 1.9 follows section 11.1 and the steps of release
+1.3 (section 12), against release 1.9's own database.

@@ -1527,3 +1527,41 @@ The power run is release 1.4's workload test. The IR drop is judged as
 in release 1.4, with the stated SRAM power unchanged. Every own check
 of release 1.4 applies, with the clock slew at every pin at each
 corner and mode counting the nine gates that drive the SRAM clock pins.
+
+17.5 Layout
+-----------
+
+Run M1b is the release layout (Kalonji-OCC runs, run M1). It follows
+sections 17.3 and 17.4 with one addition. The route stage's power
+recovery, which moves about 3,500 cells to RVT on release 1.4's
+database, changed no cell on release 1.9's (run M1a, 12.438 mW of
+standard-cell power), so release 1.8's logic Vt rule stands in for it
+(section 16.5): after the recovery, every LVT or SLVT logic cell whose
+output keeps 40 ps becomes its RVT twin, most slack first. In run M1b
+17,417 cells became RVT.
+
+Before any hold repair, release 1.9's SRAM inputs keep more margin than
+release 1.4's at both stages (run M1, section 5): at the clock stage
+201 inputs under 10 ps and a worst of -2.5 ps against 301 and -8.3 ps,
+at global route 212 and -4.3 ps against 246 and -3.1 ps. Lane 3, the
+east end of the SRAM row and the longest feed, is the only lane under
+10 ps in either release. 217 hold buffers stand on SRAM inputs at
+sign-off against release 1.4's 335.
+
+Run M1b meets every target of section 17.4:
+
+===========================  ==============  ======================
+Figure                       Target          Run M1b
+===========================  ==============  ======================
+Total power at the workload  <= 56.843 mW    55.413 mW
+Standard-cell power          <= 12.4 mW      12.220 mW
+Cell area, spares included   <= 5,962 um2    5,849.0 um2
+Setup at SS                  >= +25 ps       +36.4 ps
+Hold at FF                   >= +5 ps        +9.0 ps
+Hold buffers                 <= 2,200        2,071 (217 on SRAM
+                                             inputs)
+Spare cells                  288, free       288, free
+===========================  ==============  ======================
+
+The SRAM power falls from 57.064 to 43.193 mW, 13.871 mW against the
+13.809 mW predicted. The static IR drop is 0.98% (6.87 mV).

@@ -1240,3 +1240,117 @@ V2). The views check reads release 1.0's abstract and runs only at
 ``make signoff`` (``make gated-after-1.0``), so it has no result on run
 K1y's build. The SRAM timing views are typical only, so the SRAM-input
 hold figures of run record K1 are estimates.
+
+16 Release 1.9
+==============
+
+16.1 Function
+-------------
+
+Release 1.9 is release 1.4 with each of its nine SRAM clock pins behind
+a clock gate enabled by the register that drives the macro's ce_in
+(Kalonji-OCC interface, section 10). Its function is release 1.4's, so
+release 1.4's locked bench, cases and model, as the three patches make
+them, run on it unchanged. ``make dg-gated-bench-same`` holds release
+1.9's design.json to release 1.4's in every key but the RTL files. Its
+fault, a copy whose bench runs one second longer, was seen to fail the
+check.
+
+``make dg-gated-function`` runs the sign-off command's bench, coverage,
+mutant and fault checks on the gated RTL. All twelve runs pass, the
+coverage check passes, and the mutation draw caught 28 of 30 mutants
+and 20 of 20 control mutants, with the same two survivors as in section
+4 (``occ_classify.sv`` line 56 and ``occ_hfilter.sv`` line 58). The
+sign-off command's gate simulation passes 24 of 24 items on the
+synthesized and the routed netlist. The configuration holds three
+faults of the gates, each caught by the bench's workload run:
+
+====================================  ======================================  ============================================
+Fault                                 Form                                    Failure
+====================================  ======================================  ============================================
+``lane_gate_enable_late``             Each window bank's gate enable one      A result at the port before its block's
+                                      cycle late, so every access is lost     final window read
+``vector_gate_reads_only``            The vector SRAM's gate opened for       Wrong results: the FIFO reads words never
+                                      reads only                              written
+``lane2_odd_gate_on_lane1_enable``    Lane 2's odd bank gated by lane 1's     Wrong results from the first block
+                                      enable, its even bank by its own
+====================================  ======================================  ============================================
+
+16.2 SRAM clock edges
+---------------------
+
+``make dg-gated-sram-edges`` runs section 15.2's count on the nine
+macros with release 1.4's bench and workload test. On release 1.9 it
+passes over the run's 5,786 cycles after every enable is known, with
+2,992 edges at each window bank and 146 at the vector SRAM, all with
+ce_in high and no access lost. Its fault is release 1.4's RTL, which
+must fail and did, with 2,794 edges at ce_in low at each window bank
+and 5,640 at the vector SRAM.
+
+``make dg-gated-sram-activity`` sets each macro's clock edges in the
+sign-off power run of the routed netlist against the RTL count. On run
+M1b every count is equal, and each macro's edges a cycle (0.5168 at
+each window bank, 0.0252 at the vector SRAM) equal its ce_in duty. Its
+fault is release 1.4's power run, which must fail and did, with 5,790
+edges at each macro; it runs at ``make signoff`` once release 1.4 is
+signed off (``make dg-gated-after-1.0``).
+
+16.3 Sign-off, proofs and own checks
+------------------------------------
+
+The sign-off configuration ``kalonji_occ-dg-gated`` ran the bench on
+the RTL, both netlists and in gate simulation, coverage, mutants and
+the three faults. On run M1b, the release layout, the run with
+``--record`` gave SIGNOFF PASS with 29 checks passed, the frozen,
+antenna, rebuilt and levels checks not applicable, and the record
+written rather than compared (run record M1). The routed netlist was
+proved equal to the gated RTL in the two steps of section 5 (``make
+dg-gated-equiv-routed``), each with exit code 0. The placement stage
+made 348 copies of 123 registers, so the condition on their power-up
+state holds for this proof too.
+
+The own checks of release 1.4 run on release 1.9 with release 1.4's
+bounds, each with its fault where it has one (``make dg-gated-checks``
+and ``make dg-gated-after-1.0``, run M1b; the latter read run F13's
+release 1.0 and 1.4 results):
+
+==================  =============================================================
+Check               Result on the release 1.9 layout
+==================  =============================================================
+floorplan           Every item passes on the placed layout; a bank half an M4
+                    pitch off its track, two lanes' even banks swapped and two
+                    fill pins swapped each fail it
+abstract            Equal byte for byte to release 1.0's; ``make
+                    dg-gated-check-lef`` fails on a copy with one pin moved
+views               Pass; a pin moved off the south edge and a dropped hold arc
+                    each fail it
+bench sameness      Pass (section 16.1)
+sram-edges          Pass, release 1.4's RTL fails (section 16.2)
+sram-activity       Pass, release 1.4's power run fails (section 16.2)
+check-reset-x       No unknown control output after the minimum reset
+check-reset-start   16 runs pass, the 8 RTL runs with the design's assertions on;
+                    both faults fail it
+check-scan          16 chains, 9,706 registers, 32 spare flip-flops left out
+check-fanout        9,735 registers (32 spare), worst ``u_lane0.read_shift[10]``
+                    with 32 leaf loads
+check-vt            SLVT is 6.7% and RVT 79.9% of 32,995 cells
+check-clock-slew    Every clock pin within 60 ps in all six corner and mode runs,
+                    worst 56.6 ps at SS (``clkbuf_2_0__f_clk/A``). The 18 pins
+                    of the nine gates that drive the SRAM clock pins reach
+                    46.1 ps and the nine SRAM clock pins 35.7 ps at worst
+path reports        Worst setup at SS and hold at FF of both modes equal the
+                    sign-off figures
+hold buffers        2,071 within the bound of 2,200 (SRAM inputs 217, scan 85,
+                    port 672, register to register 1,097)
+clock-levels        Pass at SS and FF, 9,738 registers under 97 clock gates
+power-breakdown     12.220 mW in 32,995 standard cells, 13.193 mW in 9 SRAMs
+spare cells         288 in 32 groups on release 1.4's 8 x 4 grid, all free and
+                    fixed; a spare in use and a moved flip-flop each fail it
+==================  =============================================================
+
+The clock slew check stops unless it finds exactly nine SRAM clock
+pins and eighteen SRAM driver pins; in release 1.9 a clock gate whose
+output drives an SRAM clock pin counts as its driver (Kalonji-OCC
+design review, section 5, finding W1). The SRAM timing views are
+typical only, so the SRAM-input hold figures of run record M1 are
+estimates.

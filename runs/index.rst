@@ -182,6 +182,20 @@ F13    Nine releases, clean        68071f1       +64.1 /   0       +8.6 /    0  
                                                                                               32,611
 R9     Release bars on 1.8,        68071f1       +39.7     0       +9.5 FF   0         0      32,611
        SIGNOFF PASS
+M0     Release 1.4 laid out again  ccf09f4       +36.7     0       +6.7 FF   0         0      32,884
+       with its database saved
+       before hold repair, final
+       DEF equal to F13's: the
+       SRAM-input reference
+M1a    Release 1.9, gated SRAM     ccf09f4       +41.2     0       +9.5 FF   0         0      33,168
+       clocks on release 1.4,
+       first full layout:
+       standard-cell power goal
+       missed (12.438 mW)
+M1b    Release 1.9, M1a with the   ee38872       +36.4     0       +9.0 FF   0         0      32,995
+       logic Vt rule in the route
+       stage: every goal met,
+       SIGNOFF PASS (the release)
 =====  ==========================  ============  ========  ======  ========  ========  =====  ===========
 
 The records are:
@@ -253,6 +267,12 @@ The records are:
   hold class before repair against release 1.7's, the clock feeds,
   run K1y against K1f and release 1.7 with power by group and by SRAM,
   the clock-pin activity and the worst paths.
+* ``m1-dg-gated.rst``: release 1.9, gated SRAM clocks on release 1.4,
+  with the predicted saving, release 1.4's SRAM-input class stage for
+  stage (run M0), runs M1a and M1b against release 1.4, hold buffers
+  and hold deficit by class, power by SRAM, the clock feeds and gates,
+  the threshold-voltage share after each route-stage step and the worst
+  paths.
 
 Run K2 is recorded in the verification record (Kalonji-OCC
 verification, section 14.2).
@@ -270,6 +290,7 @@ G1e (the layout that runs F9 and F10 built again), and under
 layout that run F11 built again), and under ``kalonji_occ-m256`` those
 of the release 1.7 layout of run J1a (the layout that run F12 built
 again), and under ``kalonji_occ-gated`` those of the release 1.8
-layout of run K1y,
+layout of run K1y, and under ``kalonji_occ-dg-gated`` those of the
+release 1.9 layout of run M1b,
 written by the sign-off command, against which later runs are
 compared.

@@ -296,10 +296,16 @@ Hold repair, final            4.5%                6.7%
 In M1b the first setup repair sets the SLVT share: it moves 958 cells
 to SLVT, the logic rule takes 524 of them back, and the second setup
 repair, which mends the paths that the logic rule slowed, adds 718.
-Release 1.4's share is set by its second setup repair. The same log
-was not in the route stage when run K1y was built, so release 1.8's
-rise from 2.7% to 7.0% stays untraced; its route log shows the same
-first repair of all cells together that M1a's does.
+Release 1.4's share is set by its second setup repair. Release 1.8's
+route stage, run again with the log on K1y's clock-tree database, gives
+4.3% after global route, 4.1% after its first setup repair (1,054 cells
+resized, 812 of them to another threshold voltage), 3.2% after the
+logic rule and 7.1% after the second setup repair, 7.0% at the end: its
+share, too, is set by the second setup repair, which mends the paths
+that the logic rule slowed. Run K1f, at 2.7%, had no logic rule, which
+points to the rule and the repair after it as the cause of the rise
+from K1f to K1y that run record K1 left untraced; K1f's route stage was
+not run again with the log, so its steps are not counted.
 
 8 Worst paths
 =============

@@ -196,6 +196,18 @@ M1b    Release 1.9, M1a with the   ee38872       +36.4     0       +9.0 FF   0  
        logic Vt rule in the route
        stage: every goal met,
        SIGNOFF PASS (the release)
+F14    Ten releases, clean         544b8ab       +64.1 /   0       +8.6 /    0         0      34,742 /
+       checkout: PASS, PASS,                     +38.0 /           +5.3 /                     34,782 /
+       OPEN on 1.2's power, PASS,                +36.7 /           +6.7 /                     32,593 /
+       PASS, PASS, PASS, PASS,                   +25.1 /           +10.0 /                    32,593 /
+       PASS, PASS                                +35.9 /           +10.8 /                    32,884 /
+                                                 +30.8 /           +10.7 /                    34,585 /
+                                                 +39.7 /           +9.5 /                     32,448 /
+                                                 +36.4             +9.0 FF                    32,737 /
+                                                                                              32,611 /
+                                                                                              32,995
+R10    Release bars on 1.9,        544b8ab       +36.4     0       +9.0 FF   0         0      32,995
+       SIGNOFF PASS
 =====  ==========================  ============  ========  ======  ========  ========  =====  ===========
 
 The records are:
@@ -267,6 +279,10 @@ The records are:
   hold class before repair against release 1.7's, the clock feeds,
   run K1y against K1f and release 1.7 with power by group and by SRAM,
   the clock-pin activity and the worst paths.
+* ``f14-signoff.rst``: run F14, the ten releases from a clean
+  checkout, and CI beside it.
+* ``r10-release.rst``: run R10, the release bars on the release 1.9
+  layout of run F14.
 * ``m1-dg-gated.rst``: release 1.9, gated SRAM clocks on release 1.4,
   with the predicted saving, release 1.4's SRAM-input class stage for
   stage (run M0), runs M1a and M1b against release 1.4, hold buffers

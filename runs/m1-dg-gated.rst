@@ -149,20 +149,20 @@ Hold buffers                        1,673                 2,180                 
 IR drop                             1.02% (7.11 mV)       not read              0.98% (6.87 mV)
 ==================================  ====================  ====================  ====================
 
-M1a's Vt shares and hold buffers are counted from its sign-off power
-table (HB cells and buffers named hold by the repair); its hold buffers
-were not classed. Hold buffers by class, from the hold-buffer report
-(``make reports``):
+M1a's Vt shares and hold buffers come from the Vt check and the
+hold-buffer report run afterwards on its saved build (``make reports``
+and ``make check-vt`` with BUILD at the saved copy). Hold buffers by
+class, from the hold-buffer report:
 
-====================  ===========  ===========
-Class                 Release 1.4  M1b
-====================  ===========  ===========
-SRAM inputs           335          217
-Scan inputs           79           85
-Port inputs           554          672
-Register to register  705          1,097
-All                   1,673        2,071
-====================  ===========  ===========
+====================  ===========  ===========  ===========
+Class                 Release 1.4  M1a          M1b
+====================  ===========  ===========  ===========
+SRAM inputs           335          228          217
+Scan inputs           79           108          85
+Port inputs           554          666          672
+Register to register  705          1,178        1,097
+All                   1,673        2,180        2,071
+====================  ===========  ===========  ===========
 
 The SRAM class shrank by 118, and the 2,071 buffers stand within the
 bound of 2,200. The port and register classes grew because M1b's
@@ -184,8 +184,8 @@ Vector FIFO        2.982 mW     0.201 mW    2.781 mW      2.781 mW
 All nine           27.064 mW    13.193 mW   13.871 mW     13.809 mW
 =================  ===========  ==========  ============  =========
 
-The measured saving is 13.871 mW against 13.809 mW predicted (0.4%
-more). ``make dg-gated-sram-activity`` finds every macro's clock edges
+M1a's macro powers equal M1b's within 0.001 mW. The measured saving
+is 13.871 mW against 13.809 mW predicted (0.4% more). ``make dg-gated-sram-activity`` finds every macro's clock edges
 in M1b's power run equal to the RTL count (2,992 at each window bank,
 146 at the vector SRAM, 0 apart), and release 1.4's power run fails
 the same check with 5,790 edges at each macro.

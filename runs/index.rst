@@ -196,6 +196,11 @@ M1b    Release 1.9, M1a with the   ee38872       +36.4     0       +9.0 FF   0  
        logic Vt rule in the route
        stage: every goal met,
        SIGNOFF PASS (the release)
+M1c    M1b's route stage with the  uncommitted   +28.8     0       +10.9 FF  n/a       n/a    n/a
+       first setup repair on         (scratch)   est.              est.
+       failing paths alone: the
+       power recovery still
+       changes no cell
 F14    Ten releases, clean         544b8ab       +64.1 /   0       +8.6 /    0         0      34,742 /
        checkout: PASS, PASS,                     +38.0 /           +5.3 /                     34,782 /
        OPEN on 1.2's power, PASS,                +36.7 /           +6.7 /                     32,593 /

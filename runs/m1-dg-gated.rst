@@ -112,6 +112,10 @@ M1b    ee38872  M1a with release 1.8's logic Vt rule         Every target met: s
                 (LOGIC_VT_RECOVERY), since the route         +9.0 ps, power 55.413 mW, cell power
                 stage's power recovery changed no cell in    12.220 mW, area 5,849.0 um2
                 M1a
+M1c    scratch  M1b's route stage with its first setup       The first repair changed 2 cells, and the   no
+                repair limited to failing paths              recovery, starting at +31.3 ps, still
+                (``-few_cells``, a temporary edit), on       changed none; route stage only, not signed
+                M1b's clock-tree database                    off
 =====  =======  ===========================================  ==========================================  ====
 
 M1a and M1b are equal up to the route stage. In M1a the route stage's
@@ -129,6 +133,15 @@ plan, section 17) lets release 1.8's logic Vt rule stand in where the
 recovery is taken back, and M1b applies it: a logic cell whose output
 keeps 40 ps becomes RVT, most slack first. It moved 17,417 cells and
 took the cell power to 12.220 mW. No other setting was changed.
+
+Run M1c asked whether M1a's first setup repair, which sized cells on
+paths that met, is what leaves the recovery nothing to do. With that
+repair limited to failing paths (a temporary edit of the route stage
+in a scratch folder, not kept) it changed 2 cells, and the recovery,
+started at +31.3 ps against its 20 ps margin, again changed none. The
+first repair is therefore not the cause; the recovery changes no cell
+on release 1.9's database either way, where on release 1.4's (M0),
+started at +32.2 ps, it moved 3,464 cells to RVT.
 
 4 Results against release 1.4
 =============================
@@ -373,8 +386,9 @@ against run F13's release 1.0 and 1.4 results.
 * M1a missed the standard-cell power target by 0.038 mW; M1b, the only
   further run, meets it with 0.180 mW to spare.
 * Why the route stage's power recovery changed no cell on release
-  1.9's database was not found. Release 1.8's logic Vt rule stands in
-  for it, as the plan allows; no other cause was tried.
+  1.9's database was not found. Run M1c ruled out the first setup
+  repair's sizing as the cause. Release 1.8's logic Vt rule stands in
+  for the recovery, as the plan allows.
 * The register tree of M1b is about 6 ps later than release 1.4's at
   FF, which costs hold buffers on port and register paths (2,071
   against 1,673, within the bound of 2,200 by 129). The cause in the

@@ -95,3 +95,9 @@ new steps ``dggatedbench`` (the locked bench with coverage, mutants and
 the three gate faults on release 1.9's RTL) and ``dggated`` (release
 1.9 through placement with its floorplan check, the check's faults, the
 bench's sameness and the nine-macro SRAM clock-edge count) passed.
+
+CI on a clean clone of commit 09bc442 with an empty home folder passed
+all 20 steps in 12 minutes 57 seconds, with only the route stage of run
+M1c and the reports of run M1a (run record M1) running beside it for
+part of that time. The later commits change documents and records
+alone.

@@ -80,7 +80,7 @@ define run_equiv_layout
 	cd $(EQUIV_DIR) && eqcheck --config copies.yaml > copies.log 2>&1
 endef
 
-.PHONY: equiv equiv-place equiv-place-fault equiv-routed
+.PHONY: equiv equiv-place equiv-place-fault equiv-routed equiv-spares equiv-spares-fault
 
 # The stitched netlist is the last one before register copies: its
 # registers pair one to one with the RTL's.
@@ -96,26 +96,48 @@ equiv-routed:
 	@test -f $(BUILD)/$(TOP)/final/final.v || { echo "equiv-routed: no netlist at $(BUILD)/$(TOP)/final/final.v"; exit 1; }
 	$(call run_equiv_layout,equiv_routed,$(BUILD)/$(TOP)/final/final.v)
 
-# The first AND gate of the placed netlist becomes an OR. The merged
+# The first AND gate of a placed netlist becomes an OR. The merged
 # netlist keeps the gate, so the proof against the RTL must end in
 # exit code 1 (not equivalent).
-EQUIV_FAULT := $(BUILD)/$(TOP)/equiv_fault_input/place.v
-
-equiv-place-fault: $(BUILD)/$(TOP)/place/place.odb
-	@mkdir -p $(dir $(EQUIV_FAULT))
-	sed -E '0,/^ AND2x2_ASAP7_75t_L /s// OR2x2_ASAP7_75t_L /' $(BUILD)/$(TOP)/place/place.v > $(EQUIV_FAULT)
-	@! cmp -s $(BUILD)/$(TOP)/place/place.v $(EQUIV_FAULT) || { echo "equiv-place-fault: fault not placed"; exit 1; }
-	$(call equiv_inputs,equiv_fault,$(EQUIV_FAULT),layout.v)
-	$(PYTHON) tools/merge_copies.py $(call EQUIV_DIR,equiv_fault)/in/layout.v $(call EQUIV_DIR,equiv_fault)/in/netlist.v \
-	    $(call EQUIV_DIR,equiv_fault)/in/copies
-	$(call EQUIV_JOB,equiv,$(call EQUIV_DIR,equiv_fault)/job.yaml)
-	@cd $(call EQUIV_DIR,equiv_fault) && eqcheck --config job.yaml > proof.log 2>&1; status=$$?; \
+# $(call run_equiv_fault,NAME,NETLIST,LABEL)
+define run_equiv_fault
+	@mkdir -p $(call EQUIV_DIR,$(1)_input)
+	sed -E '0,/^ AND2x2_ASAP7_75t_L /s// OR2x2_ASAP7_75t_L /' $(2) > $(call EQUIV_DIR,$(1)_input)/$(notdir $(2))
+	@! cmp -s $(2) $(call EQUIV_DIR,$(1)_input)/$(notdir $(2)) || { echo "$(3): fault not placed"; exit 1; }
+	$(call equiv_inputs,$(1),$(call EQUIV_DIR,$(1)_input)/$(notdir $(2)),layout.v)
+	$(PYTHON) tools/merge_copies.py $(call EQUIV_DIR,$(1))/in/layout.v $(call EQUIV_DIR,$(1))/in/netlist.v \
+	    $(call EQUIV_DIR,$(1))/in/copies
+	$(call EQUIV_JOB,equiv,$(call EQUIV_DIR,$(1))/job.yaml)
+	@cd $(call EQUIV_DIR,$(1)) && eqcheck --config job.yaml > proof.log 2>&1; status=$$?; \
 	grep -h 'Verdict' proof.log; \
 	if test $$status -eq 1; then \
-	  echo "equiv-place-fault: the proof failed with exit code 1 on the changed gate, as it must"; \
+	  echo "$(3): the proof failed with exit code 1 on the changed gate, as it must"; \
 	else \
-	  echo "equiv-place-fault: exit code $$status on the changed gate, not 1"; exit 1; \
+	  echo "$(3): exit code $$status on the changed gate, not 1"; exit 1; \
 	fi
+endef
+
+equiv-place-fault: $(BUILD)/$(TOP)/place/place.odb
+	$(call run_equiv_fault,equiv_fault,$(BUILD)/$(TOP)/place/place.v,equiv-place-fault)
+
+# A release with spare cells is placed through the spares stage, whose
+# database is the last of its placement. Like equiv-routed these take no
+# prerequisite, so that they never start the back end: the release's
+# own target builds the database first.
+SPARES_DB      = $(BUILD)/$(TOP)/spares/spares.odb
+SPARES_NETLIST = $(BUILD)/$(TOP)/spares/spares.v
+
+spares_netlist = test -f $(SPARES_DB) || { echo "$(1): no database at $(SPARES_DB)"; exit 1; }; \
+	NETLIST_DB=$(SPARES_DB) NETLIST_OUT=$(SPARES_NETLIST) laypnr -exit scripts/write_netlist.tcl \
+	  > $(BUILD)/$(TOP)/spares/netlist.log 2>&1 || { tail -n 5 $(BUILD)/$(TOP)/spares/netlist.log; exit 1; }
+
+equiv-spares:
+	@$(call spares_netlist,equiv-spares)
+	$(call run_equiv_layout,equiv_spares,$(SPARES_NETLIST))
+
+equiv-spares-fault:
+	@$(call spares_netlist,equiv-spares-fault)
+	$(call run_equiv_fault,equiv_spares_fault,$(SPARES_NETLIST),equiv-spares-fault)
 
 # ------------------------------------------------------------------
 # Proofs of the functional ECO

@@ -132,7 +132,7 @@ dg-layout: dg-final dg-gds dg-views
 # ------------------------------------------------------------------
 
 dg-early: dg-src dg-place
-	signoff run $(DG_CONFIG) --early $(DG_BUILD)/place/place.def --out $(DG_ROOT)/signoff/early -j 8
+	signoff run $(DG_CONFIG) --early $(DG_BUILD)/spares/spares.def --out $(DG_ROOT)/signoff/early -j 8
 
 dg-signoff: dg-src dg-synth dg-layout
 	signoff run $(DG_CONFIG) -j 6 --out $(DG_SIGNOFF)

@@ -103,7 +103,7 @@ dg_gated_cts_inputs       := $(DG_GATED_BUILD)/spares/spares.odb flow/lp_clock.t
 dg_gated_route_inputs     := $(DG_GATED_BUILD)/cts/cts.odb $(DG_GATED_POWER) flow/sram_hold.tcl
 
 .PHONY: dg-gated-global dg-gated-place dg-gated-cts dg-gated-route dg-gated-final dg-gated-gds dg-gated-views
-.PHONY: dg-gated-layout dg-gated-signoff dg-gated-early dg-gated-equiv-routed dg-gated-picture dg-gated-all dg-gated-ci
+.PHONY: dg-gated-layout dg-gated-signoff dg-gated-early dg-gated-equiv-routed dg-gated-equiv-place dg-gated-equiv-place-fault dg-gated-picture dg-gated-all dg-gated-ci
 
 # ------------------------------------------------------------------
 # Layout stages
@@ -163,7 +163,7 @@ dg-gated-layout: dg-gated-final dg-gated-gds dg-gated-views
 # ------------------------------------------------------------------
 
 dg-gated-early: dg-src dg-gated-src dg-gated-place
-	signoff run $(DG_GATED_CONFIG) --early $(DG_GATED_BUILD)/place/place.def --out $(DG_GATED_ROOT)/signoff/early -j 6
+	signoff run $(DG_GATED_CONFIG) --early $(DG_GATED_BUILD)/spares/spares.def --out $(DG_GATED_ROOT)/signoff/early -j 6
 
 dg-gated-signoff: dg-src dg-gated-src dg-gated-synth dg-gated-layout
 	signoff run $(DG_GATED_CONFIG) -j 6 --out $(DG_GATED_SIGNOFF)
@@ -171,6 +171,14 @@ dg-gated-signoff: dg-src dg-gated-src dg-gated-synth dg-gated-layout
 # The same two steps as for the other layouts
 dg-gated-equiv-routed: dg-gated-src
 	$(DG_GATED_MAKE) equiv-routed
+
+# The placed netlist, the last of the placement, against the RTL, and
+# the same netlist with a changed gate, which the proof must refuse
+dg-gated-equiv-place: dg-src dg-gated-src dg-gated-place
+	$(DG_GATED_MAKE) equiv-spares
+
+dg-gated-equiv-place-fault: dg-src dg-gated-src dg-gated-place
+	$(DG_GATED_MAKE) equiv-spares-fault
 
 # ------------------------------------------------------------------
 # SRAM-input hold class, stage for stage against release 1.4
@@ -235,11 +243,13 @@ dg-gated-all: dg-gated-signoff
 
 # CI: the locked bench on the gated RTL is the step dggatedbench; here
 # the flow through placement and the spare cells, with the floorplan
-# check and its faults, the bench's sameness and the SRAM clock-edge
-# count
+# check and its faults, the bench's sameness, the SRAM clock-edge count,
+# the proof of the placed netlist with its fault and the early sign-off
 dg-gated-ci: dg-gated-place
 	$(MAKE) dg-gated-check-floorplan dg-gated-check-floorplan-fault
 	$(MAKE) dg-gated-bench-same dg-gated-bench-same-fault
 	$(MAKE) dg-gated-sram-edges
+	$(MAKE) dg-gated-equiv-place dg-gated-equiv-place-fault
+	$(MAKE) dg-gated-early
 
 -include flow/dg_gated_checks.mk

@@ -51,7 +51,7 @@ east_cts_inputs       := $(EAST_BUILD)/spares/spares.odb flow/lp_clock.tcl
 east_route_inputs     := $(EAST_BUILD)/cts/cts.odb $(EAST_POWER)
 
 .PHONY: east-src east-function east-synth east-global east-place east-cts east-route east-final east-gds east-views
-.PHONY: east-layout east-signoff east-early east-equiv-routed east-picture east-placed-picture east-all east-ci
+.PHONY: east-layout east-signoff east-early east-equiv-routed east-equiv-place east-equiv-place-fault east-picture east-placed-picture east-all east-ci
 
 # ------------------------------------------------------------------
 # Sources, those of release 1.4
@@ -145,7 +145,7 @@ east-layout: east-final east-gds east-views
 # ------------------------------------------------------------------
 
 east-early: east-src east-place
-	signoff run $(EAST_CONFIG) --early $(EAST_BUILD)/place/place.def --out $(EAST_ROOT)/signoff/early -j 8
+	signoff run $(EAST_CONFIG) --early $(EAST_BUILD)/spares/spares.def --out $(EAST_ROOT)/signoff/early -j 8
 
 east-signoff: east-src east-synth east-layout
 	signoff run $(EAST_CONFIG) -j 6 --out $(EAST_SIGNOFF)
@@ -153,6 +153,14 @@ east-signoff: east-src east-synth east-layout
 # The same two steps as for the other layouts
 east-equiv-routed: east-src
 	$(EAST_MAKE) equiv-routed
+
+# The placed netlist, the last of the placement, against the RTL, and
+# the same netlist with a changed gate, which the proof must refuse
+east-equiv-place: east-src east-place
+	$(EAST_MAKE) equiv-spares
+
+east-equiv-place-fault: east-src east-place
+	$(EAST_MAKE) equiv-spares-fault
 
 # ------------------------------------------------------------------
 # Pictures
@@ -319,8 +327,9 @@ east-all: east-signoff
 	$(MAKE) east-equiv-routed
 	$(MAKE) east-checks
 
-# CI: the function, and the flow through placement with the floorplan
-# check, its faults and the band density
+# CI: the flow through placement with the floorplan check, its faults,
+# the unit areas, the band density, the proof of the placed netlist and
+# the early sign-off
 east-ci: east-place
 	$(MAKE) east-check-floorplan east-check-floorplan-fault
 	$(MAKE) east-unit-areas
@@ -328,6 +337,8 @@ east-ci: east-place
 	  $(PYTHON) scripts/band_density.py $(EAST_BUILD)/$$stage.def --lef-dir $(PLATFORM_DIR)/lef --bound $(EAST_BAND_BOUND) || exit 1; \
 	done
 	$(MAKE) east-band-density-fault
+	$(MAKE) east-equiv-place
+	$(MAKE) east-early
 
 # ------------------------------------------------------------------
 # Landing entry's clock

@@ -113,7 +113,7 @@ gated_cts_inputs       := $(GATED_BUILD)/spares/spares.odb flow/lp_clock.tcl
 gated_route_inputs     := $(GATED_BUILD)/cts/cts.odb $(GATED_POWER)
 
 .PHONY: gated-global gated-place gated-cts gated-route gated-final gated-gds gated-views gated-layout
-.PHONY: gated-signoff gated-early gated-equiv-routed gated-picture gated-all gated-ci
+.PHONY: gated-signoff gated-early gated-equiv-routed gated-equiv-place gated-equiv-place-fault gated-picture gated-all gated-ci
 
 # ------------------------------------------------------------------
 # Layout stages
@@ -173,7 +173,7 @@ gated-layout: gated-final gated-gds gated-views
 # ------------------------------------------------------------------
 
 gated-early: m256-src gated-src gated-place
-	signoff run $(GATED_CONFIG) --early $(GATED_BUILD)/place/place.def --out $(GATED_ROOT)/signoff/early -j 6
+	signoff run $(GATED_CONFIG) --early $(GATED_BUILD)/spares/spares.def --out $(GATED_ROOT)/signoff/early -j 6
 
 gated-signoff: m256-src gated-src gated-synth gated-layout
 	signoff run $(GATED_CONFIG) -j 6 --out $(GATED_SIGNOFF)
@@ -181,6 +181,14 @@ gated-signoff: m256-src gated-src gated-synth gated-layout
 # The same two steps as for the other layouts
 gated-equiv-routed: gated-src
 	$(GATED_MAKE) equiv-routed
+
+# The placed netlist, the last of the placement, against the RTL, and
+# the same netlist with a changed gate, which the proof must refuse
+gated-equiv-place: m256-src gated-src gated-place
+	$(GATED_MAKE) equiv-spares
+
+gated-equiv-place-fault: m256-src gated-src gated-place
+	$(GATED_MAKE) equiv-spares-fault
 
 # ------------------------------------------------------------------
 # Pictures
@@ -233,10 +241,13 @@ gated-all: gated-signoff
 
 # CI: the locked bench on the gated RTL is the step gatedbench; here the
 # flow through placement and the spare cells, with the floorplan check
-# and its faults, the bench's sameness and the SRAM clock-edge count
+# and its faults, the bench's sameness, the SRAM clock-edge count, the
+# proof of the placed netlist and the early sign-off
 gated-ci: gated-place
 	$(MAKE) gated-check-floorplan gated-check-floorplan-fault
 	$(MAKE) gated-bench-same gated-bench-same-fault
 	$(MAKE) gated-sram-edges
+	$(MAKE) gated-equiv-place
+	$(MAKE) gated-early
 
 -include flow/gated_checks.mk

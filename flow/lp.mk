@@ -31,7 +31,7 @@ lp_cts_inputs       := $(LP_BUILD)/spares/spares.odb flow/lp_clock.tcl
 lp_route_inputs     := $(LP_BUILD)/cts/cts.odb $(LP_ROOT)/power/ports.vcd
 
 .PHONY: lp-synth lp-place lp-cts lp-route lp-final lp-gds lp-views lp-layout lp-signoff lp-early
-.PHONY: lp-after-1.0 lp-equiv-routed lp-checks lp-check-floorplan lp-check-lef lp-reports lp-picture lp-all lp-ci
+.PHONY: lp-after-1.0 lp-equiv-routed lp-equiv-place lp-equiv-place-fault lp-checks lp-check-floorplan lp-check-lef lp-reports lp-picture lp-all lp-ci
 
 # ------------------------------------------------------------------
 # Synthesis of the patched sources
@@ -102,7 +102,7 @@ lp-layout: lp-final lp-gds lp-views
 # ------------------------------------------------------------------
 
 lp-early: eco-src lp-place
-	signoff run $(LP_CONFIG) --early $(LP_BUILD)/place/place.def --out $(LP_ROOT)/signoff/early -j 8
+	signoff run $(LP_CONFIG) --early $(LP_BUILD)/spares/spares.def --out $(LP_ROOT)/signoff/early -j 8
 
 lp-signoff: eco-src lp-synth lp-layout
 	signoff run $(LP_CONFIG) -j 7 --out $(LP_SIGNOFF)
@@ -110,6 +110,14 @@ lp-signoff: eco-src lp-synth lp-layout
 # The same two steps as for the other layouts, against the patched RTL
 lp-equiv-routed: eco-src
 	$(LP_MAKE) equiv-routed
+
+# The placed netlist, the last of the placement, against the RTL, and
+# the same netlist with a changed gate, which the proof must refuse
+lp-equiv-place: eco-src lp-place
+	$(LP_MAKE) equiv-spares
+
+lp-equiv-place-fault: eco-src lp-place
+	$(LP_MAKE) equiv-spares-fault
 
 # ------------------------------------------------------------------
 # Own checks on the release 1.2 layout
@@ -162,7 +170,9 @@ lp-all: lp-signoff
 	$(MAKE) lp-checks
 
 # CI: release 1.2 through placement and the spare cells, with the stage
-# gates, the floorplan check and the early sign-off
+# gates, the floorplan check, the proof of the placed netlist and the
+# early sign-off
 lp-ci: eco-src lp-place
 	$(MAKE) lp-check-floorplan
-	signoff run $(LP_CONFIG) --early $(LP_BUILD)/place/place.def --out $(LP_ROOT)/signoff/early -j 8
+	$(MAKE) lp-equiv-place
+	$(MAKE) lp-early

@@ -97,7 +97,7 @@ m256_cts_inputs       := $(M256_BUILD)/spares/spares.odb flow/lp_clock.tcl
 m256_route_inputs     := $(M256_BUILD)/cts/cts.odb $(M256_POWER)
 
 .PHONY: m256-global m256-place m256-cts m256-route m256-final m256-gds m256-views m256-layout
-.PHONY: m256-signoff m256-early m256-equiv-routed m256-picture m256-placed-picture m256-all m256-ci
+.PHONY: m256-signoff m256-early m256-equiv-routed m256-equiv-place m256-equiv-place-fault m256-picture m256-placed-picture m256-all m256-ci
 
 # ------------------------------------------------------------------
 # Layout stages
@@ -157,7 +157,7 @@ m256-layout: m256-final m256-gds m256-views
 # ------------------------------------------------------------------
 
 m256-early: m256-src m256-place
-	signoff run $(M256_CONFIG) --early $(M256_BUILD)/place/place.def --out $(M256_ROOT)/signoff/early -j 6
+	signoff run $(M256_CONFIG) --early $(M256_BUILD)/spares/spares.def --out $(M256_ROOT)/signoff/early -j 6
 
 m256-signoff: m256-src m256-synth m256-layout $(BUILD)/checks/cells/asap7_L.v
 	signoff run $(M256_CONFIG) -j 6 --out $(M256_SIGNOFF)
@@ -165,6 +165,14 @@ m256-signoff: m256-src m256-synth m256-layout $(BUILD)/checks/cells/asap7_L.v
 # The same two steps as for the other layouts
 m256-equiv-routed: m256-src
 	$(M256_MAKE) equiv-routed
+
+# The placed netlist, the last of the placement, against the RTL, and
+# the same netlist with a changed gate, which the proof must refuse
+m256-equiv-place: m256-src m256-place
+	$(M256_MAKE) equiv-spares
+
+m256-equiv-place-fault: m256-src m256-place
+	$(M256_MAKE) equiv-spares-fault
 
 # ------------------------------------------------------------------
 # Pictures
@@ -233,8 +241,11 @@ m256-all: m256-signoff
 	$(MAKE) m256-checks
 
 # CI: the flow through placement and the spare cells, with the floorplan
-# check, its faults and the floorplan stage's own refusal
+# check, its faults, the floorplan stage's own refusal, the proof of the
+# placed netlist and the early sign-off
 m256-ci: m256-place
 	$(MAKE) m256-check-floorplan m256-check-floorplan-fault m256-flow-fault-snap
+	$(MAKE) m256-equiv-place
+	$(MAKE) m256-early
 
 -include flow/m256_checks.mk

@@ -136,7 +136,7 @@ sg-layout: sg-final sg-gds sg-views
 # ------------------------------------------------------------------
 
 sg-early: sg-src sg-place
-	signoff run $(SG_CONFIG) --early $(SG_BUILD)/place/place.def --out $(SG_ROOT)/signoff/early -j 8
+	signoff run $(SG_CONFIG) --early $(SG_BUILD)/spares/spares.def --out $(SG_ROOT)/signoff/early -j 8
 
 sg-signoff: sg-src sg-synth sg-layout
 	signoff run $(SG_CONFIG) -j 6 --out $(SG_SIGNOFF)

@@ -535,3 +535,76 @@ sg-cross-fault: sg-src dg-src $(CELL_MODELS)
 	else \
 	  tail -3 $(SG_CROSS_DIR)/fault.txt; echo "sg-cross-fault: the check did not fail as expected"; exit 1; \
 	fi
+
+# ------------------------------------------------------------------
+# Port timing of releases 1.4, 1.9, 1.7 and 1.8
+# ------------------------------------------------------------------
+
+# tests/port_timing_tb.sv runs one case a simulation on each release's
+# RTL, with the SRAM models of the bench that the release was verified
+# with, and the figures of every case go into one table. A simulation
+# that fails, or a case without one of its figures, stops the target.
+# It reads the prepared sources in place and makes none of them.
+PORT_TIMING_DIR      := $(BUILD)/port_timing
+PORT_TIMING_RELEASES := 1.4 1.9 1.7 1.8
+
+port_timing_rtl_1.4   = $(DG_RTL_FILES)
+port_timing_rtl_1.9   = $(DG_GATED_RTL_FILES)
+port_timing_rtl_1.7   = $(M256_RTL_FILES)
+port_timing_rtl_1.8   = $(GATED_RTL_FILES)
+port_timing_bench_1.4 = $(DG_SRC)/tb
+port_timing_bench_1.9 = $(DG_SRC)/tb
+port_timing_bench_1.7 = $(M256_SRC)/tb
+port_timing_bench_1.8 = $(M256_SRC)/tb
+
+# Figures of each case, in the order of the table
+port_timing_buffer_wait   := $(addprefix buffer_,hold_max end_hold_0 end_hold_max enter_offset_max take_after_enter_max \
+                               end_hold_max_1 late_blocks_max_1 first_late_max_1 issue_delay_max_1 \
+                               end_hold_max_2 late_blocks_max_2 first_late_max_2 issue_delay_max_2)
+port_timing_config_cost   := config_result_spacing config_issue_to_result
+port_timing_sweep_barrier := sweep_barrier_cycles_per_4 sweep_barrier_cycles_per_barrier
+port_timing_sweep_free    := sweep_free_cycles_per_4
+port_timing_reset_twice   := $(foreach port,fill vec,$(addprefix reset_$(port)_ready_,fall_r rise_f fall_r2 rise_f2)) \
+                             reset_twice_same_result reset_phase_changes_result
+port_timing_issue_empty   := issue_empty_fifo issue_empty_accept_to_issue
+port_timing_issue_room    := issue_room issue_room_blocks_ahead
+port_timing_issue_mark    := issue_mark
+port_timing_skid          := in_fifo after_pass by_final_read early_writes first_write pass
+port_timing_skid_rotate   := $(addprefix skid_rotate_,$(port_timing_skid))
+port_timing_skid_one      := $(addprefix skid_one_,$(port_timing_skid))
+port_timing_head          := base $(foreach kind,reserved config barrier,$(kind)_delay $(kind)_per_packet)
+port_timing_head_idle     := $(addprefix head_idle_,$(port_timing_head))
+port_timing_head_behind   := $(addprefix head_behind_,$(port_timing_head))
+port_timing_head_streamed := $(foreach count,10 50 100,head_streamed_$(count) head_streamed_$(count)_from_block)
+
+PORT_TIMING_CASES := buffer_wait config_cost sweep_barrier sweep_free reset_twice issue_empty issue_room \
+                     issue_mark skid_rotate skid_one head_idle head_behind head_streamed
+
+# $(call port_timing_run,RELEASE,CASE)
+port_timing_run = log=$(PORT_TIMING_DIR)/$(1)/$(2).log; \
+	( cd $(PORT_TIMING_DIR)/$(1) && $(POPPY_SIM) --top port_timing_tb -v $(abspath $(CHECKS)/cells/asap7_L.v) \
+	  $(abspath $(port_timing_rtl_$(1)) $(port_timing_bench_$(1))/occ_tb_pkg.sv \
+	            $(wildcard $(port_timing_bench_$(1))/models/*.sv) tests/port_timing_tb.sv) +case=$(2) ) > $$log 2>&1 \
+	  || { echo "port-timing: FAIL, release $(1) case $(2) ended with status $$?, log in $$log"; exit 1; }; \
+	grep -q '^PORT-TIMING DONE' $$log || { echo "port-timing: FAIL, release $(1) case $(2) did not finish, log in $$log"; exit 1; }; \
+	for figure in $(port_timing_$(2)); do \
+	  grep -q "^FIGURE $$figure " $$log || { echo "port-timing: FAIL, release $(1) case $(2) has no $$figure, log in $$log"; exit 1; }; \
+	done;
+
+.PHONY: port-timing
+
+port-timing:
+	@for file in $(addsuffix /design.json,$(DG_SRC) $(DG_GATED_SRC) $(M256_SRC) $(GATED_SRC)) $(CHECKS)/cells/asap7_L.v; do \
+	  test -f $$file || { echo "port-timing: FAIL, no $$file (make dg-src dg-gated-src m256-src gated-src $(CHECKS)/cells/asap7_L.v)"; exit 1; }; \
+	done
+	@rm -rf $(PORT_TIMING_DIR) && mkdir -p $(addprefix $(PORT_TIMING_DIR)/,$(PORT_TIMING_RELEASES))
+	@$(foreach release,$(PORT_TIMING_RELEASES),$(foreach case,$(PORT_TIMING_CASES),$(call port_timing_run,$(release),$(case))))
+	@{ printf '%-14s %-34s %8s %8s %8s %8s\n' case figure $(PORT_TIMING_RELEASES); \
+	  $(foreach case,$(PORT_TIMING_CASES),for figure in $(port_timing_$(case)); do \
+	    printf '%-14s %-34s' $(case) $$figure; \
+	    for release in $(PORT_TIMING_RELEASES); do \
+	      printf ' %8s' $$(sed -n "s/^FIGURE $$figure //p" $(PORT_TIMING_DIR)/$$release/$(case).log); \
+	    done; echo; \
+	  done;) } > $(PORT_TIMING_DIR)/figures.txt
+	@cat $(PORT_TIMING_DIR)/figures.txt
+	@echo "port-timing: $(words $(PORT_TIMING_CASES)) cases on releases $(PORT_TIMING_RELEASES), table in $(PORT_TIMING_DIR)/figures.txt"

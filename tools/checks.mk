@@ -537,22 +537,33 @@ sg-cross-fault: sg-src dg-src $(CELL_MODELS)
 	fi
 
 # ------------------------------------------------------------------
-# Port timing of releases 1.4, 1.9, 1.7 and 1.8
+# Port timing of every release
 # ------------------------------------------------------------------
 
 # tests/port_timing_tb.sv runs one case a simulation on each release's
 # RTL, with the SRAM models of the bench that the release was verified
-# with, and the figures of every case go into one table. A simulation
+# with, and the figures of every case go into one table. Release 1.2
+# has release 1.1's RTL. A simulation
 # that fails, or a case without one of its figures, stops the target.
 # It reads the prepared sources in place and makes none of them.
 PORT_TIMING_DIR      := $(BUILD)/port_timing
-PORT_TIMING_RELEASES := 1.4 1.9 1.7 1.8
+PORT_TIMING_RELEASES := 1.0 1.1 1.3 1.4 1.5 1.6 1.7 1.8 1.9
 
+port_timing_rtl_1.0   = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+port_timing_rtl_1.1   = $(ECO_RTL_FILES)
+port_timing_rtl_1.3   = $(MO_RTL_FILES)
 port_timing_rtl_1.4   = $(DG_RTL_FILES)
+port_timing_rtl_1.5   = $(SG_RTL_FILES)
+port_timing_rtl_1.6   = $(EAST_RTL_FILES)
 port_timing_rtl_1.9   = $(DG_GATED_RTL_FILES)
 port_timing_rtl_1.7   = $(M256_RTL_FILES)
 port_timing_rtl_1.8   = $(GATED_RTL_FILES)
+port_timing_bench_1.0 = tb
+port_timing_bench_1.1 = $(ECO_SRC)/tb
+port_timing_bench_1.3 = $(MO_SRC)/tb
 port_timing_bench_1.4 = $(DG_SRC)/tb
+port_timing_bench_1.5 = $(SG_SRC)/tb
+port_timing_bench_1.6 = $(DG_SRC)/tb
 port_timing_bench_1.9 = $(DG_SRC)/tb
 port_timing_bench_1.7 = $(M256_SRC)/tb
 port_timing_bench_1.8 = $(M256_SRC)/tb
@@ -594,16 +605,17 @@ port_timing_run = log=$(PORT_TIMING_DIR)/$(1)/$(2).log; \
 .PHONY: port-timing
 
 port-timing:
-	@for file in $(addsuffix /design.json,$(DG_SRC) $(DG_GATED_SRC) $(M256_SRC) $(GATED_SRC)) $(CHECKS)/cells/asap7_L.v; do \
-	  test -f $$file || { echo "port-timing: FAIL, no $$file (make dg-src dg-gated-src m256-src gated-src $(CHECKS)/cells/asap7_L.v)"; exit 1; }; \
+	@for file in $(addsuffix /design.json,$(ECO_SRC) $(MO_SRC) $(DG_SRC) $(SG_SRC) $(EAST_SRC) $(M256_SRC) $(GATED_SRC) $(DG_GATED_SRC)) \
+	             $(CHECKS)/cells/asap7_L.v; do \
+	  test -f $$file || { echo "port-timing: FAIL, no $$file (make eco-src mo-src dg-src sg-src east-src m256-src gated-src dg-gated-src $(CHECKS)/cells/asap7_L.v)"; exit 1; }; \
 	done
 	@rm -rf $(PORT_TIMING_DIR) && mkdir -p $(addprefix $(PORT_TIMING_DIR)/,$(PORT_TIMING_RELEASES))
 	@$(foreach release,$(PORT_TIMING_RELEASES),$(foreach case,$(PORT_TIMING_CASES),$(call port_timing_run,$(release),$(case))))
-	@{ printf '%-14s %-34s %8s %8s %8s %8s\n' case figure $(PORT_TIMING_RELEASES); \
+	@{ printf '%-14s %-34s' case figure; printf ' %6s' $(PORT_TIMING_RELEASES); echo; \
 	  $(foreach case,$(PORT_TIMING_CASES),for figure in $(port_timing_$(case)); do \
 	    printf '%-14s %-34s' $(case) $$figure; \
 	    for release in $(PORT_TIMING_RELEASES); do \
-	      printf ' %8s' $$(sed -n "s/^FIGURE $$figure //p" $(PORT_TIMING_DIR)/$$release/$(case).log); \
+	      printf ' %6s' $$(sed -n "s/^FIGURE $$figure //p" $(PORT_TIMING_DIR)/$$release/$(case).log); \
 	    done; echo; \
 	  done;) } > $(PORT_TIMING_DIR)/figures.txt
 	@cat $(PORT_TIMING_DIR)/figures.txt

@@ -179,10 +179,10 @@ U3    medium    With one-entry lane write buffers a beat    Two beats a lane: re
                 blocks the skid head at each short slot:    the lane's write-data register as a staged  and straddle_fill_blocks_per_us
                 62 beats in 64 cycles, or 67 cycles a       entry, with the short slots 11 apart        (16.569 each, 1.000 beats a
                 block with the short slots adjacent.        (plan, section 15.3).                       cycle, run J1a)
-U4    low       A result reaches the output buffer at       A third output entry and its credit; a      Bench case pace (res_ready low
-                I + 82, so with two entries it must leave   result can wait about 108 cycles.           for 46, 47 and 67 cycles, no
-                within 46 cycles where release 1.4                                                      block delayed)
-                allowed 67.
+U4    low       A result enters the output buffer at        A third output entry and its credit; a      Bench case pace (res_ready low
+                I + 82, so with two entries it must be      result can wait 109 edges.                  for 46, 47 and 67 cycles, no
+                taken within 45 edges where release 1.4                                                 block delayed)
+                allows 66.
 U5    low       The plan counted four macro clock pins in   Text corrected: five.                       None needed; the sign-off
                 the timing view; there are five.                                                        timing runs charge all five
 ====  ========  ==========================================  ==========================================  ===============================

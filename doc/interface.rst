@@ -26,7 +26,9 @@ inside by two flip-flops, so its effect is counted from R, the first
 rising edge at which ``rst_n`` is sampled low, and from F, the first
 rising edge at which it is sampled high again. The minimum reset length
 is three cycles: ``rst_n`` must be low at three consecutive rising
-edges. The table below gives the edges at which the reset acts.
+edges. ``rst_n`` may be high at a single edge between two resets, and
+each acts as the table gives. The table below gives the edges at which
+the reset acts.
 
 =====================  ===========================================================
 Edge                   Effect
@@ -101,10 +103,15 @@ The port accepts one beat per cycle. Each window writes its beats in
 cycles in which it is not read, so the sustained rate depends on the
 beat order. The beats should rotate over the windows (n-1, n, n+1, n+2,
 n-1, ...). In that order every window gets one beat in four cycles and
-the port takes a beat in every cycle, also while blocks are read. A row
+the port takes a beat in every cycle, also while blocks are read, except
+where a barrier holds the beats behind its mark (section 7.1). A row
 sweep that moves the windows 8 columns a block needs 64 beats a block
 (4 frames x 8 columns x 64 rows / 32 pixels), which is 100% of the port
-at one block every 64 cycles and 94% at 15.552 M blocks/s.
+at one block every 64 cycles and 94% at 15.552 M blocks/s. When the
+sweep refills words that later blocks read, it needs barriers: with one
+32-column group of the four windows refilled every four blocks and one
+barrier a group, four blocks take 258 cycles instead of 256, 2 cycles a
+barrier (3 cycles and 259 in releases 1.7 and 1.8).
 
 When every beat goes to one window, that window can take one beat only
 in cycles in which it is not read. During the 44 cycles of a block's
@@ -133,7 +140,18 @@ motion from frame n to frame n+1. Bits that no field of a packet's type
 uses are ignored in every packet type.
 
 Packets are handled in stream order. The FIFO behind the port holds at
-least 256 packets. ``vec_ready`` stays low only while the FIFO is full,
+least 256 packets. It reads at most one packet from its SRAM every three
+cycles, so a config, barrier or reserved packet holds the head of the
+FIFO for three cycles once it may leave: a reserved packet at once, a
+config packet when every block ahead has its result in the output
+buffer (section 7), a barrier packet as section 7.1 gives. With the
+block idle, n such packets ahead of a block delay it by 3n cycles. Behind
+a block they leave while it runs, so 100 reserved packets between two
+blocks delay the second by 239 cycles, and 100 config packets by 298
+(319 in releases 1.7 and 1.8). Sent back to back on the port ahead of a
+block, n reserved packets delay its result by 3n cycles from the first
+packet's transfer, which is 16, 76 and 151 cycles from the block's own
+transfer for n = 10, 50 and 100. ``vec_ready`` stays low only while the FIFO is full,
 for example when ``res_ready`` stays low. It can also fall for single
 cycles during a burst of packets, because reads of the vector SRAM take
 priority over its writes.
@@ -310,7 +328,7 @@ With FILTER_COLS at 3 or 4, a block reads one patch row every two
 cycles in every window at once: the 11 fg rows, then the 11 bg rows. It
 takes 44 cycles, and a new block can start every T = 64 cycles. With
 FILTER_COLS at 2 a row takes three cycles and T = 128. Blocks start at
-most once every T cycles. The next block starts as soon as T has passed,
+most once every T cycles. The next block starts (issues) as soon as T has passed,
 its packet is at the head of the FIFO, and the output buffer has room
 for its result and every result still in flight. The sustained rate is
 one block every 64 cycles, 16.56 M blocks/s at 943 ps.
@@ -329,7 +347,30 @@ FILTER_COLS  T         L
 
 When ``res_ready`` is held low, the output buffer holds two results.
 Blocks then stop starting, and packets wait in the FIFO. No result is
-lost or repeated.
+lost or repeated. A result taken at most 66 edges after the edge at
+which it enters the buffer delays no block at the full rate.
+
+Seen from the ports, a block issues at the edge I given below for the
+event that last held it, and its result is at the port after the edge
+given, with ``res_ready`` high from then on. The figures hold for every
+kind of block (in range, out of range, with whole-sample or half-sample
+vectors, and in releases 1.7 and 1.8 with straddled rows). They, and the
+cycle counts of sections 3, 4 and 8.5 for barriers, packets and beats,
+were measured on each release's RTL by ``make port-timing`` (run record
+T1).
+
+=============================================  =========  ==================  ==================
+Event that last held the block                 Issue      Result, releases    Result, releases
+                                                          1.0 to 1.6 and 1.9  1.7 and 1.8
+=============================================  =========  ==================  ==================
+Its packet accepted at edge A into an empty    A + 5      A + 66              A + 87
+FIFO, no block in flight
+Pop at edge X that frees room in the output    X + 1      X + 62              X + 83
+buffer
+Marked beat accepted at edge M that completes  M + 6      M + 67              M + 88
+the barrier ahead of it
+Issue at edge I                                I          I + 61              I + 82
+=============================================  =========  ==================  ==================
 
 7 Ordering
 ==========
@@ -449,7 +490,8 @@ are accepted. With every row straddled a window has 20 free cycles a
 block, three apart, and five apart across slots 10 and 11 and across
 slot 21 and the next block's slot 0. With the beats in the rotation
 order each window gets one beat in four cycles, so the port takes a beat
-in every cycle of a row sweep whether or not rows straddle. When every
+in every cycle of a row sweep without barriers whether or not rows
+straddle. When every
 beat goes to one window, that window takes a beat only in its free
 cycles, at least 20 in 64 cycles while blocks are read.
 
@@ -463,23 +505,28 @@ the same.
 The two rules of section 7.1 stand. A barrier packet leaves the FIFO as
 soon as its marked beat and every beat ahead of it have been written,
 without waiting for the reads of the blocks ahead, so the block behind
-it can issue 64 cycles after the block ahead. Beats behind the mark can
-enter the write buffers, and none of them is written before the final
-read of every block that issued before the barrier packet left. A
+it can issue 64 cycles after the block ahead. While the barrier packet
+is in the FIFO the port takes only the two beats of its skid buffer
+behind the mark, as in release 1.4. Once the packet has left, beats
+behind the mark enter the write buffers, ten in all with the beats in
+the rotation order and four when every beat goes to one window, and
+none of them is written before the final read of every block that
+issued before the packet left. Release 1.4 takes only the two until the
+reads of the blocks ahead are done. A
 straddled row reads two words in consecutive cycles, and it can see one
 word old and the other new only where section 7 already leaves the
 order of a beat and a read free.
 
 A config packet still waits until every block ahead has its result in
 the output buffer. The results now come 82 cycles after issue instead of
-61, so a config packet behind a block costs about 18 cycles more than in
+61, so a config packet behind a block costs 21 cycles more than in
 release 1.4.
 
 The output buffer has three entries. A block starts only when the
 output buffer has room for its result and for every result still in
 flight, so with ``res_ready`` held low the buffer holds three results. A
-result can stay in the buffer for 67 cycles without delaying a block at
-the full rate, as in release 1.4.
+result taken at most 109 edges after the edge at which it enters the
+buffer delays no block at the full rate, counted as in section 6.
 
 8.6 Sizing
 ----------

@@ -1127,13 +1127,13 @@ before the next block may issue, since a block's result (I + 82) now
 comes after the next block's origins (I + 68).
 
 A config packet still waits for the results of the blocks ahead, which
-come at I + 82 instead of I + 61, so a config behind a block costs
-about 18 cycles more. With two output entries a result would have to
-leave within 46 cycles of its arrival (I + 82 to I + 128) where release
-1.4 allowed 67. The third entry and its credit (results buffered plus
-blocks in flight below three) let a result wait for about 108 cycles
-without delaying a block (in the bench's pace case a 150-cycle hold
-delayed the next block by 42 cycles).
+come at I + 82 instead of I + 61, so a config behind a block costs 21
+cycles more. With two output entries a result would have to be taken
+within 45 edges of the edge at which it enters the buffer (I + 82 to
+I + 127), where release 1.4 allows 66. The third entry and its credit
+(results buffered plus blocks in flight below three) let a result wait
+109 edges without delaying a block (in the bench's pace case a result
+taken 151 edges after it entered delayed the next block by 42 cycles).
 
 15.5 Size at synthesis
 ----------------------

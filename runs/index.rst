@@ -213,6 +213,11 @@ F14    Ten releases, clean         544b8ab       +64.1 /   0       +8.6 /    0  
                                                                                               32,995
 R10    Release bars on 1.9,        544b8ab       +36.4     0       +9.0 FF   0         0      32,995
        SIGNOFF PASS
+T1     Port timing cases on the    3444cfa       n/a       n/a     n/a       n/a       n/a    n/a
+       RTL of every release: the
+       interface's figures for
+       block issue, buffer wait,
+       barriers and packets
 =====  ==========================  ============  ========  ======  ========  ========  =====  ===========
 
 The records are:
@@ -288,6 +293,8 @@ The records are:
   checkout, and CI beside it.
 * ``r10-release.rst``: run R10, the release bars on the release 1.9
   layout of run F14.
+* ``t1-port-timing.rst``: run T1, the port timing cases on the RTL of
+  every release.
 * ``m1-dg-gated.rst``: release 1.9, gated SRAM clocks on release 1.4,
   with the predicted saving, release 1.4's SRAM-input class stage for
   stage (run M0), runs M1a and M1b against release 1.4, hold buffers

@@ -140,21 +140,23 @@ motion from frame n to frame n+1. Bits that no field of a packet's type
 uses are ignored in every packet type.
 
 Packets are handled in stream order. The FIFO behind the port holds at
-least 256 packets. It reads at most one packet from its SRAM every three
-cycles, so a config, barrier or reserved packet holds the head of the
-FIFO for three cycles once it may leave: a reserved packet at once, a
-config packet when every block ahead has its result in the output
-buffer (section 7), a barrier packet as section 7.1 gives. With the
-block idle, n such packets ahead of a block delay it by 3n cycles. Behind
-a block they leave while it runs, so 100 reserved packets between two
-blocks delay the second by 239 cycles, and 100 config packets by 298
-(319 in releases 1.7 and 1.8). Sent back to back on the port ahead of a
-block, n reserved packets delay its result by 3n cycles from the first
-packet's transfer, which is 16, 76 and 151 cycles from the block's own
-transfer for n = 10, 50 and 100. ``vec_ready`` stays low only while the FIFO is full,
+least 256 packets. ``vec_ready`` stays low only while the FIFO is full,
 for example when ``res_ready`` stays low. It can also fall for single
 cycles during a burst of packets, because reads of the vector SRAM take
 priority over its writes.
+
+The FIFO reads at most one packet from its SRAM every three cycles, so
+a config, barrier or reserved packet holds the head of the FIFO for
+three cycles once it may leave. A reserved packet may leave at once, a
+config packet when every block ahead has its result in the output
+buffer (section 7), and a barrier packet as section 7.1 gives. With no
+block in flight, n such packets ahead of a block delay it by 3n cycles.
+Behind a block they leave while it runs, so 100 reserved packets
+between two blocks delay the second by 239 cycles, and 100 config
+packets by 298 (319 in releases 1.7 and 1.8). Sent back to back on the
+port ahead of a block, n reserved packets delay its result by 3n cycles
+counted from the first packet's transfer, which is 16, 76 and 151
+cycles from the block's own transfer for n = 10, 50 and 100.
 
 4.1 Configuration registers
 ---------------------------
@@ -328,9 +330,9 @@ With FILTER_COLS at 3 or 4, a block reads one patch row every two
 cycles in every window at once: the 11 fg rows, then the 11 bg rows. It
 takes 44 cycles, and a new block can start every T = 64 cycles. With
 FILTER_COLS at 2 a row takes three cycles and T = 128. Blocks start at
-most once every T cycles. The next block starts (issues) as soon as T has passed,
-its packet is at the head of the FIFO, and the output buffer has room
-for its result and every result still in flight. The sustained rate is
+most once every T cycles. The next block starts (issues) as soon as T
+has passed, its packet is at the head of the FIFO, and the output buffer
+has room for its result and every result still in flight. The sustained rate is
 one block every 64 cycles, 16.56 M blocks/s at 943 ps.
 
 The latency L is counted from the rising edge at which the SRAMs sample
@@ -348,7 +350,9 @@ FILTER_COLS  T         L
 When ``res_ready`` is held low, the output buffer holds two results.
 Blocks then stop starting, and packets wait in the FIFO. No result is
 lost or repeated. A result taken at most 66 edges after the edge at
-which it enters the buffer delays no block at the full rate.
+which it enters the buffer delays no block at the full rate. This and
+the figures below are for FILTER_COLS at 4, with which every release is
+built.
 
 Seen from the ports, a block issues at the edge I given below for the
 event that last held it, and its result is at the port after the edge
@@ -491,9 +495,8 @@ block, three apart, and five apart across slots 10 and 11 and across
 slot 21 and the next block's slot 0. With the beats in the rotation
 order each window gets one beat in four cycles, so the port takes a beat
 in every cycle of a row sweep without barriers whether or not rows
-straddle. When every
-beat goes to one window, that window takes a beat only in its free
-cycles, at least 20 in 64 cycles while blocks are read.
+straddle. When every beat goes to one window, that window takes a beat
+only in its free cycles, at least 20 in 64 cycles while blocks are read.
 
 ``fill_ready`` can fall in other cycles than in release 1.4 when beats
 contend with reads. The beats written and their order in each window are
@@ -508,14 +511,15 @@ without waiting for the reads of the blocks ahead, so the block behind
 it can issue 64 cycles after the block ahead. While the barrier packet
 is in the FIFO the port takes only the two beats of its skid buffer
 behind the mark, as in release 1.4. Once the packet has left, beats
-behind the mark enter the write buffers, ten in all with the beats in
-the rotation order and four when every beat goes to one window, and
-none of them is written before the final read of every block that
-issued before the packet left. Release 1.4 takes only the two until the
-reads of the blocks ahead are done. A
-straddled row reads two words in consecutive cycles, and it can see one
-word old and the other new only where section 7 already leaves the
-order of a beat and a read free.
+behind the mark enter the write buffers, so that by the final read of
+the blocks ahead the port has taken ten beats behind the mark with the
+beats in the rotation order, and four when every beat goes to one
+window. None of them is written before the final read of every block
+that issued before the packet left. Release 1.4 takes only the two
+until the reads of the blocks ahead are done. A straddled row reads two
+words in consecutive cycles, and it can see one word old and the other
+new only where section 7 already leaves the order of a beat and a read
+free.
 
 A config packet still waits until every block ahead has its result in
 the output buffer. The results now come 82 cycles after issue instead of

@@ -136,14 +136,16 @@ must restart its barrier numbering.
 ``scan_en`` high selects shift mode, in which the 16 chains run from
 ``scan_in`` to ``scan_out`` at up to 100 MHz (shift mode, 10 ns).
 ``scan_en`` must be low in functional mode, and it also holds the SRAMs
-disabled. After scan, functional operation starts with a reset of at
-least the minimum length with ``scan_en`` low. The reset clears every
-control register and empties the vector FIFO, but the window contents
-are undefined, since capture cycles can write the SRAMs from scanned-in
-registers, so the frame cache must refill every word that a block reads. The scan flip-flops have only an inverted output, so each
+disabled. The scan flip-flops have only an inverted output, so each
 chain inverts the data at every flip-flop, and the data out of a chain
 is inverted when its count of inversions is odd. The chains are listed
 below, as traced from the routed layout by ``check-scan``.
+
+After scan, functional operation starts with a reset of at least the
+minimum length with ``scan_en`` low. The reset clears every control
+register and empties the vector FIFO, but the window contents are
+undefined, since capture cycles can write the SRAMs from scanned-in
+registers, so the frame cache must refill every word that a block reads.
 
 =====  ===========  ========  =====  ===========  ========
 Chain  Flip-flops   Inverted  Chain  Flip-flops   Inverted
@@ -693,7 +695,7 @@ beat on 98.5% of the cycles on average. It takes one in every cycle
 only while the beats rotate over the four windows (Kalonji-OCC
 interface, section 3), so the frame cache must keep that order through
 each block row. A stall of the fill stream or of the result stream
-comes out of the 1.46% that is left. A barrier costs 2 cycles in such a
+comes out of the 1.46% that is left. A barrier costs 2 cycles in a row
 sweep (Kalonji-OCC interface, section 3), so one barrier for every four
 blocks takes 64,800 cycles, 0.75% of the frame, and leaves 0.72% for
 configuration packets and stalls.
@@ -947,24 +949,24 @@ level's clock balancing must take.
 Every result equals release 1.4's for every stream. Three behaviours
 at the ports differ in timing (interface, section 8):
 
-* ``fill_ready`` can fall in other cycles when beats contend with
-  reads. With every row straddled and beats in the rotation order the
-  port still takes a beat in every cycle of a sweep without barriers.
-  A window that gets every beat
-  takes one in each of its free cycles, at least 20 in 64 while blocks
-  are read, where release 1.4's took one in every other cycle.
+* ``fill_ready`` can fall in other cycles when beats contend with reads.
+  With every row straddled and beats in the rotation order the port
+  still takes a beat in every cycle of a sweep without barriers. A
+  window that gets every beat takes one in each of its free cycles, at
+  least 20 in 64 while blocks are read, where release 1.4's took one in
+  every other cycle.
 * A barrier packet no longer waits for the reads of the blocks ahead;
   the beats behind its mark wait instead, until the final read of every
   block ahead. Once the packet has left, the port takes up to ten beats
-  behind the mark, where release 1.4 takes two. A config packet still waits for the results of the
-  blocks ahead, which come 82 cycles after issue instead of 61, 21
-  cycles more for a config behind a block.
+  behind the mark, where release 1.4 takes two. A config packet still
+  waits for the results of the blocks ahead, which come 82 cycles after
+  issue instead of 61, 21 cycles more for a config behind a block.
 * The output buffer holds three results, so with ``res_ready`` low
   three blocks can finish before blocks stop starting. A result taken
   at most 109 edges after the edge at which it enters the buffer delays
-  no block, against 66 in release 1.4. In the bench's pace case a
-  result taken 151 edges after it entered delayed the next block by 42
-  cycles.
+  no block, against 66 in release 1.4 (run record T1). In the bench's
+  pace case a result taken 151 edges after it entered delayed the next
+  block by 42 cycles.
 
 16.4 The block model at the ports
 ---------------------------------

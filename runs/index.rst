@@ -213,6 +213,11 @@ F14    Ten releases, clean         544b8ab       +64.1 /   0       +8.6 /    0  
                                                                                               32,995
 R10    Release bars on 1.9,        544b8ab       +36.4     0       +9.0 FF   0         0      32,995
        SIGNOFF PASS
+C1     CI with the proof of the    217df50       n/a       n/a     n/a       n/a       n/a    n/a
+       placed netlist and early
+       sign-off for releases 1.2
+       and 1.6 to 1.9: 21 steps
+       passed in 11 min 42 s
 T1     Port timing cases on the    3444cfa       n/a       n/a     n/a       n/a       n/a    n/a
        RTL of every release: the
        interface's figures for
@@ -293,6 +298,8 @@ The records are:
   checkout, and CI beside it.
 * ``r10-release.rst``: run R10, the release bars on the release 1.9
   layout of run F14.
+* ``c1-ci.rst``: run C1, the proofs of the placed netlists and early
+  sign-off in CI, their faults and CI's time.
 * ``t1-port-timing.rst``: run T1, the port timing cases on the RTL of
   every release.
 * ``m1-dg-gated.rst``: release 1.9, gated SRAM clocks on release 1.4,

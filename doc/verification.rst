@@ -201,7 +201,10 @@ in the state of its source, because 220 copies of clock-gated
 registers without reset keep their own power-up value through the
 reset (run record E1). The fault target turns one AND gate of the
 placed netlist into an OR, and the first step then ends with exit code
-1 (not equivalent).
+1 (not equivalent). CI proves the placed netlists of releases 1.2 and
+1.6 to 1.9 in the same two steps, each as the spares stage leaves it,
+and runs release 1.9's fault; the faults of releases 1.2 to 1.8 were
+each run once (run record C1).
 
 6 Reset from a random start state
 =================================

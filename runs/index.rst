@@ -213,6 +213,11 @@ F14    Ten releases, clean         544b8ab       +64.1 /   0       +8.6 /    0  
                                                                                               32,995
 R10    Release bars on 1.9,        544b8ab       +36.4     0       +9.0 FF   0         0      32,995
        SIGNOFF PASS
+F15    Ten releases, clean         18fd867       as F14    0       as F14    0         0      as F14
+       checkout, after the CI
+       targets changed the make
+       files: verdicts and final
+       DEFs equal to F14's
 C1     CI with the proof of the    217df50       n/a       n/a     n/a       n/a       n/a    n/a
        placed netlist and early
        sign-off for releases 1.2
@@ -298,6 +303,8 @@ The records are:
   checkout, and CI beside it.
 * ``r10-release.rst``: run R10, the release bars on the release 1.9
   layout of run F14.
+* ``f15-signoff.rst``: run F15, the ten releases from a clean
+  checkout, with final DEFs equal to run F14's.
 * ``c1-ci.rst``: run C1, the proofs of the placed netlists and early
   sign-off in CI, their faults and CI's time.
 * ``t1-port-timing.rst``: run T1, the port timing cases on the RTL of

@@ -77,7 +77,9 @@ seconds before the first. With release 1.7 moved, a clean clone of
 commit 217df50 passed its 21 steps in 11 minutes 42 seconds, with the
 faults of section 2 running beside it. The first group ended 11
 minutes 41 seconds after the start and the second 10 minutes 30
-seconds after it.
+seconds after it. A clean clone of commit 57e5bc2, whose commits since
+217df50 change documents and records alone, passed the
+21 steps in 12 minutes 12 seconds with nothing beside it.
 
 CI does not place releases 1.4 and 1.5, so their placed netlists stay
 unproved in CI. Releases 1.1 and 1.3 are ECOs on routed layouts and
